@@ -73,9 +73,15 @@ interval count, the epoch and the exact table restart from zero.
 The AXI slave keeps running through a core reset, so you can read and write
 the shadows at any time.
 
-While ``s_axi_aresetn`` is low the AXI slave holds ``awready``, ``wready``,
-``arready``, ``bvalid`` and ``rvalid`` low, the shadows return to their
-defaults and a pending apply is cancelled.
+From the first rising edge of ``clk_axi`` at which ``s_axi_aresetn`` is
+low, the AXI slave holds ``awready``, ``wready``, ``arready``, ``bvalid``
+and ``rvalid`` low until the first edge at which it is high again, the
+shadows return to their defaults and a pending apply is cancelled.
+A handshake at an edge in reset is ignored.
+As AXI requires, the master keeps its valid signals low while
+``s_axi_aresetn`` is low.
+The reset pin is not gated into the outputs directly, because a path from
+pin to pin could not meet the AXI input and output budgets.
 The core keeps counting with its active settings.
 
 When ``rst_n`` and ``s_axi_aresetn`` are both low at one rising edge of
@@ -423,6 +429,97 @@ The latency from the ingress register to the egress register of an
 uncontended record is measured by the testbench and must be at most 18
 cycles.
 
+Latency
+-------
+
+An uncontended record reaches the egress register 11 cycles after the
+ingress register, as the pipeline table shows, against the bound of 18.
+That leaves seven cycles for register stages that timing may need.
+A stage inside ``pag_bank`` is the same in every bank.
+A stage on the wires between the hub and the banks must be added for all
+four banks, the south ones too, so that the four estimates of a record
+still arrive in one cycle.
+
+Dispatch stalls, egress backpressure and interval ends delay the records
+that meet them and are not part of the bound, so an uncontended record is
+one that meets none of them.
+The round-trip count through each bank is reported from the routed
+netlists.
+
+Even at 18 cycles a lane at full rate has at most 16 records between the
+delay-line write (cycle 2) and the egress register, half of its 32 entries,
+so the delay line never limits the rate.
+
+Throughput
+----------
+
+The workload rate is measured with uniform random keys on both lanes, both
+ingress lanes always valid and both egress lanes always ready.
+In every cycle the dispatch stage compares the heads of the two skid FIFOs.
+If they clash, one record leaves and the other waits, and otherwise both
+leave.
+The record that waited meets a fresh record of the other lane in the next
+cycle, so every cycle is an independent draw, and the rate is 2 minus the
+probability of a stall.
+
+A count-min stall needs equal rotations, with probability 1/4.
+With different rotations the two lanes send different rows to every bank,
+and different rows live in different macros.
+It also needs the same sub-bank with a different counter in at least one
+of the four rows.
+For one row that is 1/2 x 127/128 = 127/256, so at least one of four rows
+clashes with probability 1 - (129/256)^4 = 0.936.
+This is a little below 15/16 because equal counters merge instead of
+stalling.
+The count-min stall rate is therefore 0.234.
+
+An exact stall needs the same home bank (1/4) and the same key macro, which
+has probability 1/2 at 1 or 2 ways and 1 at 4 ways, because a 4-way lookup
+reads both key macros.
+Two random keys are practically never equal, so the lookup merge does not
+help.
+The hash bits behind the two kinds of stall are distinct, so a stall occurs
+with probability 1 - (1 - 0.234)(1 - p), where ``p`` is the exact stall
+rate.
+
+============== ============= ============ ============= ================== ======================
+``EXACT_WAYS`` Count-min     Exact        Stalls per    Records per cycle  At 8,192 cycles with
+               stalls        stalls       cycle         between interval   a full drain every
+                                                        ends               interval
+============== ============= ============ ============= ================== ======================
+1              0.234         0.125        0.330         1.67               1.56
+2              0.234         0.125        0.330         1.67               1.56
+4              0.234         0.250        0.425         1.57               1.47
+============== ============= ============ ============= ================== ======================
+
+The scrubber uses only cycles in which no lane reads its macro, so it costs
+no records.
+Inserts are left out of the table.
+An insert holds its key macro for two dispatch cycles and each bank has at
+most one pending, and once every set is full no more are asked for.
+
+An interval end stops the ingress.
+With every slot valid, the drain sends 1,024 slots through two egress lanes
+at one word per lane and cycle, which takes 512 cycles.
+That rate needs the banks to be drained side by side, because one bank
+gives only two slots every two cycles.
+An empty table still takes 256 cycles, the time to read 128 key words in
+each bank at one operation every two cycles.
+The flush of the hash stages, the skid FIFOs and the bank pipelines and the
+markers add about 20 cycles, which gives the stop of about 530 cycles
+stated under Interval end.
+At the minimum interval of 8,192 cycles that is 6.5 %, which brings 1.67
+down to 1.56 and 1.57 down to 1.47.
+The rate stays at 1.5 or above with a full drain every interval for
+intervals of at least about 5,200 cycles at 1 or 2 ways and about 11,200
+cycles at 4 ways.
+At the default interval of 1,048,576 cycles the stop costs 0.05 %.
+
+``EXACT_WAYS`` is chosen by cell count among the values whose measured
+workload rate stays at 1.5 records per cycle or above.
+The figures above only predict which values qualify, and the choice rests
+on the measured rate.
+
 Scan and clock gating
 ---------------------
 
@@ -433,3 +530,243 @@ Register groups that share one enable are clocked through the clock-gate
 wrapper ``pag_clock_gate`` around ``ICGx1_ASAP7_75t_R``.
 The scan ports stand in the RTL with outputs tied low until the chains
 are stitched.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle with a hub strip along its south edge and the
+four banks in two rows north of it.
+Every wide pin of the block is on the south edge.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The macros of a bank cover 5,921 um2: ten 128x64 macros of
+8.36 x 33.60 um and two 64x256 macros of 33.25 x 46.80 um.
+Its routed cells and taps are expected to cover about 4,150 um2, which is
+about 3,200 um2 from synthesis plus scan, hold buffers at the macro inputs
+and repair.
+At 52 % utilization the bank needs (5,921 + 4,150) / 0.52 = 19,370 um2.
+
+The die must be 2:1 with two banks and a 12 um channel across it, and two
+banks, a 12 um channel and the 26 um hub strip up it.
+A partition of width ``W`` and height ``H`` therefore needs
+2W + 12 = 2 (2H + 12 + 26), that is W = 2H + 32.
+Together with W x H = 19,370 um2 this gives H = 90.7 um and W = 213.5 um,
+rounded to an outline of 213 x 91 um (52.0 %).
+The outline is resized from the first placed run if the routed cell area
+differs.
+
+Die and placement
+~~~~~~~~~~~~~~~~~
+
+The banks and channels need 2 x 213 + 12 = 438 um across and
+26 + 91 + 12 + 91 = 220 um up.
+The die is 440 x 220 um, which leaves 1 um at the west and east edges.
+Banks are mirrored but never rotated.
+
+============ ========= ============= ===================================
+Instance     Place     Orientation   Lower-left corner of the outline
+============ ========= ============= ===================================
+``u_bank0``  SW        R0            (1, 26) um
+``u_bank1``  SE        MY            (226, 26) um
+``u_bank2``  NW        R0            (1, 129) um
+``u_bank3``  NE        MY            (226, 129) um
+============ ========= ============= ===================================
+
+The vertical channel runs from x = 214 to 226 um and the horizontal channel
+from y = 117 to 129 um.
+Channels are at most 12 um wide, for die cost.
+
+The hub strip fills the die from y = 0 to 26 um.
+Lane 0 logic and its four delay-line macros sit in the west half, lane 1 in
+the east half, dispatch and the collection of the bank responses at the
+centre, and the AXI registers at the west end.
+The strip holds 817 um2 of delay-line macros and about 3,530 um2 of routed
+cells (17,000 cells at the banks' area per cell) in 11,440 um2, about 38 %.
+
+The partitions route only up to M6, so the buses of the north banks cross
+the south banks on M7 and drop to the north banks' pins in the horizontal
+channel.
+Their repeaters stand only in the channels and the hub.
+Their wires are about 100 um longer than those of the south banks.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+All 671 signal pins of ``pag_bank`` (417 request inputs, 247 response
+outputs, and ``clk``, ``rst_n``, ``scan_en`` and four scan pins) are on
+the south edge of the outline, on M5.
+At three M5 tracks (0.144 um) apiece they take about 97 um of the 213 um
+edge.
+They are placed in the east half of the outline, which faces the die's
+vertical centre line in the R0 banks, and the MY banks mirror them to face
+it too.
+
+Partition macros
+~~~~~~~~~~~~~~~~
+
+The macros form one row along the north edge of the outline and are never
+rotated.
+Every macro has all its pins on its west edge, on M4, so the macros stand
+in pairs, the west macro in MY and the east one in R0, with their pin edges
+facing each other across a shared channel.
+The channels hold the macros' hold buffers and run south to the logic.
+The two sub-banks of each count-min row form one pair, and the two SUM and
+COUNT macros form the fifth.
+
+===================================== ======= ==================
+Group                                 Count   Width along the
+                                              edge (um)
+===================================== ======= ==================
+64x256 pair, 33.25 + 11 + 33.25       1       77.50
+128x64 pair, 8.36 + 7 + 8.36          5       118.60
+macros and pin channels                       196.10
+left for gaps between pairs and ends          16.90
+===================================== ======= ==================
+
+The 11 um channel serves about 520 pins on each 46.8 um macro edge, and
+each 7 um channel 212 pins on each 33.6 um edge.
+The row reaches 46.8 um down at the 64x256 pair and 33.6 um elsewhere,
+which leaves at least 44 um of the 91 um height for logic and the
+partition pins.
+
+Block pins
+~~~~~~~~~~
+
+=========================== ======================================================= =======
+Edge                        Pins, in order                                          Layer
+=========================== ======================================================= =======
+South, west to east         lane 0 ingress, lane 0 egress, ``clk``, ``rst_n``,      M5
+                            lane 1 ingress, lane 1 egress
+West, south to north        ``s_axi_aclk``, ``s_axi_aresetn``, the other            M4
+                            ``s_axi_`` ports in the order of the port table,
+                            ``scan_en``, ``scan_in``, ``scan_out``
+=========================== ======================================================= =======
+
+Each lane group is its valid pin, its ready pin and then its data bits,
+bit 0 westmost (``in0_valid``, ``in0_ready``, ``in0_data[0]`` to
+``in0_data[159]``), and the buses on the west edge run bit 0 southmost.
+The 682 south pins are spread evenly along the 440 um edge, about 0.64 um
+apart, so lane 0 fills the west half and lane 1 the east half.
+The 121 west pins stand beside the hub strip, since no top-level wire can
+cross a bank on a horizontal layer.
+At four M4 tracks (0.192 um) apiece they take 23.2 um of the 26 um.
+
+Layers
+~~~~~~
+
+============ ============ ==========================================================
+Level        Signals      Power
+============ ============ ==========================================================
+``pag_bank`` M1 to M6     rails and straps up to M6, supply pins on M6
+``pag``      M1 to M7     straps on M8 and M9, pins on M9, via stacks through M7 to
+                          the partitions' M6 supply pins
+============ ============ ==========================================================
+
+Budgets
+-------
+
+Corners
+~~~~~~~
+
+======= ===================================== ============
+Check   Corner                                Uncertainty
+======= ===================================== ============
+setup   SS, 0.63 V, 100 C, 5 % OCV            28 ps
+hold    SS and FF                             8 ps
+======= ===================================== ============
+
+Block ports
+~~~~~~~~~~~
+
+============================================== ============ ======================== ==============
+Ports                                          Mode         Input and output delay   Clock
+============================================== ============ ======================== ==============
+``in0_*``, ``in1_*``, ``out0_*``, ``out1_*``   func         380 ps                   ``clk``
+``s_axi_*``                                    func         1.03 ns                  ``clk_axi``
+``rst_n``, ``scan_*``                          func         380 ps                   ``clk``
+every port                                     scan_shift   3 ns                     10 ns clocks
+============================================== ============ ======================== ==============
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
+10 fF.
+An ingress pin therefore has 941 - 380 - 28 = 533 ps to reach its first
+register, and an AXI input 1,882 - 1,030 - 28 = 824 ps.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+One abstract of ``pag_bank`` serves all four placements, so its port
+budgets must hold in the worst of them.
+Mirroring keeps the pins at the same distance from the vertical channel,
+so an MY bank sees the wires of the R0 bank beside it.
+The north banks set the budgets, since their wires are about 100 um longer
+and take about 310 ps of the 941 ps cycle from the hub to the bank.
+Both budgets count from the clock edge at the registers on each side,
+because the top's tree balances the hub's launch and capture registers
+with the registers inside the banks.
+
+================================================ ========== ==========
+Part of the cycle outside the partition          ``req_``   ``rsp_``
+================================================ ========== ==========
+hub launch register, clock to output at SS       100 ps
+wire and repeaters between hub and north bank    310 ps     310 ps
+hub capture register, setup at SS                           40 ps
+OCV, 5 % of the path                             20 ps      20 ps
+clock arrival difference, hub and bank           40 ps      40 ps
+margin                                           50 ps      110 ps
+budget                                           520 ps     520 ps
+================================================ ========== ==========
+
+Every ``req_`` input has an input delay of 520 ps and every ``rsp_``
+output an output delay of 520 ps.
+That leaves the partition 941 - 520 - 28 = 393 ps for a port register next
+to its pin, which needs about 150 ps.
+The south banks meet the same budgets with room to spare.
+``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out`` take 520 ps in func
+mode as well, and every port 3 ns in ``scan_shift``.
+For hold the minimum input delay is 35 ps (a launch register's clock to
+output at FF, with no wire) and the minimum output delay is 0 ps.
+These budgets are to be confirmed by the placed runs of the block.
+
+Macros
+~~~~~~
+
+The macro models give a read clock-to-output of 218 ps from a Liberty file
+with a typical corner only.
+The flow derates it by 10 % to 240 ps at every corner, and every figure
+that rests on it is an estimate.
+The cycle-6 path then has 941 - 240 - 28 - 40 = 633 ps for the epoch
+check, the forward select, the 40-bit add and the saturation.
+
+Power, cells and threshold voltage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The static IR drop limit of 3 % per rail is shared out as 1.0 % inside
+the partition and 2.0 % at the top, because the drops add.
+
+============================= ============== ======================
+Macro                         Power          Count
+============================= ============== ======================
+``fakeregfile_128x64``        2.0 mW         10 per bank
+``fakeram7_64x256``           2.5 mW         2 per bank
+``fakeregfile_32x46``         0.8 mW         8 in the hub
+============================= ============== ======================
+
+That is 25 mW of macros per bank and 106.4 mW in the block.
+
+At most 35 % of the cells at each level are SLVT.
+The cell ceilings are 40,000 per partition and 34,000 at the top, twice the
+estimates of 20,000 and 17,000.
+
+Clock skew between the two clock pins
+-------------------------------------
+
+The block balances each clock tree from its own pin, so any skew between
+the ``clk`` and ``s_axi_aclk`` pins reaches the registers unchanged.
+The chip must keep that skew within 20 ps in either direction.
+The 20 ps is added to the uncertainty of every path between the two
+clocks, in both directions and in both modes, which gives 48 ps for setup
+and 28 ps for hold.
+Paths within one clock keep 28 ps and 8 ps.
