@@ -188,7 +188,8 @@ Field          Bits of ``h``                  Use
 ``SET_BITS`` is 8, 7 or 6 for ``EXACT_WAYS`` of 1, 2 or 4.
 Each bank therefore receives exactly one row request from each lane for
 every record.
-In the bank, row ``i`` lives in two 128x64 macros (sub-banks).
+In the bank, row ``i`` lives in two 128x64 macros (sub-banks), numbered
+``2i`` and ``2i + 1``.
 Bit 7 of the index selects the sub-bank and bits 6:0 the word.
 
 Count-min counters
@@ -200,6 +201,9 @@ A word whose epoch differs from the current epoch reads as zero.
 An update adds its packets and bytes with saturation at the field's
 maximum and writes the word back with the current epoch.
 A record adds one packet and its length.
+A record of length zero is legal and adds one packet and no bytes.
+Packet counts are kept for the scrubber's epoch rule and for saturation,
+but no port shows them.
 When both lanes update one counter in one cycle, the bank adds both records
 in one update and both lanes see the total.
 
@@ -280,9 +284,15 @@ The hub asks for an insert only for a record that was absent with a free
 way and whose estimate is at or above the threshold.
 The request is taken when the record leaves on its egress lane, from the
 key in the delay line.
+The request is taken in the cycle in which the record is loaded into the
+egress register.
 Each bank has one insert register in the hub.
-If it is busy, or the interval is ending, the insert is dropped and the
-record carries ``insert_dropped``.
+If it is busy, or the interval is ending (from the cycle in which the
+ingress stops until the epoch flips), the insert is dropped and the record
+carries ``insert_dropped``.
+If both lanes load records that need an insert into one bank's free
+register in the same cycle, lane 0 wins and lane 1's record is dropped.
+A group that was inserted and never hit drains with SUM and COUNT of zero.
 A record always leaves, whether its insert was passed on or not.
 
 The bank reads the set, drops the insert if the key is already present or
@@ -337,6 +347,8 @@ Interval end
 
 The interval timer counts ``clk`` cycles from the end of the previous
 interval (or from the end of the initialization sweep).
+The first interval after a core reset is number 0, so the first marker
+carries 0.
 When it reaches the active interval length, and both markers of the
 previous interval end have left, the hub runs these steps.
 
@@ -577,6 +589,9 @@ Instance     Place     Orientation   Lower-left corner of the outline
 The vertical channel runs from x = 214 to 226 um and the horizontal channel
 from y = 117 to 129 um.
 Channels are at most 12 um wide, for die cost.
+The coordinates follow the outline.
+If the outline is resized, the die keeps its 2:1 shape, and the channels
+take up the difference without growing beyond 12 um.
 
 The hub strip fills the die from y = 0 to 26 um.
 Lane 0 logic and its four delay-line macros sit in the west half, lane 1 in
