@@ -54,7 +54,7 @@ Port                Dir   Width   Clock        Description
 Both lanes use valid/ready handshakes: a word moves on a rising edge of
 ``clk`` at which valid and ready are both high.
 A sender must not withdraw valid or change data until the word has moved.
-The block never withdraws ``outL_valid`` once raised.
+The block never withdraws ``outL_valid`` once raised, except by a core reset.
 
 Registers
 ---------
@@ -135,10 +135,128 @@ Port                    Dir   Width Description
 ``rsp_cmL_bytes`` and ``rsp_exL_answer`` belong to the request launched at
 ``D`` and are loaded at ``D + 4``; for a lane without a request they are
 undefined, and the hub ignores them.
-A drain operation launched at ``D`` returns half 0 of the word at
+A drain operation launched at ``D`` reads the key word at ``D + 2``,
+clears it at ``D + 3``, and returns half 0 of the word at
 ``D + 4`` and half 1 at ``D + 5``; ``rsp_dr_valid`` is the slot's valid bit
 and is low in every other cycle.
 The hub launches drain operations at most once every two cycles to a bank,
 so the two halves of successive operations never meet.
 An insert launched at ``D`` reads the key macro at ``D + 2`` and writes it
 at ``D + 4``; a lookup launched at ``D`` reads it at ``D + 2``.
+The hub launches at most one insert into a bank in any four cycles.
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever two requests can meet on one address
+or resource.
+``D`` is the edge that loads the hub's launch registers with the first of
+them, as in the bank timing above.
+A record is dispatched whole, so a clash in any of its four rows or in its
+lookup stalls all its requests.
+
+============================================ =============================================================
+Requests                                     Outcome
+============================================ =============================================================
+one counter, both lanes, one cycle           One merged update adds both records (``req_cm1_merged``).
+                                             Both lanes see the total, so both estimates include both
+                                             records.
+one counter, one cycle apart                 The later update forwards from the update unit's result
+                                             register. This holds within a lane, across lanes and for
+                                             scrub updates, because each macro has one update unit.
+one counter, two cycles apart                The later update forwards from the write register. When
+                                             updates one and two cycles earlier both hit the word, the
+                                             nearer one is used. From three cycles apart the macro read
+                                             returns the written word.
+one sub-bank, different counters             The lane without priority stalls one cycle, and priority then
+                                             alternates. If the two records share a counter in another
+                                             row, the stall still applies and nothing merges.
+one slot, hits one or two cycles apart       SUM and COUNT forward like a counter, from the result register
+                                             and then the write register, so every hit adds.
+one home bank and key macro, same key        One merged lookup (``req_ex1_merged``), and both records get
+                                             its answer. On a hit SUM adds both lengths, COUNT adds 2 and
+                                             both records are absorbed. Their count-min updates merge too,
+                                             since equal keys hash alike.
+one home bank and key macro, different keys  The lane without priority stalls one cycle. At 4 ways every
+                                             lookup reads both key macros, so any two lookups with one home
+                                             bank meet here.
+insert and a lookup of the same set          The insert reads the set at ``D + 2`` and writes it at
+                                             ``D + 4``. A lookup that would be dispatched at ``D`` or
+                                             ``D + 2`` stalls. A lookup dispatched at ``D + 1`` reads the
+                                             set before the write and answers without the new key. From
+                                             ``D + 3`` on, lookups see the key.
+insert, lookup of another set in its macro   The lookup stalls at ``D`` and ``D + 2`` as above, because the
+                                             key macro has one port. Its answer is not affected.
+two inserts for one bank                     An insert that is due while the bank's insert register is busy
+                                             is dropped, and its record carries ``insert_dropped``. The
+                                             register stays busy until the key is written at ``D + 4``, so
+                                             the next insert reads the set after that write.
+insert of a key that is present              The bank drops it. This happens when two records of one group
+                                             both missed and both passed an insert. Both records carry
+                                             ``insert``, and the group holds one slot.
+record in flight while its group is inserted Its lookup read the set before the insert wrote it, so it is
+                                             forwarded with the answer it got and counted once, as a
+                                             forwarded record. Only lookups that read the set after the
+                                             write hit the new slot.
+drain operations in one bank                 At most one every two cycles, so two halves never meet on the
+                                             response ports. The clear of one key word must not meet the
+                                             read of the next in a single-port key macro. This table
+                                             assumes that successive operations alternate key macros
+                                             (bit 6 of ``req_tb_set``).
+drain and old records on one lane            Old records are in the delay line before the drain starts and
+                                             a lane sends in write order, so on each lane every old record
+                                             leaves before the drained slots on that lane. Between the two
+                                             lanes the order is free.
+drain and a blocked egress lane              A drained slot goes to any lane with room, so the drain and the
+                                             other lane go on. If both lanes are blocked, the drain waits.
+                                             The blocked lane writes its marker when it has room again, and
+                                             only its ingress waits for that.
+marker and records of the new interval       On each lane the marker follows the lane's old records and
+                                             drained slots and precedes every record accepted after the
+                                             flip. The words between two markers on a lane belong to the
+                                             interval that the second of them ends.
+interval end and an unsent marker            The next interval end waits until both markers of the previous
+                                             one have left, so the two lanes are never more than one
+                                             interval apart.
+scrub update across an epoch change          The epoch changes only while the bank is idle. An update read
+                                             under the old epoch is written back with the old epoch, so no
+                                             count crosses into the new interval, and the new sweep counts
+                                             only updates read under the new epoch.
+shadow write and an interval end             The flip copies the shadows and tests the pending apply as they
+                                             stand before its ``clk`` edge. A write completed at an earlier
+                                             ``clk_axi`` edge has cancelled the apply, and nothing is
+                                             copied. A write completed at the flip's edge or later is not
+                                             copied and leaves no apply pending. ``CONTROL`` bit 0 reads 0
+                                             in both cases.
+``APPLY`` write and the core's applied pulse The write wins. The apply stays pending, and the next flip
+                                             copies the shadows again.
+shadow write with no byte strobes            It is a shadow write and cancels a pending apply, although no
+                                             bit changes.
+AXI read and write of one register           The read and write channels are independent and the order is
+                                             free. The read returns the value from before or after the
+                                             write.
+read of ``STATUS`` or ``INTERVALS``, flip    The order is free. A read returns the value from before or
+                                             after the flip, never a mix, because the clocks are
+                                             synchronous. Two reads can straddle a flip, so ``STATUS``
+                                             bit 0 and ``INTERVALS`` bit 0 read one after the other can
+                                             differ.
+core reset and an ingress or egress transfer ``inL_ready`` and ``outL_valid`` are low in every cycle after
+                                             the first edge at which ``rst_n`` is sampled low, until the
+                                             sweep after the reset ends. A record taken at that edge is
+                                             lost with every other record in flight. An egress word that
+                                             was offered and not taken is withdrawn, the only case in which
+                                             ``outL_valid`` falls without a transfer.
+core reset and AXI traffic                   The AXI slave runs on. The shadows and a pending apply are
+                                             kept, and the apply is taken at the first flip after the
+                                             reset. ``STATUS`` and ``INTERVALS`` read 0 while the core is
+                                             in reset.
+AXI reset and an AXI transfer                The slave holds ``awready``, ``wready``, ``arready``,
+                                             ``bvalid`` and ``rvalid`` low, so no transfer takes place. A
+                                             transfer that was accepted and not yet answered gets no
+                                             response, and a write already taken is overwritten by the
+                                             shadow defaults. The core counts on with its active settings.
+both resets at one ``clk`` edge              Everything that each reset does alone, and the active settings
+                                             return to their defaults. This is the power-on case. Resets
+                                             that are never low together at a ``clk`` edge act as two
+                                             separate resets.
+============================================ =============================================================

@@ -53,15 +53,15 @@ In ``scan_shift`` mode both clocks run at 10 ns.
 
 Both resets are synchronous and active low.
 
-=================== ========== ================================ ===========================
-Reset               Clock      Minimum length                   Clears
-=================== ========== ================================ ===========================
-``rst_n``           ``clk``    8 cycles of ``clk``              the core: hub and banks,
-                                                                but not the active settings
-``s_axi_aresetn``   ``clk_axi`` 4 cycles of ``clk_axi``          the AXI slave, the shadows
-                                                                and a pending apply
-both together       ``clk``    one ``clk`` edge with both low   also the active settings
-=================== ========== ================================ ===========================
+=================== ============ ================================ ===========================
+Reset               Clock        Minimum length                   Clears
+=================== ============ ================================ ===========================
+``rst_n``           ``clk``      8 cycles of ``clk``              the core: hub and banks,
+                                                                  but not the active settings
+``s_axi_aresetn``   ``clk_axi``  4 cycles of ``clk_axi``          the AXI slave, the shadows
+                                                                  and a pending apply
+both together       ``clk``      both low for 2 ``clk`` cycles    also the active settings
+=================== ============ ================================ ===========================
 
 ``rst_n`` is registered once at the top, and each bank registers it again at
 its own ``rst_n`` port.
@@ -84,8 +84,13 @@ The reset pin is not gated into the outputs directly, because a path from
 pin to pin could not meet the AXI input and output budgets.
 The core keeps counting with its active settings.
 
-When ``rst_n`` and ``s_axi_aresetn`` are both low at one rising edge of
-``clk``, the active settings return to their defaults too.
+When the hub's registered core reset and the AXI slave's registered reset
+are both asserted in one ``clk`` cycle, the active settings return to
+their defaults too.
+Both pins held low together for two ``clk`` cycles are enough.
+The AXI reset reaches the core only through the AXI slave's register,
+because the pin's 1.03 ns budget leaves no time for a path into the
+``clk`` domain.
 This is the power-on case.
 A core reset alone never changes the active settings, so no setting that
 software did not apply can reach the core through a reset.
@@ -210,6 +215,10 @@ in one update and both lanes see the total.
 The estimate of a record is the minimum of the four byte counts that its
 own updates produced.
 
+An update writes the word back with the epoch under which it read it, so
+an update in flight across an epoch flip can never carry an old count into
+the new interval.
+
 Every update is a read-modify-write through one update unit for each macro.
 A read and a write of one word on one clock edge return the old word, and
 a word is read two edges before it is written back.
@@ -294,6 +303,12 @@ If both lanes load records that need an insert into one bank's free
 register in the same cycle, lane 0 wins and lane 1's record is dropped.
 A group that was inserted and never hit drains with SUM and COUNT of zero.
 A record always leaves, whether its insert was passed on or not.
+A record of an earlier interval never passes an insert, because its home
+bank and set came from the seed of its own interval; it carries
+``insert_dropped``.
+An insert register is free again four cycles after its insert was
+launched, once the bank has written the key word, so a second insert into
+one bank never reads a set before the first has written it.
 
 The bank reads the set, drops the insert if the key is already present or
 no way is free, and otherwise writes the key with its valid bit into the
@@ -356,13 +371,17 @@ previous interval end have left, the hub runs these steps.
 2. The hub waits until the hash stages, the skid FIFOs, the bank pipelines
    and the insert registers are idle.
    Records may still wait in the delay lines for their egress lanes.
-3. The hub waits until every bank reports ``rsp_swept``.
-4. The drain reads every key word of every bank (512 words, two slots
+3. The drain reads every key word of every bank (512 words, two slots
    each), sends each valid slot with its SUM and COUNT into the delay line
    of an egress lane that has room, and clears the word, its SUM and its
    COUNT.
    A drained slot takes any egress lane, so a blocked lane never holds
    up the other.
+   Successive drain operations alternate between the two key macros of a
+   bank, and each clears its key word one cycle after reading it.
+4. The hub waits until every bank reports ``rsp_swept``.
+   The scrubbers use the cycles of the drain, so this wait is normally
+   over before the drain ends.
 5. The epoch flips, the interval number increments, and the shadows are
    copied into the active settings if software has applied them.
 6. Each lane writes an interval marker into its delay line, after its
@@ -379,8 +398,8 @@ interval.
 The minimum interval is 8,192 cycles; a shorter programmed length acts as
 8,192.
 An interval end stops the ingress for about 530 cycles (drain, pipeline
-and marker), so the sustained rate at the minimum interval is about 6.5 %
-below the rate between interval ends.
+and marker), which the timer does not count, so the sustained rate at the
+minimum interval is about 6 % below the rate between interval ends.
 
 Conservation
 ------------
@@ -405,13 +424,13 @@ Software writes the whole set again, or only the changed registers, and
 then ``APPLY`` again.
 The core runs with the active settings, never with the shadows.
 
-================ ====================== ==================================
-Setting          Default                Notes
-================ ====================== ==================================
-threshold        ``0x00_0010_0000``     bytes, compared with the estimate
-interval         ``0x0010_0000``        cycles of ``clk``, at least 8,192
-seed             ``0x03707344_13198A2E_85A308D3_243F6A88``  ``{SEED3, ..., SEED0}``
-================ ====================== ==================================
+=========== =============================================== ===================================
+Setting     Default                                         Notes
+=========== =============================================== ===================================
+threshold   ``0x00_0010_0000``                              bytes, compared with the estimate
+interval    ``0x0010_0000``                                 cycles of ``clk``, at least 8,192
+seed        ``0x03707344_13198A2E_85A308D3_243F6A88``       ``{SEED3, SEED2, SEED1, SEED0}``
+=========== =============================================== ===================================
 
 Pipeline and latency
 --------------------

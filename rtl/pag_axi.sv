@@ -25,6 +25,7 @@ module pag_axi (
   output logic [31:0]  shadow_interval,
   output logic [127:0] shadow_seed,
   output logic         apply_pending,
+  output logic         reset_registered_n,
   input  logic         applied,
   input  logic         status_epoch,
   input  logic         status_open,
@@ -85,6 +86,8 @@ module pag_axi (
   always_ff @(posedge s_axi_aclk) begin
     out_of_reset <= s_axi_aresetn;
   end
+
+  assign reset_registered_n = out_of_reset;
 
   assign s_axi_awready = out_of_reset & ~write_address_held & ~write_response;
   assign s_axi_wready = out_of_reset & ~write_data_held & ~write_response;

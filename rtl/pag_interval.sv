@@ -76,14 +76,16 @@ module pag_interval (
           end
         end
         PHASE_SETTLE: begin
-          if (datapath_idle && banks_swept) begin
+          if (datapath_idle) begin
             phase <= PHASE_DRAIN;
             drain_start <= 1'b1;
           end
         end
         PHASE_DRAIN: begin
           // Ignore drain_done while drain_start is still on its way
-          if (!drain_start && drain_done) begin
+          // The scrubber finishes its sweep beside the drain, so the flip
+          // waits for both.
+          if (!drain_start && drain_done && banks_swept) begin
             phase <= PHASE_FLIP;
             flip <= 1'b1;
           end

@@ -16,7 +16,6 @@ module pag_settings (
   output logic [127:0] seed
 );
 
-  logic axi_reset_registered_n;
   logic load_defaults;
   logic load_shadows;
   logic applied_hold;
@@ -28,15 +27,12 @@ module pag_settings (
     return (cycles < pag_pkg::MIN_INTERVAL) ? pag_pkg::MIN_INTERVAL : cycles;
   endfunction
 
-  // Register the AXI reset pin
-  always_ff @(posedge clk) begin
-    axi_reset_registered_n <= axi_reset_n;
-  end
-
   // Choose the load
-  // Only both resets together restore the defaults. A flip in a cycle of
+  // axi_reset_n comes from the AXI slave's own reset register, because the
+  // pin's budget leaves no time for a path into the clk domain. Only both
+  // resets together restore the defaults. A flip in a cycle of
   // core reset is ignored, so the apply stays pending.
-  assign load_defaults = ~core_reset_n & ~axi_reset_registered_n;
+  assign load_defaults = ~core_reset_n & ~axi_reset_n;
   assign load_shadows = core_reset_n & flip & apply_pending;
   assign setting_enable = load_defaults | load_shadows;
 

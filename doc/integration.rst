@@ -1,0 +1,223 @@
+Polybasite-PAG integration notes
+================================
+
+Polybasite-PAG takes two lanes of 160-bit telemetry records at 1.0625 GHz,
+counts every record in count-min rows and an exact table, and sends the
+records that no exact slot absorbed, the drained slots and one interval
+marker per lane and interval out on two 176-bit egress lanes.
+Software sets its threshold, interval length and hash seed over AXI4-Lite.
+This page tells you what the chip must provide at the block's pins and
+what you will see there.
+The ports and registers are listed in the Polybasite-PAG interface, and
+the function behind them in the Polybasite-PAG specification.
+
+Clocks
+------
+
+Both clocks come from the chip's clock generator.
+
+============== ============ ==================== ================================
+Pin            Domain       Functional period    ``scan_shift`` period
+============== ============ ==================== ================================
+``clk``        ``clk``      941 ps (1.0625 GHz)  10 ns (100 MHz)
+``s_axi_aclk`` ``clk_axi``  1,882 ps             10 ns (100 MHz)
+============== ============ ==================== ================================
+
+``s_axi_aclk`` must be ``clk`` divided by two and in phase with it, so
+that every rising edge of ``s_axi_aclk`` coincides with every other rising
+edge of ``clk``.
+The skew between the two pins must stay within 20 ps in either direction,
+at every corner.
+The block times the two clocks as synchronous, with no synchronizer
+between them, and its analysis assumes exactly that limit.
+In ``scan_shift`` mode the two clocks run at 100 MHz with the same phase
+and skew.
+
+You deliver each clock to its pin and nothing more.
+The block balances its own trees from those pins, through the hub and all
+four banks.
+
+Resets
+------
+
+Both resets are synchronous and active low, so keep the clocks running
+while you assert them.
+Drive each reset from a register in its own domain, in time for the port
+budgets below.
+
+===================== ============================== ==================================================
+Reset                 Minimum length                 Effect
+===================== ============================== ==================================================
+``rst_n``             8 cycles of ``clk``            Clears the hub and the banks. Records in flight
+                                                     are lost, and the interval count, the epoch and
+                                                     the exact table restart from zero. The active
+                                                     settings, the shadows and a pending apply are
+                                                     kept.
+``s_axi_aresetn``     4 cycles of ``s_axi_aclk``     Clears the AXI slave, returns the shadows to
+                                                     their defaults and cancels a pending apply. The
+                                                     core keeps counting with its active settings.
+both                  low together at one ``clk``    Everything above, and the active settings return
+                      edge                           to their defaults.
+===================== ============================== ==================================================
+
+At power-on, assert both resets together for at least 8 cycles of
+``clk``.
+No memory content is assumed after power-up, because the banks write every
+word of their macros in a 128-cycle sweep after each core reset.
+``in0_ready`` and ``in1_ready`` rise after that sweep, about 135 cycles
+after ``rst_n`` rises, so wait for them rather than count cycles.
+A core reset alone is safe while software is writing the shadows, since
+the AXI slave runs on through it and no setting reaches the core without
+an apply.
+
+Lanes
+-----
+
+Every lane uses a valid/ready handshake, and a word moves on a rising edge
+of ``clk`` at which valid and ready are both high.
+Once you raise ``inL_valid``, you must hold it and ``inL_data`` until the
+word has moved.
+``inL_ready`` comes from a register, so you can take it straight into your
+own logic.
+The block holds ``outL_valid`` and ``outL_data`` until the word has moved.
+The one exception is a core reset, which withdraws a word that was offered
+and not taken.
+
+A record accepted on lane L leaves on egress lane L, in the order of
+acceptance on that lane, unless an exact slot absorbs it.
+The record format and the three kinds of egress word (record, drained slot
+and interval marker) with their flags are given under Record and egress
+formats in the specification.
+If you hold one egress lane low, the other lane goes on, and the held
+lane's ingress stops once its 32-entry delay line is full.
+
+Intervals and markers
+---------------------
+
+At the end of every interval each egress lane sends one marker, after all
+the records of that interval and the drained slots that it carries, and
+before any record of the next interval.
+The marker's payload holds the number of the interval that ended, and
+flags 15:8 of every egress word hold the low byte of its interval number.
+Interval numbers restart from 0 after each core reset.
+
+To assign words to intervals, keep one count for each lane.
+Every word on a lane up to and including a marker belongs to the interval
+that the marker ends, and every later word to a later interval.
+Drained slots of an interval can arrive on either lane, always before
+that lane's marker.
+The block begins an interval end only after both markers of the previous
+one have left, so the two lanes are never more than one interval apart,
+even if you hold one lane for longer than an interval.
+Note that the epoch flag alone cannot tell interval N from N + 2.
+Compare flags 15:8 with your count to catch a lost word.
+
+For every interval, the forwarded records plus the COUNT of the drained
+slots equal the records accepted, and the forwarded bytes plus the drained
+SUM equal the accepted bytes, until a slot saturates and carries the
+``saturated`` flag.
+
+Settings
+--------
+
+Software changes the settings through shadow registers and an apply.
+
+1. Write the shadows that you want to change: ``THRESH_LO``,
+   ``THRESH_HI``, ``INTERVAL`` and ``SEED0`` to ``SEED3``.
+2. Write 1 to bit 0 of ``CONTROL`` (``APPLY``).
+3. Poll ``CONTROL`` until bit 0 reads 0. The settings were copied at the
+   interval end that cleared it and hold from the next interval on.
+
+Any write to a shadow cancels a pending apply, so a half-written set is
+never copied.
+If you change a shadow while an apply is pending, write ``APPLY`` again
+afterwards.
+``CONTROL`` bit 0 also reads 0 after a cancel, and the active settings
+cannot be read back, so keep your own record of what you applied and
+never write a shadow between steps 2 and 3 unless you mean to start over.
+An apply waits for the next interval end, which at the default interval of
+1,048,576 cycles can take up to about 987 us.
+The interval length is counted in cycles of ``clk``, and any value below
+8,192 acts as 8,192.
+
+Pins and floorplan
+------------------
+
+The block is a 440 x 220 um rectangle.
+Every pin of the lanes is on the long south edge, on M5, spread evenly
+at about 0.64 um, in this order from west to east:
+
+1. lane 0 ingress: ``in0_valid``, ``in0_ready``, ``in0_data[0]`` to
+   ``in0_data[159]``
+2. lane 0 egress: ``out0_valid``, ``out0_ready``, ``out0_data[0]`` to
+   ``out0_data[175]``
+3. ``clk`` and ``rst_n``
+4. lane 1 ingress, in the order of lane 0
+5. lane 1 egress, in the order of lane 0
+
+The AXI4-Lite and scan pins are on the west edge, on M4, within 26 um of
+the south-west corner.
+From south to north they run ``s_axi_aclk``, ``s_axi_aresetn``, the other
+``s_axi_`` ports in the order of the interface's port table, ``scan_en``,
+``scan_in`` and ``scan_out``, with bit 0 of each bus southmost.
+
+The block routes signals on M1 to M7 and its power grid on M8 and M9,
+so you cannot route over it.
+Its supply pins are the M9 straps.
+The static IR drop limit of 3 % per rail is spent inside the block and
+counts from those pins, so your grid must deliver the supply at the M9
+pins.
+The macros alone draw 106.4 mW, given under Budgets in the specification.
+
+The block's timing assumes these port budgets, with a
+``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output.
+
+=============================================== ============ ================================ ==================
+Ports                                           Mode         Input and output delay           Against
+=============================================== ============ ================================ ==================
+``in0_*``, ``in1_*``, ``out0_*``, ``out1_*``    func         380 ps                           ``clk``
+``rst_n``, ``scan_*``                           func         380 ps                           ``clk``
+``s_axi_*``                                     func         1.03 ns                          ``s_axi_aclk``
+every port                                      scan_shift   3 ns                             10 ns clocks
+=============================================== ============ ================================ ==================
+
+Scan
+----
+
+Every flip-flop of the block is on one of ten scan chains.
+
+========= ===============================================
+Chain     Flip-flops
+========= ===============================================
+0, 1      ``u_bank0``
+2, 3      ``u_bank1``
+4, 5      ``u_bank2``
+6, 7      ``u_bank3``
+8         the hub's ``clk`` flip-flops
+9         the hub's ``clk_axi`` flip-flops
+========= ===============================================
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
+``scan_en`` selects shift and is also the test enable of every clock gate,
+so every gated flip-flop shifts.
+Shift at 100 MHz on both clocks, and tie ``scan_en`` low in functional
+mode.
+
+Hand-off views
+--------------
+
+The block is handed over as these views, all built by the project's
+Makefile from its own checkout.
+
+================= ===================================================
+View              Contents
+================= ===================================================
+GDS               the block and the bank partition
+LEF               the block's abstract, with its pins and blockages
+Liberty           the block's timing at each sign-off corner
+netlist           the block with its four bank instances
+SPEF              extracted parasitics of the top and the partition
+SDC               constraints for ``func`` and ``scan_shift``
+pin order         the order of the south and west pins above
+budgets           the bank partition's port budgets
+================= ===================================================
