@@ -9,7 +9,7 @@ module pag_bank_tb;
   localparam longint PACKET_MAX = (64'd1 << 23) - 1;
   localparam longint COUNT_MAX = (64'd1 << 24) - 1;
 
-  logic        clk = 1'b0;
+  logic        clk;
   logic        rst_n;
   logic        req_epoch;
   logic        req_cm0_valid;
@@ -49,6 +49,7 @@ module pag_bank_tb;
   logic        rsp_swept;
   logic [1:0]  scan_out;
 
+  initial clk = 1'b0;
   always #1 clk = ~clk;
 
   pag_bank #(
@@ -119,6 +120,7 @@ module pag_bank_tb;
   int          cycle;
   int          errors;
   int          checks;
+  int          drained;
   int          random_state;
   bit          epoch;
 
@@ -164,6 +166,7 @@ module pag_bank_tb;
     end
     if (expect_dr[slot]) begin
       checks++;
+      drained += int'(expect_dr_valid[slot]);
       if (rsp_dr_valid != expect_dr_valid[slot]) begin
         fail($sformatf("drain valid %0d, expected %0d", rsp_dr_valid, expect_dr_valid[slot]));
       end else if (rsp_dr_valid && ((rsp_dr_key != expect_dr_key[slot])
@@ -198,8 +201,8 @@ module pag_bank_tb;
   endtask
 
   // Launch count-min updates; lane 1 merges into lane 0 on the same counter
-  task automatic launch_counters(bit valid0, int row0, int index0, int bytes0,
-                                 bit valid1, int row1, int index1, int bytes1);
+  task automatic launch_counters(bit valid0, int row0, int index0, longint bytes0,
+                                 bit valid1, int row1, int index1, longint bytes1);
     int  macro0;
     int  macro1;
     bit  merged;
@@ -262,7 +265,7 @@ module pag_bank_tb;
   endfunction
 
   // Answer a lookup from the reference table and apply its hit
-  function automatic logic [1:0] model_lookup(logic [95:0] key, int set, int bytes, int packets);
+  function automatic logic [1:0] model_lookup(logic [95:0] key, int set, longint bytes, longint packets);
     int free;
 
     free = 0;
@@ -282,8 +285,8 @@ module pag_bank_tb;
   endfunction
 
   // Launch lookups; lane 1 merges into lane 0 on the same key
-  task automatic launch_lookups(bit valid0, logic [95:0] key0, int set0, int bytes0,
-                                bit valid1, logic [95:0] key1, int set1, int bytes1);
+  task automatic launch_lookups(bit valid0, logic [95:0] key0, int set0, longint bytes0,
+                                bit valid1, logic [95:0] key1, int set1, longint bytes1);
     bit merged;
     int due;
 
@@ -318,22 +321,25 @@ module pag_bank_tb;
 
   // Launch an insert and keep the ports quiet around it
   task automatic insert(logic [95:0] key, int set);
-    bit present;
+    int slot;
+    int target;
 
-    present = 1'b0;
-    for (int way = 0; way < WAYS; way++) begin
-      if (slot_valid[slot_of(set, way)] && (slot_key[slot_of(set, way)] == key)) begin
-        present = 1'b1;
+    target = -1;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      slot = slot_of(set, way);
+      if (!slot_valid[slot]) begin
+        target = slot;
       end
     end
-    if (!present) begin
-      for (int way = 0; way < WAYS; way++) begin
-        if (!slot_valid[slot_of(set, way)]) begin
-          slot_valid[slot_of(set, way)] = 1'b1;
-          slot_key[slot_of(set, way)] = key;
-          break;
-        end
+    for (int way = 0; way < WAYS; way++) begin
+      slot = slot_of(set, way);
+      if (slot_valid[slot] && (slot_key[slot] == key)) begin
+        target = -1;
       end
+    end
+    if (target >= 0) begin
+      slot_valid[target] = 1'b1;
+      slot_key[target] = key;
     end
     tick();
     req_tb_op = pag_pkg::TABLE_INSERT;
@@ -342,9 +348,11 @@ module pag_bank_tb;
     idle(3);
   endtask
 
-  // Drain every word of both key macros and check each slot
+  // Drain every word, alternating the key macros, and check each slot
   task automatic drain_all();
-    for (int word = 0; word < 128; word++) begin
+    for (int step = 0; step < 128; step++) begin
+      int word;
+      word = (step % 2) * 64 + step / 2;
       tick();
       req_tb_op = pag_pkg::TABLE_DRAIN;
       req_tb_set = 8'(word);
@@ -365,6 +373,8 @@ module pag_bank_tb;
       tick();
     end
     idle(8);
+    $display("[tb] drained 256 slots, %0d of them valid", drained);
+    drained = 0;
   endtask
 
   function automatic logic [95:0] make_key(int number);
@@ -379,6 +389,8 @@ module pag_bank_tb;
   int          ready_cycle;
   int          release_cycle;
   int          swept_wait;
+  int          scrub2;
+  int          scrub3;
   longint      preload_bytes;
   logic [63:0] stored;
   logic [95:0] keys [8];
@@ -402,8 +414,10 @@ module pag_bank_tb;
       slot_count[slot] = 0;
     end
     for (int slot = 0; slot < 16; slot++) begin
-      expect_cm[slot] = '{1'b0, 1'b0};
-      expect_ex[slot] = '{1'b0, 1'b0};
+      for (int lane = 0; lane < 2; lane++) begin
+        expect_cm[slot][lane] = 1'b0;
+        expect_ex[slot][lane] = 1'b0;
+      end
       expect_dr[slot] = 1'b0;
     end
     $display("[tb] EXACT_WAYS %0d, seed %0d", WAYS, random_state);
@@ -426,6 +440,38 @@ module pag_bank_tb;
     end
     if (!rsp_swept) begin
       fail("rsp_swept low after the sweep");
+    end
+
+    // Break the hub's rules on request, so the assertions must stop the run
+    if ($test$plusargs("clash")) begin
+      $display("[tb] sending both lanes to one count-min macro");
+      tick();
+      req_cm0_valid = 1'b1;
+      req_cm0_index = 8'd1;
+      req_cm1_valid = 1'b1;
+      req_cm1_index = 8'd2;
+      req_cm0_row = 2'd0;
+      req_cm1_row = 2'd0;
+      idle(4);
+    end
+    if ($test$plusargs("key_clash")) begin
+      $display("[tb] sending a lookup and an insert to one key macro");
+      tick();
+      req_ex0_valid = 1'b1;
+      req_ex0_set = 8'd0;
+      req_tb_op = pag_pkg::TABLE_INSERT;
+      req_tb_set = 8'd0;
+      idle(4);
+    end
+    if ($test$plusargs("insert_burst")) begin
+      $display("[tb] sending two inserts one cycle apart");
+      tick();
+      req_tb_op = pag_pkg::TABLE_INSERT;
+      req_tb_set = 8'd0;
+      tick();
+      req_tb_op = pag_pkg::TABLE_INSERT;
+      req_tb_set = 8'd1;
+      idle(4);
     end
 
     // Same counter at distances 1, 2 and 3 on one lane and across lanes
@@ -488,14 +534,23 @@ module pag_bank_tb;
       fail($sformatf("saturated counter word %h", stored));
     end
 
-    // Flip the epoch once swept and check stale words read zero
-    $display("[tb] epoch change");
+    // Give every word of macros 2 and 3 an old-epoch count
+    $display("[tb] epoch change with scrubs in flight");
+    for (int index = 0; index < 128; index++) begin
+      tick();
+      launch_counters(1'b1, 1, 128 + index, 1000, 1'b1, 1, index, 2000);
+    end
+    idle(8);
     swept_wait = 0;
     while (!rsp_swept && (swept_wait < 400)) begin
       tick();
       swept_wait++;
     end
+
+    // Flip the epoch with updates one and two cycles behind a scrub of their word
     tick();
+    scrub3 = int'(dut.u_counters.g_macro[3].scrub_address);
+    scrub2 = int'(dut.u_counters.g_macro[2].scrub_address);
     epoch = !epoch;
     req_epoch = epoch;
     for (int macro = 0; macro < 8; macro++) begin
@@ -504,12 +559,11 @@ module pag_bank_tb;
         cm_packets_model[macro][index] = 0;
       end
     end
+    launch_counters(1'b1, 1, 128 + scrub3, 1234, 1'b1, 1, (scrub2 + 127) % 128, 4321);
     idle(4);
     if (rsp_swept) begin
       fail("rsp_swept stayed high after the epoch change");
     end
-    tick();
-    launch_counters(1'b1, 1, 128 + 77, 1234, 1'b1, 1, 10, 4321);
     swept_wait = 0;
     while (!rsp_swept && (swept_wait < 400)) begin
       tick();
@@ -599,6 +653,17 @@ module pag_bank_tb;
     tick();
     launch_lookups(1'b1, keys[0], set_a, 60000, 1'b0, '0, 0, 0);
     idle(8);
+
+    // Spread more keys over both macros and hit each once
+    for (int number = 0; number < 24; number++) begin
+      insert(make_key(100 + number), (number * 37) % (256 / WAYS));
+    end
+    idle(2);
+    for (int number = 0; number < 24; number++) begin
+      tick();
+      launch_lookups(1'b1, make_key(100 + number), (number * 37) % (256 / WAYS), 200 + number, 1'b0, '0, 0, 0);
+    end
+    idle(6);
 
     // Drain the table, then drain it again empty
     $display("[tb] drain");

@@ -1,0 +1,31 @@
+// Register file 32x46 simulation model
+
+module fakeregfile_32x46 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [4:0]  raddr_in,
+  output logic [45:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [4:0]  waddr_in,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in
+);
+
+  logic [45:0] memory [32];
+
+  // Read on the rising edge, hold otherwise
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  // Write the masked bits on the rising edge
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
