@@ -123,7 +123,7 @@ Port                    Dir   Width Description
 ``req_tb_key``          in    96    insert: key
 ``req_tb_set``          in    8     insert: set; drain: key macro in bit 6, word in 5:0
 ``rsp_cmL_bytes``       out   40    byte count after the update (lane 1 merged: lane 0's)
-``rsp_exL_answer``      out   2     0 absent with a free way, 1 hit, 2 set full
+``rsp_exL_answer``      out   2     0 absent, 1 hit, 2 set full (lane 1 merged: lane 0's)
 ``rsp_dr_valid``        out   1     the drained slot is valid
 ``rsp_dr_key``          out   96    drained slot key
 ``rsp_dr_sum``          out   40    drained slot SUM

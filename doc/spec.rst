@@ -423,12 +423,15 @@ written is never copied.
 Software writes the whole set again, or only the changed registers, and
 then ``APPLY`` again.
 The core runs with the active settings, never with the shadows.
+The default interval is the minimum, so that after power-on the first
+interval end, at which the programmed settings take effect, comes after
+8,192 cycles.
 
 =========== =============================================== ===================================
 Setting     Default                                         Notes
 =========== =============================================== ===================================
 threshold   ``0x00_0010_0000``                              bytes, compared with the estimate
-interval    ``0x0010_0000``                                 cycles of ``clk``, at least 8,192
+interval    ``0x0000_2000``                                 cycles of ``clk``, at least 8,192
 seed        ``0x03707344_13198A2E_85A308D3_243F6A88``       ``{SEED3, SEED2, SEED1, SEED0}``
 =========== =============================================== ===================================
 

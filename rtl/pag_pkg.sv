@@ -39,11 +39,8 @@ package pag_pkg;
 
   // setting defaults
   localparam logic [39:0] DEFAULT_THRESHOLD = 40'h00_0010_0000;
-  localparam logic [31:0] DEFAULT_INTERVAL = 32'h0010_0000;
+  localparam logic [31:0] DEFAULT_INTERVAL = 32'h0000_2000;
   localparam logic [127:0] DEFAULT_SEED = 128'h03707344_13198A2E_85A308D3_243F6A88;
   localparam logic [31:0] MIN_INTERVAL = 32'd8192;
-
-  // sweep length in cycles
-  localparam int SWEEP_CYCLES = 128;
 
 endpackage

@@ -1,0 +1,91 @@
+// Delay-line write side of one lane
+
+module pag_hub_writer
+  import pag_pkg::*;
+#(
+  parameter int TAG_BITS = 24
+) (
+  input  logic                          clk,
+  input  logic                          reset_n,
+
+  input  logic                          record_valid,
+  input  logic [RECORD_BITS-1:0]        record,
+  input  logic [1:0]                    record_home,
+  input  logic [7:0]                    record_set,
+  input  logic [7:0]                    interval,
+
+  input  logic                          drain_write,
+  input  logic [KEY_BITS-1:0]           drain_key,
+  input  logic [SUM_BITS-1:0]           drain_sum,
+  input  logic [COUNT_BITS-1:0]         drain_count,
+
+  input  logic                          marker_write,
+  input  logic [31:0]                   marker_interval,
+
+  output logic [5:0]                    write_pointer,
+  output logic [4:0]                    record_entry,
+
+  output logic                          line_write_enable,
+  output logic [4:0]                    line_write_address,
+  output logic [RECORD_BITS+TAG_BITS-1:0] line_write_data,
+
+  output logic                          allocate,
+  output logic                          allocate_arrived
+);
+
+  // entry kinds in the tag
+  localparam logic [1:0] KIND_RECORD = 2'd0;
+  localparam logic [1:0] KIND_DRAINED = 2'd1;
+  localparam logic [1:0] KIND_MARKER = 2'd2;
+
+  localparam logic [SUM_BITS-1:0] SUM_MAX = '1;
+  localparam logic [COUNT_BITS-1:0] COUNT_MAX = '1;
+
+  logic [RECORD_BITS-1:0] payload;
+  logic [1:0]             kind;
+  logic [1:0]             home;
+  logic [7:0]             set;
+  logic [7:0]             tag_interval;
+  logic                   saturated;
+
+  // Pick the one source that writes in this cycle
+  always_comb begin
+    payload = record;
+    kind = KIND_RECORD;
+    home = record_home;
+    set = record_set;
+    tag_interval = interval;
+    saturated = 1'b0;
+    if (marker_write) begin
+      payload = {{(RECORD_BITS-32){1'b0}}, marker_interval};
+      kind = KIND_MARKER;
+      tag_interval = marker_interval[7:0];
+    end else if (drain_write) begin
+      payload = {drain_sum, drain_count, drain_key};
+      kind = KIND_DRAINED;
+      saturated = (drain_sum == SUM_MAX) | (drain_count == COUNT_MAX);
+    end
+  end
+
+  assign line_write_enable = record_valid | drain_write | marker_write;
+  assign line_write_address = write_pointer[4:0];
+  assign line_write_data = {{(TAG_BITS-21){1'b0}}, saturated, tag_interval, set, home, kind, payload};
+
+  assign record_entry = write_pointer[4:0];
+  assign allocate = line_write_enable;
+  assign allocate_arrived = ~record_valid;
+
+  // Advance the write pointer
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+    end else if (line_write_enable) begin
+      write_pointer <= write_pointer + 6'd1;
+    end
+  end
+
+  // Check that the sources never meet
+  writer_one_source: assert property (@(posedge clk) disable iff (!reset_n)
+    (32'(record_valid) + 32'(drain_write) + 32'(marker_write)) <= 32'd1);
+
+endmodule
