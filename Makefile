@@ -1,0 +1,119 @@
+# Polybasite-PAG implementation flow
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: FORCE ci help
+
+THREADS ?= 8
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+MAX_SLVT_PCT ?= 35
+
+# Yosys's abc wants a terminal type and a short temporary path
+export TERM ?= xterm
+export TMPDIR := /tmp
+
+help:
+	@echo "Targets: synth-bank floorplan-bank pdn-bank scan-bank global-place-bank place-bank"
+	@echo "         report-bank image-bank views-bank ci-bank ci"
+
+# Write a hash of the inputs. The file changes only when they do, so a stage
+# reruns on changed content, never on a newer date alone.
+# $(call stamp,file,inputs,settings)
+define stamp
+@mkdir -p $(dir $1)
+@{ sha256sum $2; echo '$3'; } > $1.new
+@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
+endef
+
+# Run one stage into its log and note how long it took
+# $(call run_stage,level,folder,stage,command)
+define run_stage
+@mkdir -p $2/logs $2/reports
+@echo "$1: $3 started"
+@start=$$(date +%s); \
+if ! $4 > $2/logs/$3.log 2>&1; then \
+  grep -v STA-1212 $2/logs/$3.log | tail -n 25; \
+  echo "$1: $3 failed, see $2/logs/$3.log"; exit 1; \
+fi; \
+seconds=$$(( $$(date +%s) - start )); \
+echo "$$(date -u +%FT%TZ) $3 $$seconds s" >> $2/logs/times.txt; \
+echo "$1: $3 took $$seconds s"
+endef
+
+# OpenROAD session for one stage of one level
+# $(call openroad,level,folder,script,sdc,extra environment)
+openroad = env LEVEL=$1 OUT_DIR=$2 SDC_FILE=$4 THREADS=$(THREADS) $5 $(OPENROAD) -no_init -exit flow/lib/$3.tcl
+
+SESSION := flow/lib/platform.tcl flow/lib/stage.tcl
+
+# Stages of one level, each restarting when its inputs change
+# $(call level_flow,level,folder,rtl files,sdc)
+define level_flow
+$(2)/stamps/synth: $(3) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl FORCE
+	$$(call stamp,$$@,$(3) flow/lib/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl,$(3))
+
+$(2)/synth.v: $(2)/stamps/synth
+	$$(call run_stage,$(1),$(2),synth,env LEVEL=$(1) OUT_DIR=$(2) RTL_FILES='$(3)' $(YOSYS) -c flow/lib/synth.tcl)
+	set -o pipefail; $(PYTHON) scripts/count_cells.py $(2)/synth.v | tee $(2)/reports/synth_cells.txt
+
+$(2)/stamps/floorplan: $(2)/synth.v $(4) FORCE
+	$$(call stamp,$$@,$(2)/synth.v $(4) $(SESSION) flow/$(1)/setup.tcl flow/lib/floorplan.tcl flow/lib/floorplan_procs.tcl flow/$(1)/floorplan.tcl)
+
+$(2)/floorplan.odb: $(2)/stamps/floorplan
+	$$(call run_stage,$(1),$(2),floorplan,$$(call openroad,$(1),$(2),floorplan,$(4)))
+
+$(2)/stamps/pdn: $(2)/floorplan.odb FORCE
+	$$(call stamp,$$@,$(2)/floorplan.odb $(SESSION) flow/$(1)/setup.tcl flow/lib/pdn.tcl)
+
+$(2)/pdn.odb: $(2)/stamps/pdn
+	$$(call run_stage,$(1),$(2),pdn,$$(call openroad,$(1),$(2),pdn,$(4)))
+
+$(2)/stamps/scan: $(2)/pdn.odb FORCE
+	$$(call stamp,$$@,$(2)/pdn.odb $(SESSION) flow/$(1)/setup.tcl flow/lib/scan.tcl)
+
+$(2)/scan.odb: $(2)/stamps/scan
+	$$(call run_stage,$(1),$(2),scan,$$(call openroad,$(1),$(2),scan,$(4)))
+
+$(2)/stamps/global_place: $(2)/scan.odb $(4) FORCE
+	$$(call stamp,$$@,$(2)/scan.odb $(4) $(SESSION) flow/$(1)/setup.tcl flow/lib/global_place.tcl)
+
+$(2)/global_place.odb: $(2)/stamps/global_place
+	$$(call run_stage,$(1),$(2),global_place,$$(call openroad,$(1),$(2),global_place,$(4)))
+
+$(2)/stamps/place: $(2)/global_place.odb $(4) FORCE
+	$$(call stamp,$$@,$(2)/global_place.odb $(4) $(SESSION) flow/$(1)/setup.tcl flow/lib/place.tcl)
+
+$(2)/placed.odb: $(2)/stamps/place
+	$$(call run_stage,$(1),$(2),place,$$(call openroad,$(1),$(2),place,$(4)))
+
+$(2)/stamps/report: $(2)/placed.odb $(4) FORCE
+	$$(call stamp,$$@,$(2)/placed.odb $(4) $(SESSION) flow/$(1)/setup.tcl flow/lib/report.tcl scripts/count_cells.py,$(MAX_SLVT_PCT))
+
+$(2)/reports/summary.txt: $(2)/stamps/report
+	$$(call run_stage,$(1),$(2),report,$$(call openroad,$(1),$(2),report,$(4),STAGE=placed))
+	set -o pipefail; $(PYTHON) scripts/count_cells.py --max-slvt $(MAX_SLVT_PCT) $(2)/synth.v $(2)/placed.v | tee $(2)/reports/cells.txt
+
+$(2)/placed.png: $(2)/placed.odb flow/lib/layout_image.py
+	$(PYTHON) flow/lib/layout_image.py $(2)/placed.def $$@
+
+$(2)/stamps/views: $(2)/placed.odb $(4) FORCE
+	$$(call stamp,$$@,$(2)/placed.odb $(4) $(SESSION) flow/$(1)/setup.tcl flow/lib/views.tcl)
+
+$(2)/views/$(1).lef: $(2)/stamps/views
+	$$(call run_stage,$(1),$(2),views_lef,$$(call openroad,$(1),$(2),views,$(4),VIEW=lef))
+
+$(2)/views/$(1)_%.lib: $(2)/stamps/views
+	$$(call run_stage,$(1),$(2),views_$$*,$$(call openroad,$(1),$(2),views,$(4),VIEW=$$*))
+endef
+
+include $(wildcard flow/*/rules.mk)
+
+# Run the project's CI steps where they are listed, else the bank's checks
+ifneq ($(wildcard flow/ci.mk),)
+include flow/ci.mk
+else
+ci: ci-bank
+endif

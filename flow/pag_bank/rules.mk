@@ -1,0 +1,26 @@
+# Bank partition targets
+
+BANK_DIR ?= build/pag_bank
+BANK_RTL ?= rtl/pag_pkg.sv rtl/pag_clock_gate.sv rtl/pag_ram_128x64.sv rtl/pag_ram_64x256.sv \
+  $(sort $(wildcard rtl/pag_bank*.sv))
+BANK_SDC ?= constraints/pag_bank_func.sdc
+
+$(eval $(call level_flow,pag_bank,$(BANK_DIR),$(BANK_RTL),$(BANK_SDC)))
+
+.PHONY: synth-bank floorplan-bank pdn-bank scan-bank global-place-bank place-bank
+.PHONY: report-bank image-bank views-bank ci-bank
+
+synth-bank: $(BANK_DIR)/synth.v
+floorplan-bank: $(BANK_DIR)/floorplan.odb
+pdn-bank: $(BANK_DIR)/pdn.odb
+scan-bank: $(BANK_DIR)/scan.odb
+global-place-bank: $(BANK_DIR)/global_place.odb
+place-bank: $(BANK_DIR)/placed.odb
+report-bank: $(BANK_DIR)/reports/summary.txt
+image-bank: $(BANK_DIR)/placed.png
+views-bank: $(BANK_DIR)/views/pag_bank.lef $(BANK_DIR)/views/pag_bank_ss.lib $(BANK_DIR)/views/pag_bank_ff.lib
+
+# Check the globally placed bank; the checks run every time
+ci-bank: $(BANK_DIR)/global_place.odb
+	$(call run_stage,pag_bank,$(BANK_DIR),ci_check,$(call openroad,pag_bank,$(BANK_DIR),ci_check,$(BANK_SDC),STAGE=global_place))
+

@@ -1,0 +1,54 @@
+# Bank partition settings
+
+set cfg(top) pag_bank
+set cfg(macros) {fakeregfile_128x64 fakeram7_64x256}
+set cfg(clock_period) 941
+
+# Map flops, ties and buffers to LVT and logic to all three flavours.
+# ABC then takes SLVT only where a path needs it, well under 35 % of cells.
+set cfg(vts) {LVT RVT SLVT}
+set cfg(flop_vt) LVT
+
+# DFFHQx4 and the other flops without a scan twin are barred, so that
+# every flop can be swapped for an SDFH later.
+set cfg(dont_use) {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
+}
+
+# Die and core in microns. The width is an odd multiple of half an M5
+# pitch, so that a copy mirrored about its y axis keeps its M5 pins on track.
+# The outline is sized for 52 % utilization after routing, from the first
+# placed run (runs/pag_bank-02-outline.rst).
+set cfg(die_area) {0 0 204.024 83.04}
+set cfg(core_area) {0.54 0.54 203.484 82.35}
+set cfg(site) asap7sc7p5t
+
+# Macros, taps and pins
+set cfg(macro_halo_x) 1.0
+set cfg(macro_halo_y) 1.08
+set cfg(ram_channel) 11.0
+set cfg(regfile_channel) 7.0
+set cfg(tap_cell) TAPCELL_ASAP7_75t_R
+set cfg(tap_distance) 25
+set cfg(pin_layer) M5
+set cfg(pin_step) 0.096
+
+# Power grid
+set cfg(pdn_pin_layer) M6
+set cfg(pdn_pitch) 5.4
+
+# Scan
+set cfg(scan_enable_port) scan_en
+set cfg(repair_free_ports) {scan_en}
+
+# Placement
+set cfg(place_density) 0.60
+set cfg(place_pad) 1
+set cfg(tie_cells) {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
+set cfg(tie_separation) 0.5
+set cfg(setup_margin) 0
+
+# Routing
+set cfg(route_layers) M2-M6
+set cfg(route_adjustment) 0.25
