@@ -129,7 +129,7 @@ def keys_full_set(folder, count=6):
         lines.append(hex_line((answer1, 4), (answer2, 4), *place, (pm.hash48(key), 48), (key, 96)))
     write_case(folder, "keys_full_set.hex",
                "{answer1[3:0], answer2[3:0], way[3:0], key_macro[3:0], word[7:0], half[3:0], h[47:0], key[95:0]}",
-               [f"Every key has home bank {target[0]} and set {target[1]:#04x} with two ways.",
+               [f"Every key has home bank {target[0]} and set {target[1]:#04x} with {pm.EXACT_WAYS} way(s).",
                 "The answers are those of two passes over the keys with a threshold of zero, each record "
                 "leaving before the next lookup (0 absent, 1 hit, 2 set full).",
                 "The slot place is all ones for a key that is never inserted."], lines)

@@ -2,13 +2,25 @@
 # Polybasite-PAG reference model
 
 import argparse
+import pathlib
 import random
+import re
 import sys
 from collections import Counter, namedtuple
 from dataclasses import dataclass
 
+
+def package_ways():
+    # Take the ways from the RTL's package, so the model and the cases follow it
+    package = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "pag_pkg.sv"
+    found = re.search(r"localparam int EXACT_WAYS = (\d+);", package.read_text())
+    if not found:
+        raise SystemExit(f"EXACT_WAYS not found in {package}")
+    return int(found[1])
+
+
 # package constants
-EXACT_WAYS = 2
+EXACT_WAYS = package_ways()
 SET_BITS = {1: 8, 2: 7, 4: 6}
 DEFAULT_SEED = 0x03707344_13198A2E_85A308D3_243F6A88
 DEFAULT_THRESHOLD = 0x00_0010_0000

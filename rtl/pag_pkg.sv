@@ -3,7 +3,7 @@
 package pag_pkg;
 
   // exact-table ways of every bank
-  localparam int EXACT_WAYS = 2;
+  localparam int EXACT_WAYS = 1;
   localparam int SET_BITS = (EXACT_WAYS == 1) ? 8 : (EXACT_WAYS == 2) ? 7 : 6;
 
   // field widths

@@ -137,14 +137,15 @@ def test_exact_table():
     expected1 = [value >> 168 for value in rows]
     expected2 = [(value >> 164) & 0xF for value in rows]
     model = pm.Aggregator(threshold=0)
-    assert [model.accept((0, k, 50))[0].answer for k in keys] == expected1 == [0, 0, 2, 2, 2, 2]
+    ways = pm.EXACT_WAYS
+    assert [model.accept((0, k, 50))[0].answer for k in keys] == expected1 == [0] * ways + [2] * (6 - ways)
     second = [model.accept((0, k, 60))[0] for k in keys]
-    assert [o.answer for o in second] == expected2 == [1, 1, 2, 2, 2, 2]
-    assert not any(o.absorbed for o in second[2:]) and all(o.flags() & pm.FLAG_SET_FULL for o in second[2:])
+    assert [o.answer for o in second] == expected2 == [1] * ways + [2] * (6 - ways)
+    assert not any(o.absorbed for o in second[ways:]) and all(o.flags() & pm.FLAG_SET_FULL for o in second[ways:])
 
     # drain and clear
     drained = model.end_interval()
-    assert [(d.key, d.sum, d.count) for d in drained] == [(keys[0], 60, 1), (keys[1], 60, 1)]
+    assert [(d.key, d.sum, d.count) for d in drained] == [(key, 60, 1) for key in keys[:ways]]
     assert model.table == {} and model.accept((0, keys[0], 1))[0].answer == pm.ABSENT
     assert not model.check(), model.check()
 
