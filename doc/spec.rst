@@ -65,9 +65,11 @@ both together       ``clk``      both low for 2 ``clk`` cycles    also the activ
 
 ``rst_n`` is registered once at the top, and each bank registers it again at
 its own ``rst_n`` port.
-While the core is in reset, and while the banks run their initialization
-sweep after it, ``in0_ready`` and ``in1_ready`` stay low and
-``out0_valid`` and ``out1_valid`` stay low.
+From the first rising edge of ``clk`` at which ``rst_n`` is low, and
+while the banks run their initialization sweep after the reset,
+``in0_ready``, ``in1_ready``, ``out0_valid`` and ``out1_valid`` are low.
+These four registers take the pin itself, one edge ahead of the rest of
+the core.
 Records that were in flight when ``rst_n`` was asserted are lost, and the
 interval count, the epoch and the exact table restart from zero.
 The AXI slave keeps running through a core reset, so you can read and write

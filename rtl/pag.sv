@@ -347,6 +347,7 @@ module pag
     ) u_ingress (
       .clk           (clk),
       .reset_n       (core_reset_n),
+      .port_reset_n  (rst_n),
       .scan_en       (scan_en),
       .in_valid      (in_valid[l]),
       .in_ready      (in_ready[l]),
@@ -462,6 +463,7 @@ module pag
     ) u_egress (
       .clk              (clk),
       .reset_n          (core_reset_n),
+      .port_reset_n     (rst_n),
       .scan_en          (scan_en),
       .write_pointer    (write_pointer),
       .read_entry       (line_read_address),

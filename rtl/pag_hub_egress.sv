@@ -7,6 +7,7 @@ module pag_hub_egress
 ) (
   input  logic                            clk,
   input  logic                            reset_n,
+  input  logic                            port_reset_n,
   input  logic                            scan_en,
 
   input  logic [5:0]                      write_pointer,
@@ -164,8 +165,10 @@ module pag_hub_egress
     spare_data <= word;
   end
 
+  // Drop valid at the first edge of a core reset, from the pin itself,
+  // because the core's own reset register acts one edge later
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !port_reset_n) begin
       out_valid <= 1'b0;
       spare_valid <= 1'b0;
     end else begin

@@ -8,6 +8,7 @@ module pag_hub_ingress
 ) (
   input  logic                   clk,
   input  logic                   reset_n,
+  input  logic                   port_reset_n,
   input  logic                   scan_en,
 
   input  logic                   in_valid,
@@ -178,8 +179,10 @@ module pag_hub_ingress
   assign room_if_idle = (used_base <= USED_LAST) & (skid_base <= SKID_LAST);
   assign ready_next = open & banks_ready & ~owed_next & (in_valid & in_ready ? room_if_accept : room_if_idle);
 
+  // Drop ready at the first edge of a core reset, from the pin itself,
+  // because the core's own reset register acts one edge later
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !port_reset_n) begin
       in_ready <= 1'b0;
     end else begin
       in_ready <= ready_next;
