@@ -91,7 +91,7 @@ A fix marked open is not yet in the specification.
      - The drain starts once the bank pipelines and insert registers are
        idle, and drained slots leave on any lane with room. S2 completes
        the marking of intervals.
-     - test=drains
+     - test=interval
    * - R9
      - A 205 x 86 um partition at 52 % leaves 47 um2 for taps and growth,
        against 56 um2 of taps and 256 to 768 um2 of scan, hold and repair

@@ -136,7 +136,8 @@ afterwards.
 cannot be read back, so keep your own record of what you applied and
 never write a shadow between steps 2 and 3 unless you mean to start over.
 An apply waits for the next interval end, which at the default interval of
-1,048,576 cycles can take up to about 987 us.
+8,192 cycles comes within about 8 us, and within one programmed interval
+length after that.
 The interval length is counted in cycles of ``clk``, and any value below
 8,192 acts as 8,192.
 
