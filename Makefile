@@ -18,6 +18,8 @@ export TMPDIR := /tmp
 help:
 	@echo "Targets: synth-bank floorplan-bank pdn-bank scan-bank global-place-bank place-bank"
 	@echo "         report-bank image-bank views-bank ci-bank ci"
+	@echo "         stitch-bank cts-bank clock-report-bank global-route-bank route-bank fill-bank"
+	@echo "         gds-bank final-views-bank final-image-bank"
 
 # Write a hash of the inputs. The file changes only when they do, so a stage
 # reruns on changed content, never on a newer date alone.
@@ -48,6 +50,7 @@ endef
 openroad = env LEVEL=$1 OUT_DIR=$2 SDC_FILE=$4 THREADS=$(THREADS) $5 $(OPENROAD) -no_init -exit flow/lib/$3.tcl
 
 SESSION := flow/lib/platform.tcl flow/lib/stage.tcl
+BACKEND := $(SESSION) flow/lib/backend.tcl
 
 # Stages of one level, each restarting when its inputs change
 # $(call level_flow,level,folder,rtl files,sdc)
@@ -107,6 +110,57 @@ $(2)/views/$(1).lef: $(2)/stamps/views
 
 $(2)/views/$(1)_%.lib: $(2)/stamps/views
 	$$(call run_stage,$(1),$(2),views_$$*,$$(call openroad,$(1),$(2),views,$(4),VIEW=$$*))
+
+# Back end: scan chains, clock tree, routes, fill and stream
+$(2)/stamps/scan_stitch: $(2)/placed.odb FORCE
+	$$(call stamp,$$@,$(2)/placed.odb $(SESSION) flow/$(1)/setup.tcl flow/lib/scan_stitch.tcl)
+
+$(2)/scan_stitch.odb: $(2)/stamps/scan_stitch
+	$$(call run_stage,$(1),$(2),scan_stitch,$$(call openroad,$(1),$(2),scan_stitch,$(4)))
+
+$(2)/stamps/cts: $(2)/scan_stitch.odb $(4) FORCE
+	$$(call stamp,$$@,$(2)/scan_stitch.odb $(4) $(BACKEND) flow/$(1)/clock.tcl flow/lib/cts.tcl)
+
+$(2)/cts.odb: $(2)/stamps/cts
+	$$(call run_stage,$(1),$(2),cts,$$(call openroad,$(1),$(2),cts,$(4)))
+
+$(2)/stamps/global_route: $(2)/cts.odb $(4) FORCE
+	$$(call stamp,$$@,$(2)/cts.odb $(4) $(BACKEND) flow/$(1)/clock.tcl flow/lib/global_route.tcl)
+
+$(2)/global_route.odb: $(2)/stamps/global_route
+	$$(call run_stage,$(1),$(2),global_route,$$(call openroad,$(1),$(2),global_route,$(4)))
+
+$(2)/stamps/route: $(2)/global_route.odb FORCE
+	$$(call stamp,$$@,$(2)/global_route.odb $(BACKEND) flow/$(1)/clock.tcl flow/lib/route.tcl)
+
+$(2)/routed.odb: $(2)/stamps/route
+	$$(call run_stage,$(1),$(2),route,$$(call openroad,$(1),$(2),route,$(4)))
+
+$(2)/stamps/fill: $(2)/routed.odb FORCE
+	$$(call stamp,$$@,$(2)/routed.odb $(BACKEND) flow/$(1)/clock.tcl flow/lib/fill.tcl)
+
+$(2)/final.odb: $(2)/stamps/fill
+	$$(call run_stage,$(1),$(2),fill,$$(call openroad,$(1),$(2),fill,$(4)))
+
+$(2)/stamps/gds: $(2)/final.odb FORCE
+	$$(call stamp,$$@,$(2)/final.odb flow/lib/platform.tcl flow/$(1)/setup.tcl flow/lib/stream_gds.py)
+
+$(2)/final.gds: $(2)/stamps/gds
+	$$(call run_stage,$(1),$(2),gds,env LEVEL=$(1) $(PYTHON) flow/lib/stream_gds.py $(2)/final.def $$@)
+
+$(2)/stamps/clock_report: $(2)/cts.odb $(4) FORCE
+	$$(call stamp,$$@,$(2)/cts.odb $(4) $(SESSION) flow/lib/clock_report.tcl)
+
+$(2)/reports/clock_%.txt: $(2)/stamps/clock_report
+	$$(call run_stage,$(1),$(2),clock_report_$$*,$$(call openroad,$(1),$(2),clock_report,$(4),CORNER=$$* STAGE=cts))
+
+# Views of the routed level, in the same files as those of the placed one
+$(2)/stamps/final_views: $(2)/final.odb $(4) FORCE
+	$$(call stamp,$$@,$(2)/final.odb $(4) $(SESSION) flow/$(1)/setup.tcl flow/lib/final_views.tcl)
+
+$(2)/stamps/final_view_%: $(2)/stamps/final_views
+	$$(call run_stage,$(1),$(2),final_views_$$*,$$(call openroad,$(1),$(2),final_views,$(4),VIEW=$$*))
+	touch $$@
 endef
 
 include $(wildcard flow/*/rules.mk)

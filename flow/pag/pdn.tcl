@@ -1,0 +1,55 @@
+# Top-level power grid stage
+
+source flow/lib/stage.tcl
+
+load_libraries ss
+load_stage floorplan
+
+# Connect supply pins
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Give M8 and M9 a resistance, which the platform leaves out and the grid check needs
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Build the hub's rails and straps up to M6 as in the banks, then M7 to M9
+# over the whole die, with pins on M9. Straps stop at the banks' obstructions
+# up to M6.
+define_pdn_grid -name core -voltage_domains CORE -pins $cfg(pdn_pin_layer)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $cfg(pdn_pitch) -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $cfg(pdn_pitch) -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $cfg(m7_pitch) -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $cfg(upper_pitch) -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $cfg(upper_pitch) -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the V6 and V8 cuts out, since pdngen's default arrays break the
+# deck's via spacing on them
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the banks' M6 supply pins to the M7 straps
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells pag_bank -orient {R0 MY} \
+  -halo [lrepeat 4 $cfg(macro_halo_x)]
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
+
+# Join the delay-line macros' M4 supply pins to the M5 straps
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 -orient {R0 MY} \
+  -halo [lrepeat 4 $cfg(macro_halo_x)]
+add_pdn_connect -grid regfiles -layers {M4 M5}
+
+pdngen
+
+# Check both nets
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $out/reports/pdn_$net.rpt
+}
+save_stage pdn

@@ -1,0 +1,110 @@
+# Top-level settings
+
+set cfg(top) pag
+set cfg(macros) {fakeregfile_32x46}
+set cfg(clock_period) 941
+
+# Read the banks as a hardened block, from the views of their own run. The
+# flow's macro procs know only the kit's macros and take no corner, so they
+# are wrapped here. The view's corner is the caller's variable corner
+# (load_libraries and load_corners have one), else SS.
+set cfg(blocks) {pag_bank}
+set cfg(block_views) build/pag_bank/views
+if {[info commands kit_macro_lefs] eq ""} {
+  rename macro_lefs kit_macro_lefs
+  rename macro_libs kit_macro_libs
+}
+proc macro_lefs {macros} {
+  set lefs [kit_macro_lefs $macros]
+  foreach block $::cfg(blocks) {
+    lappend lefs $::cfg(block_views)/$block.lef
+  }
+  return $lefs
+}
+proc macro_libs {macros} {
+  upvar 1 corner caller_corner
+  set view_corner [expr {[info exists caller_corner] ? $caller_corner : "ss"}]
+  set libs [kit_macro_libs $macros]
+  foreach block $::cfg(blocks) {
+    lappend libs $::cfg(block_views)/${block}_$view_corner.lib
+  }
+  return $libs
+}
+
+# Vt mix: flops and clock cells in LVT, logic from three flavours
+set cfg(vts) {LVT RVT SLVT}
+set cfg(flop_vt) LVT
+
+# Flops without a scan twin are barred, as in the banks
+set cfg(dont_use) {
+  *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHL* DLL*
+}
+
+# Size the die from the bank outline in its LEF: two banks and a channel
+# across, the hub strip under two banks and a channel up, 2:1. Corners sit
+# on the rows and on a 0.432 um grid, which holds both the sites and the M5
+# tracks of R0 and MY copies, and each channel is at most 12 um.
+set lef [open $cfg(block_views)/pag_bank.lef]
+if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [read $lef] -> bank_width bank_height]} {
+  error "no SIZE in $cfg(block_views)/pag_bank.lef"
+}
+close $lef
+set cfg(channel_max) 12.0
+set x_grid 0.432
+set row_height 0.27
+set west_x 0.864
+set east_x [expr {floor(($west_x + $bank_width + $cfg(channel_max)) / $x_grid + 1e-6) * $x_grid}]
+set die_width [expr {$east_x + $bank_width + $west_x}]
+set die_height [expr {$die_width / 2}]
+set core_top [expr {$die_height - 0.54}]
+set north_y [expr {floor(($core_top - $bank_height) / $row_height + 1e-6) * $row_height}]
+set south_y [expr {ceil(($north_y - $cfg(channel_max) - $bank_height) / $row_height - 1e-6) * $row_height}]
+set cfg(die_area) [list 0 0 $die_width $die_height]
+set cfg(core_area) [list 0.54 0.54 [expr {$die_width - 0.54}] $core_top]
+set cfg(site) asap7sc7p5t
+
+# Banks: lower-left corners of the outlines, mirrored but never rotated
+set cfg(banks) [list \
+  u_bank0 [list $west_x $south_y R0] \
+  u_bank1 [list $east_x $south_y MY] \
+  u_bank2 [list $west_x $north_y R0] \
+  u_bank3 [list $east_x $north_y MY]]
+
+# Channels kept free of logic by soft blockages
+set cfg(blocked_channels) {vertical horizontal}
+
+# Delay-line macros in the hub strip, under the banks. Rows in a channel
+# must be wider than the M5 strap pitch to reach a strap of each net.
+set cfg(macro_halo_x) 1.0
+set cfg(macro_halo_y) 1.08
+set cfg(regfile_channel) 7.5
+set cfg(regfile_gap) 8.0
+set cfg(regfile_x) 40.0
+set cfg(tap_cell) TAPCELL_ASAP7_75t_R
+set cfg(tap_distance) 25
+
+# Pins: lanes on the south edge, AXI and scan on the west edge
+set cfg(west_pin_step) 0.192
+set cfg(pin_order) flow/pag/pin_order.csv
+
+# Power grid: hub rails and straps up to M6, then M7 to M9 over the die
+set cfg(pdn_pin_layer) M9
+set cfg(pdn_pitch) 5.4
+set cfg(m7_pitch) 10.8
+set cfg(upper_pitch) 21.6
+
+# Scan
+set cfg(scan_enable_port) scan_en
+set cfg(repair_free_ports) {scan_en}
+
+# Placement
+set cfg(place_density) 0.60
+set cfg(place_pad) 1
+set cfg(tie_cells) {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L}
+set cfg(tie_separation) 0.5
+set cfg(setup_margin) 0
+
+# Routing
+set cfg(route_layers) M2-M7
+set cfg(route_adjustment) 0.25

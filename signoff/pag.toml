@@ -1,0 +1,43 @@
+include = "signoff/pag.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "clk_axi"]]
+
+[vars]
+bank_views = "build/pag_bank/views"
+
+[files]
+synth = "build/pag/synth.v"
+odb = "build/pag/final.odb"
+gds = "build/pag/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pag_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/pag_scan_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "pag_bank"
+lef = "$bank_views/pag_bank.lef"
+gds = "build/pag_bank/final.gds"
+lib = { slow = "$bank_views/pag_bank_ss.lib", typical = "$bank_views/pag_bank_tt.lib", fast = "$bank_views/pag_bank_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan ports stand in the RTL with outputs tied low, and the chains are stitched after placement"
