@@ -606,39 +606,45 @@ A partition of width ``W`` and height ``H`` therefore needs
 2W + 12 = 2 (2H + 12 + 26), that is W = 2H + 32.
 Together with W x H = 19,370 um2 this gives H = 90.7 um and W = 213.5 um,
 rounded to an outline of 213 x 91 um (52.0 %).
-The outline is resized from the first placed run if the routed cell area
-differs.
+
+The first placed runs of the bank reached only 43.5 % on that outline,
+because its cells came to 2,300 um2 where 3,200 were planned.
+The outline is therefore 204.024 x 83.04 um (a core of 16,602 um2), on
+which the bank places at 50 % and is expected to route at about 52 %
+(runs ``pag_bank-02`` and ``pag_bank-05`` in the run records).
+Its width is an odd multiple of half an M5 pitch, so that a mirrored copy
+keeps its M5 pins on track.
 
 Die and placement
 ~~~~~~~~~~~~~~~~~
 
-The banks and channels need 2 x 213 + 12 = 438 um across and
-26 + 91 + 12 + 91 = 220 um up.
-The die is 440 x 220 um, which leaves 1 um at the west and east edges.
+The die is computed from the bank's outline.
+Two banks and the 12 um vertical channel need 2 x 204.024 + 12 = 420 um,
+and the die is 421.752 x 210.876 um (2:1), which leaves 0.864 um at the
+west and east edges.
+Up the die, two banks and the 12 um horizontal channel take 178.1 um, and
+the hub strip takes the remaining 32.13 um.
 Banks are mirrored but never rotated.
 
 ============ ========= ============= ===================================
 Instance     Place     Orientation   Lower-left corner of the outline
 ============ ========= ============= ===================================
-``u_bank0``  SW        R0            (1, 26) um
-``u_bank1``  SE        MY            (226, 26) um
-``u_bank2``  NW        R0            (1, 129) um
-``u_bank3``  NE        MY            (226, 129) um
+``u_bank0``  SW        R0            (0.864, 32.13) um
+``u_bank1``  SE        MY            (216.864, 32.13) um
+``u_bank2``  NW        R0            (0.864, 127.17) um
+``u_bank3``  NE        MY            (216.864, 127.17) um
 ============ ========= ============= ===================================
 
-The vertical channel runs from x = 214 to 226 um and the horizontal channel
-from y = 117 to 129 um.
+The vertical channel is 11.976 um wide and the horizontal one 12.0 um.
 Channels are at most 12 um wide, for die cost.
-The coordinates follow the outline.
-If the outline is resized, the die keeps its 2:1 shape, and the channels
-take up the difference without growing beyond 12 um.
 
-The hub strip fills the die from y = 0 to 26 um.
+The hub strip fills the die from y = 0 to 32.13 um.
 Lane 0 logic and its four delay-line macros sit in the west half, lane 1 in
 the east half, dispatch and the collection of the bank responses at the
 centre, and the AXI registers at the west end.
-The strip holds 817 um2 of delay-line macros and about 3,530 um2 of routed
-cells (17,000 cells at the banks' area per cell) in 11,440 um2, about 38 %.
+The strip holds 817 um2 of delay-line macros and, at the first placement,
+5,042 um2 of cells (about 29,000 cells, against 17,000 planned) in
+13,550 um2, about 43 %.
 
 The partitions route only up to M6, so the buses of the north banks cross
 the south banks on M7 and drop to the north banks' pins in the horizontal
@@ -652,7 +658,7 @@ Partition pins
 All 671 signal pins of ``pag_bank`` (417 request inputs, 247 response
 outputs, and ``clk``, ``rst_n``, ``scan_en`` and four scan pins) are on
 the south edge of the outline, on M5.
-At three M5 tracks (0.144 um) apiece they take about 97 um of the 213 um
+At two M5 tracks (0.096 um) apiece they take about 64 um of the 204 um
 edge.
 They are placed in the east half of the outline, which faces the die's
 vertical centre line in the R0 banks, and the MY banks mirror them to face
@@ -677,13 +683,13 @@ Group                                 Count   Width along the
 64x256 pair, 33.25 + 11 + 33.25       1       77.50
 128x64 pair, 8.36 + 7 + 8.36          5       118.60
 macros and pin channels                       196.10
-left for gaps between pairs and ends          16.90
+left for gaps between pairs and ends          7.92
 ===================================== ======= ==================
 
 The 11 um channel serves about 520 pins on each 46.8 um macro edge, and
 each 7 um channel 212 pins on each 33.6 um edge.
 The row reaches 46.8 um down at the 64x256 pair and 33.6 um elsewhere,
-which leaves at least 44 um of the 91 um height for logic and the
+which leaves at least 36 um of the 83.04 um height for logic and the
 partition pins.
 
 Block pins
@@ -702,11 +708,11 @@ West, south to north        ``s_axi_aclk``, ``s_axi_aresetn``, the other        
 Each lane group is its valid pin, its ready pin and then its data bits,
 bit 0 westmost (``in0_valid``, ``in0_ready``, ``in0_data[0]`` to
 ``in0_data[159]``), and the buses on the west edge run bit 0 southmost.
-The 682 south pins are spread evenly along the 440 um edge, about 0.64 um
+The 682 south pins are spread evenly along the 421.8 um edge, 0.576 um
 apart, so lane 0 fills the west half and lane 1 the east half.
 The 121 west pins stand beside the hub strip, since no top-level wire can
 cross a bank on a horizontal layer.
-At four M4 tracks (0.192 um) apiece they take 23.2 um of the 26 um.
+At four M4 tracks (0.192 um) apiece they take 23.2 um of the 32.13 um.
 
 Layers
 ~~~~~~

@@ -13,13 +13,13 @@ CI_CHECKS = lock,design,bench$(if $(filter yes,$(CI_MUTANTS)),$(comma)mutants)
 CI_BANK_PLACED ?= build/pag_bank/global_place.odb
 CI_TOP_SYNTH ?= build/pag/synth.v
 
-CI_STEPS = function-pag function-bank cases pin-order bank-place synth-top \
+CI_STEPS = function-pag function-bank cases unit-bank pin-order bank-place synth-top \
   early-bank early-top floorplan-bank floorplan-selftest
 
 # Commands of the steps
 ci_function-pag = signoff run signoff/pag.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/signoff/pag
 ci_function-bank = signoff run signoff/pag_bank.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out $(CI_OUT)/signoff/pag_bank
-ci_cases = python3 model/make_cases.py --check
+ci_cases = python3 model/make_cases.py --check && python3 tests/test_model.py
 ci_pin-order = python3 scripts/pin_order.py rtl/pag.sv $(CI_OUT)/pin_order.csv && cmp flow/pag/pin_order.csv $(CI_OUT)/pin_order.csv
 ci_bank-place = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) ci-bank views-bank build/pag_bank/views/pag_bank_tt.lib
 ci_synth-top = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-top
@@ -60,3 +60,12 @@ ci-step-%:
 	echo "ci: $* $$result in $$seconds s"; \
 	grep -E '^SIGNOFF|CHECK (PASSED|FAILED)|SELFTEST' $(CI_OUT)/logs/$*.log || true; \
 	if [ $$result != passed ]; then tail -n 40 $(CI_OUT)/logs/$*.log; exit 1; fi
+
+# Unit bench of the bank, at the package's number of ways
+BANK_UNIT_SOURCES = rtl/pag_pkg.sv rtl/pag_clock_gate.sv rtl/pag_ram_128x64.sv rtl/pag_ram_64x256.sv \
+  rtl/pag_bank_update.sv rtl/pag_bank_set.sv rtl/pag_bank_counters.sv rtl/pag_bank_exact.sv rtl/pag_bank.sv \
+  macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv tests/pag_bank_tb.sv
+ci_unit-bank = verilator --binary --timing --assert -j $(CI_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+  --top-module pag_bank_tb -Mdir $(CI_OUT)/unit_bank -o sim $(BANK_UNIT_SOURCES) \
+  -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  && $(CI_OUT)/unit_bank/sim | tail -n 5 | tee /dev/stderr | grep -q '^BENCH PASS'

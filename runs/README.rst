@@ -1,13 +1,17 @@
 Implementation runs
 ===================
 
-Each row is one run of the bank flow (``make report-bank``) into
-``build/pag_bank/``.
-Slack is at SS (0.63 V, 100 C) with placement parasitics, ideal clocks,
-28 ps setup and 8 ps hold uncertainty, 5 % OCV and 10 % on the macros.
+Each row is one run of a level's flow (``make report-bank`` into
+``build/pag_bank/``, ``make report-top`` into ``build/pag/``).
+For placed runs, slack is at SS (0.63 V, 100 C) with placement parasitics,
+ideal clocks, 28 ps setup and 8 ps hold uncertainty, 5 % OCV and 10 % on
+the macros.
+For routed runs (``make fill-bank`` and the stages after it), slack is
+sign-off's, with extracted parasitics and the built clock tree: setup at
+SS and the worst hold of SS and FF, in either mode.
 Utilization counts cells, taps and macros over the core.
-Overflow is from a global route on M2 to M6 after placement.
-No run has been routed in detail yet, so there is no DRC count.
+Overflow is from a global route on M2 to M6, and DRC is the router's
+violation count after detailed routing.
 The records beside this file explain the runs that changed the flow or the
 floorplan.
 
@@ -23,6 +27,12 @@ pag_bank-03            2026-12-25 5403054                  placed   +22.6    0  
                                                                                                                          8.2 %
 pag_bank-04            2026-12-25 5403054                  placed   +46.3    0      +29.3  0        n/a   50.0 % of      14,503, 15,156,
                                                                                                           16,602 um2     8.2 %
+pag_bank-05            2026-12-25 8595a1e, one way         placed   +66.7    0      +28.7  0        n/a   50.1 %         14,768, 15,398,
+                                                                                                                         10.1 %
+pag_bank-06            2026-12-25 ff77bc6, back end not   routed   +55.9    0      +3.5   0        0     51.9 %         14,768, 18,242,
+                                  yet committed                                                                          8.8 %
+pag-01 (top)           2026-12-25 ff77bc6                  placed   +0.2     0      +11.5  ~180k    n/a   hub strip      28,820, 31,543,
+                                                                                                          about 43 %     10.1 % (synth)
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -33,3 +43,7 @@ Records:
   placed runs (run 04), with ``pag_bank-04-placed.png``.
 - ``pag_bank-03-ci-checks.rst``: each check of ``make ci-bank`` was seen to
   fail on a bad input.
+- ``pag_bank-06-routed.rst``: the first routed bank, its macro clocks and
+  its sign-off (run 06).
+- ``pag-01-placed.rst``: the first placement of the top and its global
+  route overflow, with ``pag-01-placed.png``.

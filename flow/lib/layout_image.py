@@ -8,18 +8,32 @@ import klayout.db as db
 import klayout.lay as lay
 
 
+def block_sizes(lef_files, dbu):
+    sizes = {}
+    for path in lef_files:
+        macro = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (round(float(words[1]) / dbu), round(float(words[3]) / dbu))
+    return sizes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--lef", action="append", default=[], help="abstract of a hardened block")
     args = parser.parse_args()
 
     # Read the DEF with the kit's and the macros' LEFs
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = sorted(glob.glob(os.path.join(platform, "*.lef")))
+    config.lef_files = sorted(glob.glob(os.path.join(platform, "*.lef"))) + args.lef
     config.macro_resolution_mode = 1
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE"
@@ -42,12 +56,20 @@ def main():
         "macro": (layout.layer(db.LayerInfo(1002, 0)), 0xb0b0b0, 0x404040),
     }
     top.shapes(layers["die"][0]).insert(top.bbox())
+    sizes = block_sizes(args.lef, layout.dbu)
     for inst in top.each_inst():
         name = inst.cell.name
         if "VIA" in name.upper():
             continue
         kind = "cell" if "_ASAP7_75t_" in name else "macro"
-        top.shapes(layers[kind][0]).insert(inst.bbox())
+        box = inst.bbox()
+        # Draw a hardened block from its abstract's size, which KLayout
+        # leaves empty when it reads the abstract as a black box
+        if box.empty() and name in sizes:
+            box = db.Box(0, 0, *sizes[name]).transformed(inst.cplx_trans)
+            origin = inst.cplx_trans.disp
+            box = box.moved(round(origin.x - box.left) if box.left < origin.x else 0, 0)
+        top.shapes(layers[kind][0]).insert(box)
 
     view.clear_layers()
     for kind in ("die", "macro", "cell"):
