@@ -73,7 +73,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # placement estimates. Slack on the routes' parasitics is noted for comparison.
 set_routing_layers -signal $cfg(route_layers) -clock $cfg(route_layers)
 set_global_routing_layer_adjustment $cfg(route_layers) $cfg(route_adjustment)
-tee -variable route_log {global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt}
+tee -variable route_log "global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt"
 set overflow unknown
 foreach line [split $route_log "\n"] {
   if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {

@@ -9,7 +9,9 @@ file mkdir $views
 if {$view eq "lef"} {
   load_libraries ss
   load_stage placed
-  write_abstract_lef -bloat_occupied_layers $views/$cfg(top).lef.tmp
+  # Write the real shapes, not a bloated M6 blockage over the whole outline,
+  # which the top's global router also takes as closing M7 above it
+  write_abstract_lef $views/$cfg(top).lef.tmp
   file rename -force $views/$cfg(top).lef.tmp $views/$cfg(top).lef
   exit
 }
