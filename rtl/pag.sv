@@ -533,6 +533,7 @@ module pag
   pag_hub_track u_track (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .port_reset_n        (rst_n),
     .lane_valid          (go),
     .lane_entry          (head_entry),
     .lane_home           (head_home),

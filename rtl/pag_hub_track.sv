@@ -3,6 +3,7 @@
 module pag_hub_track (
   input  logic            clk,
   input  logic            reset_n,
+  input  logic            port_reset_n,
 
   input  logic [1:0]      lane_valid,
   input  logic [1:0][4:0] lane_entry,
@@ -103,7 +104,10 @@ module pag_hub_track (
   assign busy = |history;
 
   // Check that the two drained halves of one cycle use different lanes
-  track_halves_apart: assert property (@(posedge clk) disable iff (!reset_n)
+  // The check also waits for the reset pin, because the core's reset
+  // register starts at any value and the drain stages only clear one edge
+  // after it.
+  track_halves_apart: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !(&half_valid) || ((half_lane[0] != half_lane[1]) && (half_bank[0] != half_bank[1])));
 
 endmodule
