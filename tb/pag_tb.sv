@@ -104,6 +104,7 @@ module pag_tb;
   string test_name;
   int bench_errors;
   longint watchdog_edges;
+  int open_checked;
 
   // ---------------------------------------------------------------------------
   // Clocks
@@ -174,8 +175,8 @@ module pag_tb;
   task automatic finish();
     int total;
     total = bench_errors + sb.errors;
-    $display("Test %s: %0d errors, %0d edges, %0d records forwarded, %0d drained slots",
-             test_name, total, edge_count, sb.forwarded_total, sb.drained_total);
+    $display("Test %s: %0d errors, %0d edges, %0d records forwarded, %0d drained slots, %0d open times checked",
+             test_name, total, edge_count, sb.forwarded_total, sb.drained_total, open_checked);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -428,6 +429,10 @@ module pag_tb;
   logic [31:0] axi_r_shown_data;
   int axi_writes_open;
   int axi_reads_open;
+  bit open_high [2];
+  bit open_clean [2];
+  longint open_rise [2];
+  longint open_fall [2];
 
   always @(posedge sample_tick) begin
     monitor();
@@ -486,6 +491,36 @@ module pag_tb;
             end
           end
         end
+      end
+    end
+
+    // open time of each interval on a lane that neither traffic nor a held receiver disturbed
+    if (core_trusted) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        if (core_low_edges >= 1) begin
+          open_high[lane] = 1'b0;
+          open_clean[lane] = 1'b0;
+          open_fall[lane] = edge_count;
+          continue;
+        end
+        if (in_ready[lane] && !open_high[lane]) begin
+          open_rise[lane] = edge_count;
+          open_clean[lane] = edge_count - open_fall[lane] >= longint'(SWEEP_CYCLES);
+        end
+        if (in_valid[lane] || !out_ready[0] || !out_ready[1]) begin
+          open_clean[lane] = 1'b0;
+        end
+        if (!in_ready[lane] && open_high[lane]) begin
+          open_fall[lane] = edge_count;
+          if (open_clean[lane]) begin
+            open_checked++;
+            if (edge_count - open_rise[lane] != longint'(effective_interval(active_interval))) begin
+              bench_error($sformatf("lane %0d: in_ready high for %0d cycles of an interval of %0d",
+                                    lane, edge_count - open_rise[lane], effective_interval(active_interval)));
+            end
+          end
+        end
+        open_high[lane] = in_ready[lane];
       end
     end
 
@@ -1934,11 +1969,81 @@ module pag_tb;
     close_with_drain();
   endtask
 
+  // A record of lane 1 taken in the last open cycle, while lane 0 is full, must
+  // be absorbed by a slot in the first key word that the drain reads.
+  task automatic last_open_record();
+    logic [95:0] key;
+    logic [1:0] rotation;
+    longint target;
+    longint accepted_before;
+    int markers_before;
+    lanes_stop();
+    receivers(100, 100);
+    ready_hold[0] = 1'b0;
+    ready_hold[1] = 1'b0;
+    next_interval();
+
+    // insert a group into set 0 of bank 0, then show that the slot absorbs
+    rotation = 2'($urandom());
+    key = craft_key(active_seed, fresh_indexes(rotation), rotation, 2'd0, 8'd0);
+    $display("[edge %0d] last open cycle: group %024h in set 0 of bank 0", edge_count, key);
+    for (int n = 1; n <= 4; n++) begin
+      lane_queue[0].push_back(make_item(key, 1024, 0,
+                                        expect_flags(MASK_RECORD_FLAGS, n == 4 ? (MASK_HEAVY | MASK_INSERT) : 16'h0000,
+                                                     ROUTE_FORWARD)));
+    end
+    lanes_stop();
+    step(40);
+    lane_queue[0].push_back(make_item(key, 300, 0, expect_flags(16'h0000, 16'h0000, ROUTE_ABSORB)));
+    lanes_stop();
+    step(40);
+
+    // fill lane 0 behind its held receiver, so that its ready is low at the interval end
+    if (!open_high[1] || !open_clean[1]) begin
+      bench_error($sformatf("last open cycle: lane 1 open %0b, undisturbed since its interval began %0b",
+                            open_high[1], open_clean[1]));
+    end
+    ready_hold[0] = 1'b1;
+    for (int n = 0; n < DELAY_LINE_ENTRIES + 8; n++) begin
+      lane_queue[0].push_back(make_item(random_key(), 64, 0, expect_none()));
+    end
+    step(200);
+    if (in_ready[0]) begin
+      bench_error("last open cycle: lane 0 still ready behind its held receiver");
+    end
+
+    // offer one record of the group on lane 1 in the last cycle of ready
+    target = open_rise[1] + longint'(effective_interval(active_interval)) - 1;
+    while (edge_count < target) begin
+      step();
+    end
+    accepted_before = lane_accepted[1];
+    lane_queue[1].push_back(make_item(key, 700, 0, expect_flags(16'h0000, 16'h0000, ROUTE_ABSORB)));
+    step(2);
+    if (lane_accepted[1] != accepted_before + 1 || in_ready[1]) begin
+      bench_error($sformatf("last open cycle: lane 1 took %0d records at edge %0d, ready now %0b",
+                            lane_accepted[1] - accepted_before, target + 1, in_ready[1]));
+    end
+    $display("[edge %0d] last open cycle: lane 1 record taken at edge %0d", edge_count, target + 1);
+
+    // release lane 0 once the drain and lane 1's marker have passed
+    markers_before = sb.markers[1];
+    while (sb.markers[1] == markers_before) begin
+      step();
+      if (edge_count > target + 4 * INTERVAL_END_MAX) begin
+        bench_error("last open cycle: no marker on lane 1 while lane 0 was held");
+        break;
+      end
+    end
+    ready_hold[0] = 1'b0;
+    wait_interval_end(markers_before + 1, 2000);
+  endtask
+
   // Egress lanes held across interval ends
   task automatic test_interval();
     logic [95:0] group;
     int lane0_before;
-    watchdog_edges = 80000;
+    watchdog_edges = 120000;
     boot_programmed(40'd4096, 32'd8192, DEFAULT_SEED);
     key_pool.delete();
     for (int n = 0; n < 400; n++) begin
@@ -2004,6 +2109,7 @@ module pag_tb;
     ready_hold[1] = 1'b0;
     receivers(60, 60);
     wait_interval_end(4, 8192 + 4 * INTERVAL_END_MAX);
+    last_open_record();
     close_with_drain();
   endtask
 
@@ -2199,7 +2305,12 @@ module pag_tb;
       ready_hold[lane] = 1'b0;
       sweep[lane] = 1'b0;
       out_shown[lane] = 1'b0;
+      open_high[lane] = 1'b0;
+      open_clean[lane] = 1'b0;
+      open_rise[lane] = 0;
+      open_fall[lane] = 0;
     end
+    open_checked = 0;
     for (int row = 0; row < 4; row++) begin
       for (int rotation = 0; rotation < 4; rotation++) begin
         for (int index = 0; index < 256; index++) begin
