@@ -61,7 +61,7 @@ yet.
 | Bank utilization | 52 % after routing | 50.1 % placed | run `pag_bank-05` |
 | Channels between partitions | at most 12 um | 11.976 and 12.0 um | run `pag-01` |
 | Block aspect | 2:1 | 421.752 x 210.876 um | run `pag-01` |
-| Mutants, all modules | at least 26 of 30 | 26 of 30 | `signoff --only mutants` |
+| Mutants, all modules | at least 26 of 30 | 28 of 30 (at `40ff805`) | `signoff --only mutants` |
 | Mutants, control logic | at least 14 of 20 | 19 of 20 | `signoff --only mutants` |
 | Line and branch coverage | at least 90 % | 99.6 % and 98.6 % | `signoff --only coverage` |
 | Setup and hold, routed, both modes, SS and FF | no violation | not run yet | |
@@ -78,9 +78,8 @@ yet.
   up to 13 ps, almost all at macro inputs.
 - The top's own cells (28,820) exceed the planned 17,000, inside the locked
   ceiling of 34,000.
-- Four mutants survive (listed in the sign-off report); each is being
-  answered with a directed test or documented where no traffic at the
-  ports can show it.
+- Three mutants survive; no legal traffic at the ports can reveal them,
+  for the reasons listed in [tb/README.rst](tb/README.rst).
 - Saturation of the 40-bit counters and of SUM and COUNT is out of reach of
   a short top-level run. The bank's unit bench (`tests/pag_bank_tb.sv`)
   covers it with preloaded words.
