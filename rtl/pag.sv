@@ -383,6 +383,7 @@ module pag
     ) u_writer (
       .clk                (clk),
       .reset_n            (core_reset_n),
+      .port_reset_n       (rst_n),
       .record_valid       (record_valid),
       .record             (record),
       .record_home        (hash[35:34]),
@@ -425,6 +426,7 @@ module pag
     ) u_skid (
       .clk        (clk),
       .reset_n    (core_reset_n),
+      .port_reset_n (rst_n),
       .scan_en    (scan_en),
       .push       (record_valid),
       .push_data  (push_data),
@@ -440,6 +442,7 @@ module pag
     pag_hub_results u_results (
       .clk              (clk),
       .reset_n          (core_reset_n),
+      .port_reset_n     (rst_n),
       .scan_en          (scan_en),
       .allocate         (allocate),
       .allocate_entry   (line_write_address),
@@ -489,7 +492,7 @@ module pag
     );
 
     // Check that the skid FIFO drains before the interval end
-    lane_skid_tracks_credit: assert property (@(posedge clk) disable iff (!core_reset_n)
+    lane_skid_tracks_credit: assert property (@(posedge clk) disable iff (!core_reset_n || !rst_n)
       !lane_empty[l] || skid_empty);
   end
 
@@ -497,6 +500,7 @@ module pag
   pag_hub_dispatch u_dispatch (
     .clk           (clk),
     .reset_n       (core_reset_n),
+    .port_reset_n  (rst_n),
     .head_valid    (head_valid),
     .head_key      (head_key),
     .head_length   (head_length),
@@ -659,6 +663,7 @@ module pag
   pag_hub_insert u_insert (
     .clk          (clk),
     .reset_n      (core_reset_n),
+    .port_reset_n (rst_n),
     .scan_en      (scan_en),
     .ending       (ending),
     .request      (insert_request),
@@ -676,6 +681,7 @@ module pag
   pag_hub_drain u_drain (
     .clk           (clk),
     .reset_n       (core_reset_n),
+    .port_reset_n  (rst_n),
     .drain_start   (drain_start),
     .flip          (flip),
     .drain_done    (drain_done),

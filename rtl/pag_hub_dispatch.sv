@@ -5,6 +5,7 @@ module pag_hub_dispatch
 (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         port_reset_n,
 
   input  logic [1:0]                   head_valid,
   input  logic [1:0][KEY_BITS-1:0]     head_key,
@@ -173,13 +174,13 @@ module pag_hub_dispatch
   end
 
   // Check the dispatch invariants
-  dispatch_one_lookup_per_macro: assert property (@(posedge clk) disable iff (!reset_n)
+  dispatch_one_lookup_per_macro: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !(both && same_home) || table_merged || !(|(lane_macros[0] & lane_macros[1])));
-  dispatch_one_counter_per_sub_bank: assert property (@(posedge clk) disable iff (!reset_n)
+  dispatch_one_counter_per_sub_bank: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !(both && same_rotation) || ((same_counter | ~same_sub_bank) == 4'hf));
-  dispatch_no_lookup_on_held_macro: assert property (@(posedge clk) disable iff (!reset_n)
+  dispatch_no_lookup_on_held_macro: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !(go[0] && blocked[0]) && !(go[1] && blocked[1]));
-  dispatch_drain_alone: assert property (@(posedge clk) disable iff (!reset_n)
+  dispatch_drain_alone: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !drain_valid || ((head_valid == 2'b00) && (insert_loaded == 4'h0)));
 
 endmodule

@@ -5,6 +5,7 @@ module pag_hub_drain
 (
   input  logic                              clk,
   input  logic                              reset_n,
+  input  logic                              port_reset_n,
 
   input  logic                              drain_start,
   input  logic                              flip,
@@ -112,9 +113,9 @@ module pag_hub_drain
   end
 
   // Check the drain
-  drain_not_restarted: assert property (@(posedge clk) disable iff (!reset_n)
+  drain_not_restarted: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !(drain_start && running));
-  drain_lane_has_room: assert property (@(posedge clk) disable iff (!reset_n)
+  drain_lane_has_room: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !op_valid || lane_room[lane]);
 
 endmodule

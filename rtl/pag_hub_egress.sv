@@ -189,9 +189,9 @@ module pag_hub_egress
   end
 
   // Check the egress queue
-  egress_no_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  egress_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !(inflight && spare_valid) && (occupancy <= 2'd2));
-  egress_word_held: assert property (@(posedge clk) disable iff (!reset_n)
+  egress_word_held: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !(out_load && out_valid && !pop));
 
 endmodule

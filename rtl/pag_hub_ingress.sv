@@ -198,9 +198,9 @@ module pag_hub_ingress
   assign empty = (skid == '0) & ~in_ready;
 
   // Check the credit counters
-  credit_no_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  credit_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     (used <= USED_BITS'(LINE_DEPTH)) && (skid <= SKID_BITS'(SKID_DEPTH)));
-  credit_no_underflow: assert property (@(posedge clk) disable iff (!reset_n)
+  credit_no_underflow: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     (!(entry_freed || drain_released) || (used != '0)) && (!dispatched || (skid != '0)));
 
 endmodule

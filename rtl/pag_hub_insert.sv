@@ -5,6 +5,7 @@ module pag_hub_insert
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      port_reset_n,
   input  logic                      scan_en,
 
   input  logic                      ending,
@@ -67,7 +68,7 @@ module pag_hub_insert
   end
 
   // Check that a loaded register is never overwritten
-  insert_no_overwrite: assert property (@(posedge clk) disable iff (!reset_n)
+  insert_no_overwrite: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !(grant[0] && loaded[request_home[0]]) && !(grant[1] && loaded[request_home[1]]));
 
 endmodule

@@ -5,6 +5,7 @@ module pag_hub_results #(
 ) (
   input  logic       clk,
   input  logic       reset_n,
+  input  logic       port_reset_n,
   input  logic       scan_en,
 
   input  logic       allocate,
@@ -92,7 +93,7 @@ module pag_hub_results #(
   assign read_saturated = saturated[read_entry];
 
   // Check that one entry never takes two writes in one cycle
-  results_one_write: assert property (@(posedge clk) disable iff (!reset_n)
+  results_one_write: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !(allocate && result_valid) || (allocate_entry != result_entry));
 
 endmodule

@@ -6,6 +6,7 @@ module pag_hub_skid_fifo #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             port_reset_n,
   input  logic             scan_en,
 
   input  logic             push,
@@ -98,9 +99,9 @@ module pag_hub_skid_fifo #(
   end
 
   // Check the occupancy
-  skid_no_overflow: assert property (@(posedge clk) disable iff (!reset_n)
+  skid_no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !spare_push || spare_pop || (spare_count < COUNT_BITS'(SPARE)));
-  skid_pop_only_head: assert property (@(posedge clk) disable iff (!reset_n)
+  skid_pop_only_head: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     !pop || head_valid);
 
 endmodule

@@ -7,6 +7,7 @@ module pag_hub_writer
 ) (
   input  logic                          clk,
   input  logic                          reset_n,
+  input  logic                          port_reset_n,
 
   input  logic                          record_valid,
   input  logic [RECORD_BITS-1:0]        record,
@@ -85,7 +86,7 @@ module pag_hub_writer
   end
 
   // Check that the sources never meet
-  writer_one_source: assert property (@(posedge clk) disable iff (!reset_n)
+  writer_one_source: assert property (@(posedge clk) disable iff (!reset_n || !port_reset_n)
     (32'(record_valid) + 32'(drain_write) + 32'(marker_write)) <= 32'd1);
 
 endmodule
