@@ -136,11 +136,13 @@ $(2)/stamps/route: $(2)/global_route.odb FORCE
 $(2)/routed.odb: $(2)/stamps/route
 	$$(call run_stage,$(1),$(2),route,$$(call openroad,$(1),$(2),route,$(4)))
 
-$(2)/stamps/fill: $(2)/routed.odb FORCE
-	$$(call stamp,$$@,$(2)/routed.odb $(BACKEND) flow/$(1)/clock.tcl flow/lib/fill.tcl)
+# A level may repair the routed database in a stage of its own first
+# (FILL_FROM_level names its database)
+$(2)/stamps/fill: $(2)/$(or $(FILL_FROM_$(1)),routed).odb FORCE
+	$$(call stamp,$$@,$(2)/$(or $(FILL_FROM_$(1)),routed).odb $(BACKEND) flow/$(1)/clock.tcl flow/lib/fill.tcl)
 
 $(2)/final.odb: $(2)/stamps/fill
-	$$(call run_stage,$(1),$(2),fill,$$(call openroad,$(1),$(2),fill,$(4)))
+	$$(call run_stage,$(1),$(2),fill,$$(call openroad,$(1),$(2),fill,$(4),FILL_FROM=$(or $(FILL_FROM_$(1)),routed)))
 
 $(2)/stamps/gds: $(2)/final.odb FORCE
 	$$(call stamp,$$@,$(2)/final.odb flow/lib/platform.tcl flow/$(1)/setup.tcl flow/lib/stream_gds.py)

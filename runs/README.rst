@@ -29,10 +29,16 @@ pag_bank-04            2026-12-25 5403054                  placed   +46.3    0  
                                                                                                           16,602 um2     8.2 %
 pag_bank-05            2026-12-25 8595a1e, one way         placed   +66.7    0      +28.7  0        n/a   50.1 %         14,768, 15,398,
                                                                                                                          10.1 %
-pag_bank-06            2026-12-25 ff77bc6, back end not   routed   +55.9    0      +3.5   0        0     51.9 %         14,768, 18,242,
+pag_bank-06            2026-12-25 8595a1e, back end not    routed   +55.9    0      +3.5   0        0     51.9 %         14,768, 18,242,
                                   yet committed                                                                          8.8 %
+pag_bank-07            2026-12-25 ff77bc6, back end not    routed   +35.2    0      +8.4   0        0     52.3 %         14,768, 19,053,
+                                  yet committed                                                                          not counted
+pag_bank-08            2026-12-25 ff77bc6, back end not    routed   +32.9    0      +8.0   0        0     52.3 %         14,768, 19,057,
+                                  yet committed                                                                          8.4 %
 pag-01 (top)           2026-12-25 ff77bc6                  placed   +0.2     0      +11.5  ~180k    n/a   hub strip      28,820, 31,543,
                                                                                                           about 43 %     10.1 % (synth)
+pag-02 (top)           2026-12-25 6ddad1a, abstract        placed   +6.0     0      +11.6  GRT-0229 n/a   hub strip      28,820, 31,543
+                                  without bloat                                            stop
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -45,5 +51,9 @@ Records:
   fail on a bad input.
 - ``pag_bank-06-routed.rst``: the first routed bank, its macro clocks and
   its sign-off (run 06).
+- ``pag_bank-07-slew-supply.rst``: slew misses and supply drop at sign-off,
+  and the ECO stage (runs 07 and 08), with ``pag_bank-08-routed.png``.
 - ``pag-01-placed.rst``: the first placement of the top and its global
   route overflow, with ``pag-01-placed.png``.
+- ``pag-02-abstract.rst``: the top placed again on the bank's real M6
+  shapes; global routing stops at the hub's centre.

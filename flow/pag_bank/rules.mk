@@ -5,6 +5,9 @@ BANK_RTL ?= rtl/pag_pkg.sv rtl/pag_clock_gate.sv rtl/pag_ram_128x64.sv rtl/pag_r
   $(sort $(wildcard rtl/pag_bank*.sv))
 BANK_SDC ?= constraints/pag_bank_func.sdc
 
+# Fill the database of the slew repair on extracted wires
+FILL_FROM_pag_bank := eco
+
 $(eval $(call level_flow,pag_bank,$(BANK_DIR),$(BANK_RTL),$(BANK_SDC)))
 
 .PHONY: synth-bank floorplan-bank pdn-bank scan-bank global-place-bank place-bank
@@ -24,3 +27,34 @@ views-bank: $(BANK_DIR)/views/pag_bank.lef $(BANK_DIR)/views/pag_bank_ss.lib $(B
 ci-bank: $(BANK_DIR)/global_place.odb
 	$(call run_stage,pag_bank,$(BANK_DIR),ci_check,$(call openroad,pag_bank,$(BANK_DIR),ci_check,$(BANK_SDC),STAGE=global_place))
 
+
+.PHONY: stitch-bank cts-bank clock-report-bank global-route-bank route-bank eco-bank fill-bank gds-bank
+.PHONY: final-views-bank final-image-bank
+
+stitch-bank: $(BANK_DIR)/scan_stitch.odb
+cts-bank: $(BANK_DIR)/cts.odb
+clock-report-bank: $(BANK_DIR)/reports/clock_ss.txt $(BANK_DIR)/reports/clock_ff.txt $(BANK_DIR)/reports/clock_tt.txt
+global-route-bank: $(BANK_DIR)/global_route.odb
+route-bank: $(BANK_DIR)/routed.odb
+eco-bank: $(BANK_DIR)/eco.odb
+fill-bank: $(BANK_DIR)/final.odb
+gds-bank: $(BANK_DIR)/final.gds
+
+# Views of the routed bank, for the top: abstract, netlist and one timing
+# model a corner, each from a session of its own
+final-views-bank: $(addprefix $(BANK_DIR)/stamps/final_view_,lef netlist ss ff tt)
+
+final-image-bank: $(BANK_DIR)/final.png
+$(BANK_DIR)/final.png: $(BANK_DIR)/final.odb flow/lib/route_image.py
+	$(PYTHON) flow/lib/route_image.py $(BANK_DIR)/final.def $@
+
+# Slew repair on the routed bank's extracted wires, then the changed nets
+# routed again
+$(BANK_DIR)/stamps/eco: $(BANK_DIR)/routed.odb $(BANK_SDC) FORCE
+	$(call stamp,$@,$(BANK_DIR)/routed.odb $(BANK_SDC) $(BACKEND) flow/pag_bank/clock.tcl flow/pag_bank/eco.tcl)
+
+$(BANK_DIR)/eco.odb: $(BANK_DIR)/stamps/eco
+	$(call run_stage,pag_bank,$(BANK_DIR),eco_extract,env LEVEL=pag_bank OUT_DIR=$(BANK_DIR) THREADS=$(THREADS) \
+	  SDC_FILE=$(BANK_SDC) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/pag_bank/eco.tcl)
+	$(call run_stage,pag_bank,$(BANK_DIR),eco,env LEVEL=pag_bank OUT_DIR=$(BANK_DIR) THREADS=$(THREADS) \
+	  SDC_FILE=$(BANK_SDC) ECO_STEP=repair $(OPENROAD) -no_init -exit flow/pag_bank/eco.tcl)

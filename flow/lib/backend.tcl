@@ -1,0 +1,68 @@
+# Helpers of the stages after placement
+
+source flow/lib/stage.tcl
+if {[file exists flow/$::env(LEVEL)/clock.tcl]} {
+  source flow/$::env(LEVEL)/clock.tcl
+}
+
+# Read the kit and the macros with one scene for each corner
+proc load_corners {corners} {
+  global cfg
+  set ::flow_corners $corners
+  define_corners {*}$corners
+  read_lef [platform_tech_lef]
+  foreach lef [platform_cell_lefs $cfg(vts)] {
+    read_lef $lef
+  }
+  foreach lef [macro_lefs $cfg(macros)] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib [concat [platform_libs $corner $cfg(vts)] [macro_libs $cfg(macros)]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Read the SDC and leave the ports that repair must see free
+proc read_flow_sdc {} {
+  read_sdc_strict $::env(SDC_FILE)
+  foreach port $::cfg(repair_free_ports) {
+    unset_case_analysis [get_ports $port]
+  }
+}
+
+proc worst_slack_at {corner delay} {
+  set path_end [lindex [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    return 0.0
+  }
+  return [get_property $path_end slack]
+}
+
+# Return the net that a pin reaches back through buffers
+proc source_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Print setup and hold slack of each corner in one line each
+proc report_corner_slack {title} {
+  foreach corner $::flow_corners {
+    puts [format "%s %s: setup WNS %.1f ps, hold WNS %.1f ps" $title $corner \
+      [worst_slack_at $corner max] [worst_slack_at $corner min]]
+  }
+  puts [format "%s: setup TNS %.1f ps, hold TNS %.1f ps, violating endpoints %d setup, %d hold" $title \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}

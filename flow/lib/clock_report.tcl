@@ -1,0 +1,88 @@
+# Clock insertion delay, skew and pin slew at one corner
+
+source flow/lib/stage.tcl
+
+set corner $::env(CORNER)
+load_libraries $corner
+load_stage $::env(STAGE)
+timing_setup
+set ::clock_tree_built 1
+read_sdc_strict $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Sort the clock pins into free and gated registers, clock gates and macros
+set block [ord::get_db_block]
+set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+set clock_net [[$block findBTerm $clock_port] getNet]
+proc root_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match BUF* $master_name]} {
+      continue
+    }
+    if {[$master isBlock]} {
+      set group macros
+    } elseif {[string match ICG* $master_name]} {
+      set group "clock gates"
+    } elseif {[[$iterm getMTerm] getName] ne "CLK"} {
+      set group "dummy loads"
+    } elseif {[root_net $net] eq $clock_net} {
+      set group "free registers"
+    } else {
+      set group "gated registers"
+    }
+    dict lappend groups $group [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  }
+}
+
+# Write one line for each group and one for all registers
+set report [open $out/reports/clock_$corner.txt w]
+proc note {text} {
+  puts $::report $text
+  puts $text
+}
+note "level $cfg(top), stage $::env(STAGE), corner $corner, clock $clock_port, placement parasitics"
+note [format "%-16s %6s %9s %9s %9s %9s %9s" group pins "min ps" "mean ps" "max ps" "skew ps" "slew ps"]
+set registers {}
+proc summary {name pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set slews [lmap pin $pins {get_property $pin slew_max_rise}]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  note [format "%-16s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $name [llength $pins] $low \
+    [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}] \
+    [tcl::mathfunc::max {*}$slews]]
+}
+foreach group {"free registers" "gated registers" "clock gates" macros "dummy loads"} {
+  if {[dict exists $groups $group]} {
+    summary $group [dict get $groups $group]
+  }
+}
+foreach group {"free registers" "gated registers"} {
+  if {[dict exists $groups $group]} {
+    lappend registers {*}[dict get $groups $group]
+  }
+}
+summary registers $registers
+close $report

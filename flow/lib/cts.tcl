@@ -1,0 +1,194 @@
+# Clock tree stage
+
+source flow/lib/backend.tcl
+
+load_corners $cfg(repair_corners)
+load_stage scan_stitch
+timing_setup
+read_flow_sdc
+set_flow_dont_use
+
+set block [ord::get_db_block]
+set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
+set clock_net [[$block findBTerm $clock_port] getNet]
+
+# Take the macros' clock pins off the clock net. The tree builder would
+# give them a tree of their own, clocked well apart from the registers.
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+puts "Took [llength $macro_clock_pins] macro clock pins off $clock_port"
+
+# Build the register tree
+clock_tree_synthesis -buf_list $cfg(cts_buffers) -root_buf $cfg(cts_root_buffer) \
+  -sink_clustering_enable -sink_clustering_size $cfg(cts_cluster_size) \
+  -sink_clustering_max_diameter $cfg(cts_cluster_diameter) -repair_clock_nets
+
+# Clock the macros from a trunk buffer of their own on a net near the top of
+# the register tree, which leaves them a little ahead of the registers,
+# as their input hold and read path want. Hung on a leaf net itself, a
+# macro's two clock pins (25 fF each) slowed that leaf by 170 ps. Each
+# macro's buffer stands at its clock pins, since a wire up the crowded
+# channel from below the macro was estimated at 250 ps. The trunk stands
+# below the macros.
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {$driver ne "" && $registers > 0 && [string match BUF* [[$driver getMaster] getName]]
+      && [source_net $net] eq $clock_net} {
+    lappend leaves [list $driver {*}[center [$driver getBBox]]]
+  }
+}
+
+# Return the net that lies a number of buffers above a buffer's input
+proc tree_net_above {buffer levels} {
+  set net [[$buffer findITerm A] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Find each macro's feed net
+set macro_pins [dict create]
+foreach iterm $macro_clock_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+set feeds [dict create]
+dict for {macro pins} $macro_pins {
+  lassign [center [[lindex $pins 0] getBBox]] x y
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf driver leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  dict lappend feeds [tree_net_above $best $cfg(macro_clock_levels)] $macro
+}
+
+# Add a trunk buffer for each feed net and a buffer beside each macro
+proc add_clock_buffer {master_name name x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] clkbuf_$name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+set trunk 0
+set trunks {}
+dict for {feed macros} $feeds {
+  set points [lmap macro $macros {center [[lindex [dict get $macro_pins $macro] 0] getBBox]}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMin}]] - [dbu 2.0]}]
+  set trunk_net [add_clock_buffer $cfg(macro_trunk_buffer) macro_trunk_$trunk $x $y $feed]
+  lappend trunks [$block findInst clkbuf_macro_trunk_$trunk]
+  foreach macro $macros {
+    set pins [dict get $macro_pins $macro]
+    lassign [center [[lindex $pins 0] getBBox]] x y
+    set name [string map {. _ [ _ ] _ \\ {}} [$macro getName]]
+    set net [add_clock_buffer $cfg(macro_clock_buffer) macro_$name $x $y $trunk_net]
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+  }
+  puts "Trunk $trunk on [$feed getName] clocks [llength $macros] macros"
+  incr trunk
+}
+global_connect
+repair_clock_nets
+
+# Move the trunks up the tree until the macros lead the registers by the
+# set amount at the slow corner
+proc mean_arrival {pins} {
+  set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set_propagated_clock [all_clocks]
+set register_pins {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend register_pins [get_pins "[$inst getName]/CLK"]
+  }
+}
+set macro_pins [lmap iterm $macro_clock_pins {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+while {1} {
+  estimate_parasitics -placement
+  set lead [expr {[mean_arrival $register_pins] - [mean_arrival $macro_pins]}]
+  puts [format "Macros lead the registers by %.1f ps" $lead]
+  if {$lead >= $cfg(macro_clock_lead)} {
+    break
+  }
+  set moved 0
+  foreach trunk_buffer $trunks {
+    set above [tree_net_above $trunk_buffer 1]
+    set input [$trunk_buffer findITerm A]
+    if {$above ne [$input getNet]} {
+      $input disconnect
+      $input connect $above
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    puts "The trunks stand at the clock root"
+    break
+  }
+  puts "Moved $moved trunks up to [$above getName]"
+}
+
+# Read the SDC again, so that port delays count from the registers' mean
+# clock arrival, then repair setup and hold at every corner
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corner_slack "tree built"
+
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cfg(cts_setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $cfg(hold_margin) -setup_margin $cfg(cts_setup_margin)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corner_slack "tree repaired"
+report_clock_skew
+save_stage cts

@@ -1,0 +1,40 @@
+# Fill and final layout stage
+
+source flow/lib/backend.tcl
+
+load_libraries ss
+load_stage $::env(FILL_FROM)
+set block [ord::get_db_block]
+
+# Fill every gap in the rows, taps stay
+filler_placement $cfg(fill_cells)
+global_connect
+check_placement -verbose
+
+# Count empty sites in the rows
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set free [dict create]
+foreach row [$block getRows] {
+  dict incr free [[$row getBBox] yMin] [[$row getBBox] dx]
+}
+foreach inst [$block getInsts] {
+  set y [[$inst getBBox] yMin]
+  if {![[$inst getMaster] isBlock] && [dict exists $free $y]} {
+    dict incr free $y [expr {-[[$inst getBBox] getDX]}]
+  }
+}
+set empty [expr {[tcl::mathop::+ {*}[dict values $free]] / $site_width}]
+puts "Empty sites after fill: $empty"
+if {$empty > 0} {
+  error "$empty sites are left unfilled"
+}
+
+# Run the router's own check on the whole layout
+drt::check_drc -output_file $out/reports/final_drc.rpt -marker_name final_check
+set markers [[$block findMarkerCategory final_check] getMarkerCount]
+puts "Router check: $markers violations"
+
+# Write the layout before any extraction
+save_stage final
+write_def $out/final.def
+write_verilog $out/final.v

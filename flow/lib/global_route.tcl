@@ -1,0 +1,37 @@
+# Global route and repair stage
+
+source flow/lib/backend.tcl
+
+load_corners $cfg(repair_corners)
+load_stage cts
+timing_setup
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
+set_flow_dont_use
+
+# Route globally, supplies stay on their own layers up to M6
+set_routing_layers -signal $cfg(route_layers) -clock $cfg(clock_route_layers)
+set_global_routing_layer_adjustment $cfg(route_layers) $cfg(route_adjustment)
+global_route -congestion_report_file $out/reports/global_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_corner_slack "global route"
+
+# Repair on the routes' parasitics, then route the changes. Extracted
+# wires are slower than these estimates, so slew and load keep a margin.
+global_route -start_incremental
+repair_design -slew_margin $cfg(slew_margin) -cap_margin $cfg(cap_margin)
+repair_timing -setup -setup_margin $cfg(route_setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $cfg(hold_margin) -setup_margin $cfg(route_setup_margin)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/reports/global_route_congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+report_corner_slack "global route repaired"
+
+# Check antennas. The kit's LEF has no antenna rules, so this only shows
+# that none are broken by the rules that exist.
+check_antennas -report_file $out/reports/antennas.rpt
+save_stage global_route

@@ -1,0 +1,96 @@
+"""Routing picture of a level from its DEF"""
+
+import argparse
+import glob
+import os
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Layer colours, lowest first, so that upper layers are drawn on top
+COLOURS = {
+    "M2": 0x9ecae1,
+    "M3": 0x74c476,
+    "M4": 0xfd8d3c,
+    "M5": 0xde2d26,
+    "M6": 0x756bb1,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("png_file")
+    parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--layers", default="M2,M3,M4,M5,M6")
+    args = parser.parse_args()
+
+    # Read the DEF with the kit's and the macros' LEFs: signal wires and
+    # outlines only, since the supply grid would hide the rest
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    options = db.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.lef_files = sorted(glob.glob(os.path.join(platform, "*.lef")))
+    config.macro_resolution_mode = 1
+    config.produce_cell_outlines = True
+    config.cell_outline_layer = "OUTLINE"
+    config.produce_placement_blockages = False
+    config.produce_regions = False
+    config.produce_pins = False
+    config.produce_obstructions = False
+    config.produce_special_routing = False
+    print(f"Reading {args.def_file}")
+
+    view = lay.LayoutView()
+    view.load_layout(args.def_file, options, True)
+    layout = view.active_cellview().layout()
+    top = layout.top_cell()
+
+    # Outline the die and the macros on layers of their own
+    die = layout.layer(db.LayerInfo(1000, 0))
+    macros = layout.layer(db.LayerInfo(1001, 0))
+    top.shapes(die).insert(top.bbox())
+    for inst in top.each_inst():
+        if "_ASAP7_75t_" not in inst.cell.name and not inst.cell.name.upper().startswith("VIA"):
+            top.shapes(macros).insert(inst.bbox())
+
+    # Drop the instances, whose frames would hide the wires
+    top.clear_insts()
+
+    view.clear_layers()
+    wanted = args.layers.split(",")
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        name = info.name
+        if name in wanted and info.datatype == 0:
+            props = lay.LayerPropertiesNode()
+            props.source = f"{info.layer}/{info.datatype}@1"
+            props.fill_color = COLOURS.get(name, 0x808080)
+            props.frame_color = COLOURS.get(name, 0x808080)
+            props.dither_pattern = 0
+            props.transparent = True
+            view.insert_layer(view.end_layers(), props)
+    for index, fill, frame in ((die, 0xffffff, 0x000000), (macros, 0xd9d9d9, 0x404040)):
+        props = lay.LayerPropertiesNode()
+        props.source = f"{layout.get_info(index).layer}/{layout.get_info(index).datatype}@1"
+        props.fill_color = fill
+        props.frame_color = frame
+        props.dither_pattern = 1
+        props.width = 1
+        view.insert_layer(view.end_layers(), props)
+
+    view.min_hier_levels = 0
+    view.max_hier_levels = 1
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    box = top.dbbox()
+    height = int(args.width * box.height() / box.width())
+    view.resize(args.width, height)
+    view.zoom_box(box)
+    view.save_image(args.png_file, args.width, height)
+    print(f"Wrote {args.png_file} ({args.width} x {height})")
+
+
+if __name__ == "__main__":
+    main()

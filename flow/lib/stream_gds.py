@@ -1,0 +1,70 @@
+"""Stream a routed level from its DEF to GDS with the kit's cell layouts"""
+
+import argparse
+import os
+import sys
+import tkinter
+
+import pya
+
+
+def level_settings(level):
+    """Read the cell LEFs, GDS files, macros and top cell from the flow's Tcl"""
+    tcl = tkinter.Tcl()
+    tcl.eval(f"set env(FLOW_HOME) {{{os.environ['FLOW_HOME']}}}")
+    tcl.eval("source flow/lib/platform.tcl")
+    tcl.eval(f"source flow/{level}/setup.tcl")
+    lefs = [tcl.eval("platform_tech_lef")]
+    lefs += tcl.splitlist(tcl.eval("platform_cell_lefs $cfg(vts)"))
+    lefs += tcl.splitlist(tcl.eval("macro_lefs $cfg(macros)"))
+    gds = tcl.splitlist(
+        tcl.eval("lmap vt $cfg(vts) {string cat $platform_dir/gds/asap7sc7p5t_28_ [vt_tag $vt] _220121a.gds}")
+    )
+    return tcl.eval("set cfg(top)"), lefs, list(gds), tcl.eval("set platform_dir")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("gds_file")
+    args = parser.parse_args()
+    level = os.environ["LEVEL"]
+    top, lefs, gds_files, platform_dir = level_settings(level)
+
+    # Write a technology file whose LEF paths count from the DEF's folder,
+    # since KLayout reads them from there and drops vias it can't find
+    sys.path.insert(0, os.path.join(os.environ["FLOW_HOME"], "util"))
+    import def2stream
+    import generate_klayout_tech
+
+    def_dir = os.path.dirname(os.path.abspath(args.def_file))
+    tech_file = os.path.join(def_dir, "klayout.lyt")
+    generate_klayout_tech.generate_klayout_tech(
+        os.path.join(platform_dir, "KLayout", "asap7.lyt"), tech_file, lefs, def_dir, [], True
+    )
+    for lef in lefs:
+        print(f"LEF {lef}")
+
+    # Merge the cells' layouts into the routed DEF. The memories ship no
+    # layout, so they stay empty cells.
+    out_file = args.gds_file + ".tmp.gds"
+    errors = def2stream.merge_gds(
+        pya, tech_file, "", args.def_file, top, " ".join(gds_files), "", out_file, allow_empty="fake.*"
+    )
+    if errors:
+        sys.exit(f"{errors} errors while streaming {args.def_file}")
+
+    # Check the stream: cells, vias and signal wires must all be there
+    layout = pya.Layout()
+    layout.read(out_file)
+    top_cell = layout.cell(top)
+    via_cells = sum(1 for cell in layout.each_cell() if cell.name.startswith("VIA"))
+    instances = top_cell.child_instances()
+    print(f"GDS {args.gds_file}: {layout.cells()} cells, {instances} instances in {top}, {via_cells} via cells")
+    if via_cells == 0 or instances == 0:
+        sys.exit("the stream lost its cells or vias")
+    os.replace(out_file, args.gds_file)
+
+
+if __name__ == "__main__":
+    main()
