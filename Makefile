@@ -173,3 +173,6 @@ include flow/ci.mk
 else
 ci: ci-bank
 endif
+
+# The project's own checks beside sign-off
+include flow/checks.mk

@@ -468,9 +468,14 @@ cycles.
 Latency
 -------
 
-An uncontended record reaches the egress register 11 cycles after the
-ingress register, as the pipeline table shows, against the bound of 18.
-That leaves seven cycles for register stages that timing may need.
+The pipeline table gives 11 cycles from the ingress register to the
+egress register for an uncontended record.
+The RTL takes 12, against the bound of 18, because dispatch compares the
+two lanes from the skid FIFOs' head registers rather than from a bypass,
+which keeps the 96-bit key compares within a cycle.
+The testbench measures 12 on every bank, and the netlists give 12 register
+stages through each bank.
+That leaves six cycles for register stages that timing may need.
 A stage inside ``pag_bank`` is the same in every bank.
 A stage on the wires between the hub and the banks must be added for all
 four banks, the south ones too, so that the four estimates of a record

@@ -1,0 +1,203 @@
+Polybasite-PAG own checks
+=========================
+
+Sign-off judges each level on its own, from that level's layout, netlist
+and bench.
+Some targets of the specification lie outside what it measures: control
+outputs free of unknown values from power-up, scan chains that shift from
+pin to pin, the floorplan's utilization, Vt mix, pin order, channels and
+partition budgets, the banks' clock arrival against the hub's, and timing
+with both levels read flat.
+The checks on this page measure those.
+
+Every check prints its progress and ends with a line that says PASS or
+FAIL.
+It exits non-zero on a failure, and also when it cannot run: a missing
+input (reported as "not built"), a missing tool, a report line it cannot
+read or a time-out.
+
+Running the checks
+------------------
+
+``make signoff-own`` runs the checks one after the other, keeps each log in
+``build/own_checks/logs/`` and lists the verdicts, ending with
+``OWN CHECKS PASS`` or ``OWN CHECKS FAIL``.
+You can run a single check with ``make own-NAME``.
+The targets are in ``flow/checks.mk``, and they use at most four threads
+(``OWN_THREADS``).
+
+==================== ========================================= =====================================================
+Target               Reads                                     Passes when
+==================== ========================================= =====================================================
+own-reset-x-rtl      ``rtl/``, ``macros/``, the kit's          no control output is X or Z in 10,000 cycles from
+                     ``ICGx1_ASAP7_75t_R`` model               the first edge in reset, and both lanes become ready
+own-reset-x-netlist  ``build/pag/synth.v``,                    the same, on the netlists
+                     ``build/pag_bank/synth.v``
+own-scan-shift-bank  ``build/pag_bank/final.v``                every chain shifts a random pattern through at its
+                                                               traced length and inversion
+own-scan-shift-top   ``build/pag/final.v`` with the bank's     the same for the block's ten chains
+own-targets          both levels' databases, netlists and      every item in the targets table below passes
+                     parasitics, ``flow/pag/pin_order.csv``
+own-flat-timing      both levels' final netlists and SPEF      setup and hold are met in both modes at SS and FF,
+                                                               and every bank's round trip is 12 register stages
+==================== ========================================= =====================================================
+
+``OWN_TOP_NETLIST``, ``OWN_BANK_NETLIST``, ``OWN_TOP_SPEF`` and
+``OWN_BANK_SPEF`` point the checks at other files.
+A SPEF name holds ``{corner}`` or ``{CORNER}`` for the corner.
+The defaults are the flow's ``final_{corner}.spef`` of each level, and
+sign-off's ``build/signoff/NAME/parasitics/{CORNER}.spef`` serves as well.
+
+Reset and unknown values
+------------------------
+
+``scripts/reset_x_sim.sh rtl`` and ``scripts/reset_x_sim.sh netlist TOP
+BANK`` run the testbench ``tests/reset_x_tb.sv`` in Icarus Verilog.
+Every register and macro word starts unknown.
+The bench holds ``rst_n`` low for 8 ``clk`` edges and ``s_axi_aresetn`` low
+for 4 ``clk_axi`` edges, both from the first edge, with both clocks rising
+together.
+All inputs are idle: valids low, readies high and data zero.
+
+From the middle of the first ``clk`` cycle on, the bench samples
+``in0_ready``, ``in1_ready``, ``out0_valid``, ``out1_valid``,
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``
+and ``s_axi_rvalid`` in every cycle.
+The 10,000 cycles (``CYCLES``) cover the end of the initialization sweep
+and the first interval end at 8,192 cycles, with its markers.
+The check fails on any X or Z sample, and when the lanes never become
+ready, because the sweep's end was then not reached.
+
+Icarus 13 cannot elaborate a variable index into a two-dimensional packed
+array (``pag_bank_set.sv``, ``pag_hub_collect.sv``).
+For the RTL run, Yosys therefore elaborates the sources with
+``read_slang`` and writes them out as Verilog without optimization, with
+the macros and the clock gate left as instances, and Icarus simulates that
+with the models in ``macros/`` and the kit's clock gate.
+An ``if`` on an unknown condition becomes a multiplexer there, which shows
+X at least wherever the SystemVerilog would.
+
+The kit's Verilog models exist only in RVT.
+For the netlist runs the scripts write an LVT and an SLVT twin of each cell
+into the build folder, each wrapping the RVT model, which is read in place
+with the kit's other cell files.
+A twin flop's output waits 10 ps, so that in a zero-delay simulation no
+flop behind a clock buffer or clock gate takes its neighbour's new value.
+The scan check stops if a netlist holds RVT flops, which get no such
+delay.
+
+Scan chains
+-----------
+
+``scripts/scan_shift_sim.sh NETLIST TOP [BLOCK_NETLIST...]`` first traces
+every chain through the netlist, from ``scan_in[k]`` through buffers,
+inverters and each scan flop's SI to QN, and through the chains of any
+block whose netlist is given, to ``scan_out[k]``.
+It fails where a chain branches, breaks or ends at another output, and
+where a scan flop is on no chain.
+The trace gives each chain's length in flops and its inversion, which is
+odd when the chain passes an odd number of QN outputs and inverters.
+
+The bench ``tests/scan_shift_tb.sv`` then holds ``scan_en`` high, runs
+``clk`` and ``s_axi_aclk`` together at 10 ns from an unknown start, and
+shifts random bits into every chain for the longest chain plus 256 cycles
+(``PATTERN_BITS``).
+Once a chain's length has passed, each output bit must equal the bit put
+in that many cycles earlier, inverted for an inverting chain.
+When a chain fails, the bench reports which length and inversion, if any,
+the chain does show.
+For the block, give the bank's netlist too::
+
+   scripts/scan_shift_sim.sh build/pag/final.v pag build/pag_bank/final.v
+
+Floorplan, Vt and budgets
+-------------------------
+
+``scripts/check_targets.py`` reads the databases with OpenROAD through
+``scripts/check_targets.tcl``, one session for each level, task and
+corner, and counts cells with ``scripts/count_cells.py``.
+An item whose database does not exist yet fails as "not built".
+
+======================== ====================================== ==========================================================
+Item                     Read from                              Passes when
+======================== ====================================== ==========================================================
+utilization/pag_bank     ``build/pag_bank/final.odb``           cells, taps and macros, without fill, cover at most 52 %
+                                                                of the core
+slvt/pag_bank, slvt/pag  each level's ``final.v``               at most 35 % of the standard cells are SLVT
+pin_order/pag            ``build/pag/final.odb``, else          every signal pin is on the edge and layer of
+                         ``placed.odb``                         ``flow/pag/pin_order.csv``, in its order along the edge
+channels/pag             the same                               each of the four channels between banks is at most 12 um
+ports/u_bank0 to 3       the same, SS and FF                    At SS, the latest arrival at every ``req_`` pin and the
+                                                                time from every ``rsp_`` pin to its capture register are
+                                                                at most 520 ps. At FF, the earliest arrival at a ``req_``
+                                                                pin is at least 35 ps, and the earliest time from an
+                                                                ``rsp_`` pin less the hold time is at least 0 ps.
+clock/pag_bank/SS and FF ``build/pag_bank/final.odb`` with its  every register has a clock arrival, and the insertion
+                         SPEF, else ``cts.odb``                 delay and skew of registers and macros are reported
+clock/pag/SS and FF      ``build/pag/final.odb``, else          each bank's mean register arrival (the top's arrival at
+                         ``cts.odb``                            the bank's ``clk`` pin plus the bank's own mean insertion
+                                                                delay) is within 40 ps of the hub registers' mean
+======================== ====================================== ==========================================================
+
+The port budgets are measured with ideal clocks, because both budgets count
+from the clock edge at the registers on each side.
+The time from an ``rsp_`` pin to its capture register is the period less
+the setup uncertainty and less the required time at the pin.
+The clock arrival difference between hub and bank, which the budgets allow
+40 ps for, is judged by the clock items instead.
+Pins that no path reaches are counted as untimed in the report.
+
+Flat timing
+-----------
+
+``sta -no_init -no_splash -exit scripts/flat_timing.tcl`` reads the bank's
+and the block's final netlists, links ``pag``, and reads the block's SPEF
+and the bank's SPEF once for each instance (``read_spef -path u_bankN``).
+Each mode at SS and at FF runs in a session of its own.
+A session reads the mode's SDC for ``pag`` with ``::clock_tree_built``
+set, so that the port delays count from the mean register arrival, and
+propagates the clocks.
+It also sets the 10 % derate on the banks' macros, which the block's SDC
+does not carry.
+The check passes when setup and hold slack are at least 0 ps in all four
+sessions and every driver of a loaded net has parasitics.
+
+The same run counts each bank's round trip.
+That is the number of register stages from the registers that take
+``in0_data`` to the registers that drive ``out0_data`` and ``out0_valid``,
+on paths that enter the bank at the registers behind ``req_cm0_index`` and
+leave it from the registers in front of ``rsp_cm0_bytes``, and never enter
+another bank.
+It must be 12 in every bank, the latency that the testbench measures
+(``BENCH_LATENCY``).
+
+With ``LEVEL=pag_bank`` (``make flat-timing-bank``) the script times the
+bank alone and counts its stages from the count-min request registers to
+the response registers, which is how the script is tried before the block
+is routed.
+``TOP_SPEF=none`` reads the block without parasitics, which always fails
+and serves only to try the round trip on a placed netlist.
+
+Bad inputs
+----------
+
+Each check was run once on a bad copy of an input, made under
+``build/own_checks/bad/``, and failed.
+
+=================== ========================================================== ==============================================
+Check               Bad input                                                  Result
+=================== ========================================================== ==============================================
+reset, RTL          ``rtl/`` with ``in_ready`` of ``pag_hub_ingress.sv``       FAIL: ``in0_ready`` and ``in1_ready`` are X at
+                    cleared by the registered core reset alone, not by the     cycle 1
+                    pin
+reset, netlist      the block's synthesized netlist with the AXI slave's       FAIL: after the sweep, ``in0_ready``,
+                    ``out_of_reset`` register fed from a constant 1            ``in1_ready``, ``out0_valid`` and
+                                                                               ``out1_valid`` are X in most cycles
+scan                the bank's ``final.v`` with SE of one scan flop            FAIL: chain 1 differs in all 257 bits
+                    (``u_counters.g_macro[1].u_update.stage_low[16]``) tied
+                    low
+targets             ``pin_order.csv`` with ``s_axi_awaddr[7]`` and             FAIL: pin_order/pag, west edge place 10
+                    ``s_axi_awaddr[6]`` swapped
+flat timing         the bank's SPEF at SS and FF without its first 20 nets     FAIL: 20 nets without parasitics in every
+                                                                               session
+=================== ========================================================== ==============================================

@@ -1,0 +1,306 @@
+# Flat timing of the block and its banks
+
+source flow/lib/platform.tcl
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set level [setting LEVEL pag]
+set top_netlist [setting TOP_NETLIST build/pag/final.v]
+set bank_netlist [setting BANK_NETLIST build/pag_bank/final.v]
+set top_spef [setting TOP_SPEF build/pag/final_{corner}.spef]
+set bank_spef [setting BANK_SPEF build/pag_bank/final_{corner}.spef]
+set out [setting OUT_DIR build/own_checks/flat_timing_$level]
+set threads [setting THREADS 4]
+set bench_latency [setting BENCH_LATENCY 12]
+set time_limit [setting TIME_LIMIT 3600]
+set banks {u_bank0 u_bank1 u_bank2 u_bank3}
+set modes {func scan_shift}
+set corners {ss ff}
+
+proc spef_path {pattern corner} {
+  return [string map [list "{corner}" $corner "{CORNER}" [string toupper $corner]] $pattern]
+}
+
+proc sdc_file {level mode} {
+  return constraints/${level}_$mode.sdc
+}
+
+# Time one mode at one corner in this session
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+  set corner $::env(CORNER)
+
+  # Read the corner's cells, every macro and the netlists
+  foreach lib [platform_libs $corner {LVT RVT SLVT}] {
+    read_liberty $lib
+  }
+  set macros {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256}
+  foreach lib [macro_libs $macros] {
+    read_liberty $lib
+  }
+  read_verilog $bank_netlist
+  if {$level eq "pag"} {
+    read_verilog $top_netlist
+  }
+  link_design $level
+
+  # Read the level's constraints on the built tree
+  # The top's SDC derates only its own macros, so the banks' 10 % on theirs
+  # is set here as in the bank's SDC.
+  set ::clock_tree_built 1
+  read_sdc [sdc_file $level $mode]
+  set_propagated_clock [all_clocks]
+  if {$level eq "pag"} {
+    set cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late 1.10 -cell_delay $cells
+  }
+
+  # Read the parasitics, the bank's once for each of its places
+  if {$level eq "pag"} {
+    if {$top_spef ne "none"} {
+      read_spef [spef_path $top_spef $corner]
+    }
+    foreach bank $banks {
+      read_spef -path $bank [spef_path $bank_spef $corner]
+    }
+  } else {
+    read_spef [spef_path $bank_spef $corner]
+  }
+
+  # Count drivers of loaded nets that the parasitics miss
+  report_parasitic_annotation -report_unannotated > $out/${mode}_${corner}_annotation.txt
+  set file [open $out/${mode}_${corner}_annotation.txt]
+  set annotation [read $file]
+  close $file
+  set missing 0
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1)} {
+      incr missing
+      if {$missing <= 5} {
+        puts "flat_timing: no parasitics for the net of $name"
+      }
+    }
+  }
+
+  # Report slack
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "FLAT SLACK setup_wns=%.1f setup_tns=%.1f hold_wns=%.1f setup_failing=%d hold_failing=%d unannotated=%d" \
+    $setup $tns $hold [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] $missing]
+  report_checks -path_delay max -format full_clock_expanded -digits 1 > $out/${mode}_${corner}_setup.rpt
+  report_checks -path_delay min -format full_clock_expanded -digits 1 > $out/${mode}_${corner}_hold.rpt
+
+  if {$mode ne "func" || $corner ne "ss"} {
+    exit 0
+  }
+
+  # Return the registers and macros whose data inputs the given pins reach
+  proc next_stage {pins} {
+    if {[llength $pins] == 0} {
+      return {}
+    }
+    return [get_fanout -from $pins -flat -endpoints_only -only_cells -trace_arcs timing]
+  }
+
+  proc outputs_of {cells} {
+    set pins {}
+    foreach cell $cells {
+      lappend pins {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+    }
+    return $pins
+  }
+
+  # Walk register stages from the start cells until a target is reached
+  # With a bank named, the walk must enter that bank at the registers of
+  # its count-min request port and leave it from those of its count-min
+  # response port: phase 0 is the hub before the bank, 1 inside it and 2
+  # the hub after it. Other banks are never entered.
+  proc walk {start targets {bank ""} {banks {}} {entry {}} {exit {}}} {
+    set goal [expr {$bank eq "" ? 0 : 2}]
+    set visited [dict create]
+    set frontier [dict create 0 $start 1 {} 2 {}]
+    foreach cell $start {
+      dict set visited 0,[get_full_name $cell] 1
+    }
+    for {set stage 1} {$stage <= 40} {incr stage} {
+      set next [dict create 0 {} 1 {} 2 {}]
+      foreach phase {0 1 2} {
+        set leaving {}
+        set staying {}
+        foreach cell [dict get $frontier $phase] {
+          if {$phase == 1 && [dict exists $exit [get_full_name $cell]]} {
+            lappend leaving $cell
+          } else {
+            lappend staying $cell
+          }
+        }
+        foreach group {staying leaving} {
+          foreach cell [next_stage [outputs_of [set $group]]] {
+            set name [get_full_name $cell]
+            set inside ""
+            foreach other $banks {
+              if {[string match $other/* $name]} {
+                set inside $other
+              }
+            }
+            if {$bank eq ""} {
+              set to 0
+            } elseif {$inside ne "" && $inside ne $bank} {
+              continue
+            } elseif {$phase == 0} {
+              if {$inside eq ""} {
+                set to 0
+              } elseif {[dict exists $entry $name]} {
+                set to 1
+              } else {
+                continue
+              }
+            } elseif {$phase == 1} {
+              if {$inside ne ""} {
+                set to 1
+              } elseif {$group eq "leaving"} {
+                set to 2
+              } else {
+                continue
+              }
+            } elseif {$inside eq ""} {
+              set to 2
+            } else {
+              continue
+            }
+            if {![dict exists $visited $to,$name]} {
+              dict set visited $to,$name 1
+              dict lappend next $to $cell
+            }
+          }
+        }
+      }
+      foreach cell [dict get $next $goal] {
+        if {[dict exists $targets [get_full_name $cell]]} {
+          return $stage
+        }
+      }
+      set frontier $next
+    }
+    return -1
+  }
+
+  proc names_of {cells} {
+    set names [dict create]
+    foreach cell $cells {
+      dict set names [get_full_name $cell] 1
+    }
+    return $names
+  }
+
+  # Count the round trip through each bank, or the bank's own stages
+  if {$level eq "pag"} {
+    set ingress [next_stage [get_ports in0_data*]]
+    set egress [names_of [get_fanin -to [get_ports {out0_data* out0_valid}] -flat -startpoints_only -only_cells]]
+    puts "flat_timing: [llength $ingress] ingress and [dict size $egress] egress registers on lane 0"
+    foreach bank $banks {
+      set entry [names_of [next_stage [get_pins $bank/req_cm0_index*]]]
+      set exit [names_of [get_fanin -to [get_pins $bank/rsp_cm0_bytes*] -flat -startpoints_only -only_cells]]
+      puts "FLAT ROUNDTRIP instance=$bank stages=[walk $ingress $egress $bank $banks $entry $exit]"
+    }
+  } else {
+    set request [next_stage [get_ports req_cm0_index*]]
+    set response [names_of [get_fanin -to [get_ports rsp_cm0_bytes*] -flat -startpoints_only -only_cells]]
+    puts "flat_timing: [llength $request] request and [dict size $response] response registers"
+    puts "FLAT ROUNDTRIP instance=$level stages=[walk $request $response]"
+  }
+  exit 0
+}
+
+# Check the inputs, then run each session and judge the figures
+file mkdir $out
+set failures {}
+set inputs [list $bank_netlist]
+if {$level eq "pag"} {
+  lappend inputs $top_netlist
+}
+foreach corner $corners {
+  lappend inputs [spef_path $bank_spef $corner]
+  if {$level eq "pag" && $top_spef ne "none"} {
+    lappend inputs [spef_path $top_spef $corner]
+  }
+}
+foreach file $inputs {
+  if {![file exists $file]} {
+    lappend failures "not built: $file"
+  }
+}
+if {[llength $failures] > 0} {
+  puts "FLAT TIMING FAIL ($level): [join [lsort -unique $failures] {; }]"
+  exit 1
+}
+
+set trips {}
+foreach mode $modes {
+  foreach corner $corners {
+    set log $out/${mode}_$corner.log
+    puts "flat_timing: $level $mode at [string toupper $corner], log $log"
+    set ::env(MODE) $mode
+    set ::env(CORNER) $corner
+    set ::env(LEVEL) $level
+    set ::env(OUT_DIR) $out
+    set start [clock seconds]
+    if {[catch {exec timeout $time_limit sta -no_init -no_splash -threads $threads -exit [info script] > $log 2>@1} message]} {
+      lappend failures "$mode [string toupper $corner]: the session stopped ([lindex [split $message \n] end]), see $log"
+      continue
+    }
+    set text [read [set file [open $log]]]
+    close $file
+    if {![regexp {FLAT SLACK setup_wns=(\S+) setup_tns=(\S+) hold_wns=(\S+) setup_failing=(\d+) hold_failing=(\d+) unannotated=(\d+)} \
+          $text -> setup tns hold setup_failing hold_failing missing]} {
+      lappend failures "$mode [string toupper $corner]: no slack in $log"
+      continue
+    }
+    puts [format "flat_timing: %s %s setup WNS %+.1f ps, TNS %.1f ps, hold WNS %+.1f ps, %d nets without parasitics, %d s" \
+      $mode [string toupper $corner] $setup $tns $hold $missing [expr {[clock seconds] - $start}]]
+    if {$setup < 0 || $hold < 0 || $missing > 0} {
+      lappend failures "$mode [string toupper $corner]: setup $setup ps ($setup_failing endpoints), hold $hold ps ($hold_failing endpoints), $missing nets without parasitics"
+    }
+    foreach {- instance stages} [regexp -all -inline {FLAT ROUNDTRIP instance=(\S+) stages=(-?\d+)} $text] {
+      dict set trips $instance $stages
+    }
+  }
+}
+
+# Judge the round trips: equal in every bank and to the bench's latency
+if {$level eq "pag"} {
+  if {[dict size $trips] != [llength $banks]} {
+    lappend failures "round trips found for [dict size $trips] banks"
+  }
+  dict for {instance stages} $trips {
+    puts "flat_timing: $instance round trip $stages register stages, ingress register to egress register"
+    if {$stages != $bench_latency} {
+      lappend failures "$instance round trip is $stages stages, against the bench's $bench_latency cycles"
+    }
+  }
+} else {
+  dict for {instance stages} $trips {
+    puts "flat_timing: $instance has $stages register stages from its count-min request registers to its response registers"
+    if {$stages < 1} {
+      lappend failures "no register path from request to response ports"
+    }
+  }
+}
+
+if {[llength $failures] > 0} {
+  puts "FLAT TIMING FAIL ($level): [join $failures {; }]"
+  exit 1
+}
+puts "FLAT TIMING PASS ($level): setup and hold met in both modes at SS and FF"
