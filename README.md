@@ -22,67 +22,76 @@ notes in [doc/integration.rst](doc/integration.rst).
 ## Status
 
 The design is **not signed off**.
-It is at the trial-netlist stage: the RTL, testbench, model, constraints
-and flow are complete at full size, both levels are placed on the designed
-floorplan, and CI holds the function checks, the early constraint checks
-and the floorplan to their targets.
-Clock trees, routing, GDS and a whole `signoff` run at each level are the
-next stage.
+The RTL, testbench, model, constraints and flow are complete at full size.
+The bank partition is routed, streamed and run through `signoff` whole;
+the top is placed on the designed floorplan but not yet routed.
 
 | Item | State |
 |---|---|
 | Specification, interface, design review, integration notes | written |
 | Reference model and directed cases | written, self-test in CI |
-| RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass |
+| RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; not frozen |
 | Testbench, 12 runs | passes, mutants and coverage above the bars |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels |
-| Bank flow to placement | meets the placed timing target |
-| Top flow to placement | meets the placed timing target; global route overflows (open, see below) |
-| Clock trees, routing, GDS, sign-off, flat timing | open |
+| Bank to GDS | routed, `signoff` whole: SIGNOFF FAIL on slew (4 pins), IR drop and gate-level runs, every other check passes |
+| Top | placed and meeting setup with estimated parasitics; global routing does not finish |
+| Top clock tree, routing, GDS, sign-off, flat timing | open |
+| Own checks (`make signoff-own`) | reset X and bank scan shift pass; utilization, port minimums and everything at the routed top open |
 
 ## Targets and results
 
-Figures come from the runs named, at commit `ff77bc6` for the flow runs
-and `c50d12e` for the bench.
+Bench figures are from commit `40ff805`.
 Placed slack is at SS (0.63 V, 100 C) with estimated parasitics, ideal
-clocks, 5 % OCV and 28 ps setup uncertainty; routed figures do not exist
-yet.
+clocks, 5 % OCV and 28 ps setup uncertainty.
+Routed figures of the bank are from `signoff` on run `pag_bank-08`
+(extracted parasitics, propagated clocks, commit `2d375ca` for its flow).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, uniform random keys | at least 1.5 records per cycle | 1.664 | bench `test=workload` |
 | Rate at the minimum interval, with full drains | (for the record) | 1.570 | bench `test=workload` |
-| Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on all 32 home bank, rotation and lane cases | bench `test=latency` |
+| Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the netlists | bench `test=latency`, `scripts/flat_timing.tcl` |
 | Placed setup WNS, bank | no worse than -47 ps | +66.7 ps, TNS 0 | run `pag_bank-05` |
 | Placed setup WNS, top | no worse than -47 ps | +0.2 ps, TNS 0 | run `pag-01` |
-| Cells, bank | at most 40,000 | 14,768 synthesized, 15,398 placed | run `pag_bank-05` |
+| Routed setup WNS, bank, func | at least 0 | +32.9 ps at SS, +253 ps at FF | run `pag_bank-08` |
+| Routed hold WNS, bank | at least 0 | +14.1 ps at SS, +8.0 ps at FF | run `pag_bank-08` |
+| Clock-pin slew at TT, bank | at most 60 ps | 48.3 ps | run `pag_bank-08` |
+| Clock skew and insertion, bank | (for the record) | 56 ps skew, 250 ps insertion at SS | run `pag_bank-08` |
+| Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-08` |
+| Slew, bank | at most 320 ps at SS | 4 pins over, worst 394 ps | run `pag_bank-08` |
+| Static IR drop, bank | at most 1.0 % per rail | 1.02 % VDD, 1.09 % VSS | run `pag_bank-08` |
+| Static IR drop, top | at most 2.0 % per rail | not run | |
+| Cells, bank | at most 40,000 | 14,768 synthesized, 19,057 routed | run `pag_bank-08` |
 | Cells, top | at most 34,000 | 28,820 synthesized, 31,543 placed | run `pag-01` |
-| SLVT share | at most 35 % of cells | bank 10.1 % placed, top 10.1 % synthesized | `scripts/count_cells.py` |
-| Bank utilization | 52 % after routing | 50.1 % placed | run `pag_bank-05` |
+| SLVT share | at most 35 % of cells | bank 8.4 % routed, top 10.1 % synthesized | `scripts/count_cells.py` |
+| Bank utilization | 52 % after routing | 52.3 % | run `pag_bank-08` |
 | Channels between partitions | at most 12 um | 11.976 and 12.0 um | run `pag-01` |
 | Block aspect | 2:1 | 421.752 x 210.876 um | run `pag-01` |
-| Mutants, all modules | at least 26 of 30 | 28 of 30 (at `40ff805`) | `signoff --only mutants` |
+| Mutants, all modules | at least 26 of 30 | 28 of 30 | `signoff --only mutants` |
 | Mutants, control logic | at least 14 of 20 | 19 of 20 | `signoff --only mutants` |
 | Line and branch coverage | at least 90 % | 99.6 % and 98.6 % | `signoff --only coverage` |
-| Setup and hold, routed, both modes, SS and FF | no violation | not run yet | |
-| Static IR drop | 1.0 % bank, 2.0 % top | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
 
 ## Open items
 
-- The top's global route overflows (about 180,000) because the bank's
-  abstract blocks M6 over its whole outline, which also closes M7 above it
-  to the router. The abstract must carry the bank's real M6 shapes
-  (runs/pag-01-placed.rst).
-- Hold is not repaired at either level yet; a trial at FF found misses of
-  up to 13 ps, almost all at macro inputs.
+Every miss stands in [signoff/pending](signoff/pending) with its figure.
+
+- The top does not route globally. Run `pag-01` overflowed because the
+  bank's abstract blocked M6, and M7 above it, over the whole outline; run
+  `pag-02` wrote the real shapes and M7 opened, but the router then stopped
+  at the centre of the hub's south edge (runs/pag-02-abstract.rst).
+- Bank: 4 slew misses after the slew ECO, IR drop 0.02 and 0.09 points over
+  its 1.0 % share, and gate-level runs from random starts, whose assertion
+  fault in the hub's RTL is fixed but not yet run again.
+- The south banks' earliest request arrivals at the top's placement are
+  31.4 ps against the bank SDC's 35 ps minimum.
 - The top's own cells (28,820) exceed the planned 17,000, inside the locked
   ceiling of 34,000.
-- Three mutants survive; no legal traffic at the ports can reveal them,
-  for the reasons listed in [tb/README.rst](tb/README.rst).
+- Three mutants survive; no legal traffic at the ports can reveal them, for
+  the reasons listed in [tb/README.rst](tb/README.rst).
 - Saturation of the 40-bit counters and of SUM and COUNT is out of reach of
   a short top-level run. The bank's unit bench (`tests/pag_bank_tb.sv`)
   covers it with preloaded words.
+- RTL freeze has not been declared.
 
 ## Running it
 
@@ -98,8 +107,11 @@ check and self-test, the bank's unit bench, the bank flow through global
 placement with its checks, the top's synthesis, `signoff run --early` at
 both levels, and the floorplan check with its self-test.
 
-Other targets: `make place-bank report-bank views-bank`, `make place-top
-report-top`, `make help`.
+Other targets: `make place-bank report-bank views-bank`, `make fill-bank
+gds-bank final-views-bank` for the bank's back end, `make place-top
+report-top`, `make signoff-own` for the project's own checks
+([doc/checks.rst](doc/checks.rst)), and `make help`.
+`signoff run signoff/pag_bank.toml` judges the routed bank.
 `build/` holds every generated file; nothing in it is committed.
 
 ## Tools
