@@ -39,6 +39,8 @@ pag-01 (top)           2026-12-25 ff77bc6                  placed   +0.2     0  
                                                                                                           about 43 %     10.1 % (synth)
 pag-02 (top)           2026-12-25 6ddad1a, abstract        placed   +6.0     0      +11.6  GRT-0229 n/a   hub strip      28,820, 31,543
                                   without bloat                                            stop
+pag-03 (top)           2026-12-25 e715456, banks           placed   +5.0     0      +11.6  56,796   n/a   hub strip      28,820, 31,543
+                                  reserved to M6                                           (M2-M7)
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -57,3 +59,5 @@ Records:
   route overflow, with ``pag-01-placed.png``.
 - ``pag-02-abstract.rst``: the top placed again on the bank's real M6
   shapes; global routing stops at the hub's centre.
+- ``pag-03-route.rst``: why the top's global route falls short, with
+  ``pag-03-congestion.png``.

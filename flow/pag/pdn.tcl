@@ -52,4 +52,34 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/reports/pdn_$net.rpt
 }
+
+# Reserve M1 to M6 over each bank for its own wiring, leaving M5 open only
+# over its pins. The abstract of a placed bank shows little more than its
+# supply straps on those layers, so the routers would otherwise take them
+# for the top's nets. The blockages come after pdngen, so that the grid and
+# its vias onto the banks' M6 supply pins are built as before.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+foreach inst [find_macros pag_bank] {
+  set pin_top 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set pin_top [expr {max($pin_top, [$box yMax])}]
+      }
+    }
+  }
+  set outline [$inst getBBox]
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    set y_min [$outline yMin]
+    if {$layer eq "M5"} {
+      set y_min [expr {$y_min + $pin_top}]
+    }
+    odb::dbObstruction_create $block [$tech findLayer $layer] [$outline xMin] $y_min [$outline xMax] [$outline yMax]
+  }
+}
+puts "Reserved M1 to M6 over [llength [find_macros pag_bank]] banks"
 save_stage pdn
