@@ -35,6 +35,8 @@ pag_bank-07            2026-12-25 ff77bc6, back end not    routed   +35.2    0  
                                   yet committed                                                                          not counted
 pag_bank-08            2026-12-25 ff77bc6, back end not    routed   +32.9    0      +8.0   0        0     52.3 %         14,768, 19,057,
                                   yet committed                                                                          8.4 %
+pag_bank-09            2026-12-25 e715456, grid and ECO    routed   +17.1    0      +12.1  0        0     52.5 %         14,768, 19,499,
+                                  not yet committed                                                                      8.3 %
 pag-01 (top)           2026-12-25 ff77bc6                  placed   +0.2     0      +11.5  ~180k    n/a   hub strip      28,820, 31,543,
                                                                                                           about 43 %     10.1 % (synth)
 pag-02 (top)           2026-12-25 6ddad1a, abstract        placed   +6.0     0      +11.6  GRT-0229 n/a   hub strip      28,820, 31,543
@@ -55,6 +57,9 @@ Records:
   its sign-off (run 06).
 - ``pag_bank-07-slew-supply.rst``: slew misses and supply drop at sign-off,
   and the ECO stage (runs 07 and 08), with ``pag_bank-08-routed.png``.
+- ``pag_bank-09-grid-eco.rst``: M5 straps at half the pitch for the supply
+  drop, and slew buffers and timing repair in the ECO stage (run 09), with
+  ``pag_bank-09-grid.png``.
 - ``pag-01-placed.rst``: the first placement of the top and its global
   route overflow, with ``pag-01-placed.png``.
 - ``pag-02-abstract.rst``: the top placed again on the bank's real M6

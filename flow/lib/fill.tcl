@@ -34,6 +34,25 @@ drt::check_drc -output_file $out/reports/final_drc.rpt -marker_name final_check
 set markers [[$block findMarkerCategory final_check] getMarkerCount]
 puts "Router check: $markers violations"
 
+# Rename each net that shares its name with a cell. insert_buffer numbers
+# a new buffer and its net from one count, and Yosys stops on a netlist
+# where a cell and a wire have the same name.
+set cell_names [dict create]
+foreach inst [$block getInsts] {
+  dict set cell_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $cell_names $name]} {
+    continue
+  }
+  set new_name ${name}_net
+  if {[$block findNet $new_name] ne "NULL" || ![$net rename $new_name]} {
+    error "net $name shares its name with a cell and can't be renamed"
+  }
+  puts "Renamed net $name to $new_name"
+}
+
 # Write the layout before any extraction
 save_stage final
 write_def $out/final.def

@@ -1,4 +1,4 @@
-# Bank slew repair on extracted parasitics
+# Bank repair on extracted parasitics
 
 source flow/lib/backend.tcl
 
@@ -26,7 +26,10 @@ foreach corner $cfg(repair_corners) {
 }
 set block [ord::get_db_block]
 
-# Report the slew misses that the extracted wires show
+# Report the slew misses that the extracted wires show. The kit's limit
+# is 320 ps.
+set slew_limit 320
+set eco_buffer BUFx4f_ASAP7_75t_L
 report_check_types -max_slew -violators
 report_corner_slack "routed, extracted"
 
@@ -41,6 +44,43 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal $cfg(route_layers) -clock $cfg(clock_route_layers)
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin $cfg(cap_margin)
+
+# Buffer each net that is still slow on its extracted wires, at its driver.
+# In run 08, repair_design left such a net as it was (an AOI21x1 with one
+# load at 387 ps), and it stayed over the limit after routing.
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+tee -variable slew_report {report_check_types -max_slew -violators}
+set slow_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      puts "Port $name left as it is"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set slow_nets [get_full_name $net] $net
+  }
+}
+dict for {name net} $slow_nets {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    puts "Net $name has no driving pin or is a clock, left as it is"
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $eco_buffer -net $net -buffer_name eco_slew -net_name eco_slew \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "Buffered $name after [get_full_name $driver]"
+}
+
+# Repair setup and hold on the extracted wires as well. In run 09 the
+# global route's estimate read hold at FF at -50.8 ps, after its repair
+# had left +15 ps.
+repair_timing -setup -setup_margin $cfg(route_setup_margin) -repair_tns 100
+repair_timing -hold -hold_margin $cfg(hold_margin) -setup_margin $cfg(route_setup_margin)
+report_corner_slack "extracted, repaired"
 detailed_placement
 check_placement -verbose
 

@@ -48,8 +48,8 @@ final-image-bank: $(BANK_DIR)/final.png
 $(BANK_DIR)/final.png: $(BANK_DIR)/final.odb flow/lib/route_image.py
 	$(PYTHON) flow/lib/route_image.py $(BANK_DIR)/final.def $@
 
-# Slew repair on the routed bank's extracted wires, then the changed nets
-# routed again
+# Slew, setup and hold repair on the routed bank's extracted wires, then
+# every net routed again
 $(BANK_DIR)/stamps/eco: $(BANK_DIR)/routed.odb $(BANK_SDC) FORCE
 	$(call stamp,$@,$(BANK_DIR)/routed.odb $(BANK_SDC) $(BACKEND) flow/pag_bank/clock.tcl flow/pag_bank/eco.tcl)
 

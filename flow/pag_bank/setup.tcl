@@ -34,9 +34,13 @@ set cfg(tap_distance) 25
 set cfg(pin_layer) M5
 set cfg(pin_step) 0.096
 
-# Power grid
+# Power grid. M5 straps stand at half the M6 pitch, so that each channel
+# between the register files has a strap of both nets over its rows.
+# At 5.4 um, one of them could fall in a macro's halo, without vias to
+# the rails.
 set cfg(pdn_pin_layer) M6
-set cfg(pdn_pitch) 5.4
+set cfg(pdn_m5_pitch) 2.7
+set cfg(pdn_m6_pitch) 5.4
 
 # Scan
 set cfg(scan_enable_port) scan_en
