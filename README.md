@@ -23,8 +23,9 @@ notes in [doc/integration.rst](doc/integration.rst).
 
 The design is **not signed off**.
 The RTL, testbench, model, constraints and flow are complete at full size.
-The bank partition is routed, streamed and run through `signoff` whole;
-the top is placed on the designed floorplan but not yet routed.
+The bank partition is routed, streamed and gives **SIGNOFF PASS** in a
+whole `signoff` run (run `pag_bank-09`); the top is placed on the designed
+floorplan but does not route yet, so the block is not signed off.
 
 | Item | State |
 |---|---|
@@ -33,8 +34,8 @@ the top is placed on the designed floorplan but not yet routed.
 | RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; not frozen |
 | Testbench, 12 runs | passes, mutants and coverage above the bars |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels |
-| Bank to GDS | routed, `signoff` whole: SIGNOFF FAIL on slew (4 pins), IR drop and gate-level runs, every other check passes |
-| Top | placed and meeting setup with estimated parasitics; global routing does not finish |
+| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks pass) |
+| Top | placed and meeting setup with estimated parasitics; global route overflow 56,796 at the hub's centre line |
 | Top clock tree, routing, GDS, sign-off, flat timing | open |
 | Own checks (`make signoff-own`) | reset X and bank scan shift pass; utilization, port minimums and everything at the routed top open |
 
@@ -43,8 +44,9 @@ the top is placed on the designed floorplan but not yet routed.
 Bench figures are from commit `40ff805`.
 Placed slack is at SS (0.63 V, 100 C) with estimated parasitics, ideal
 clocks, 5 % OCV and 28 ps setup uncertainty.
-Routed figures of the bank are from `signoff` on run `pag_bank-08`
-(extracted parasitics, propagated clocks, commit `2d375ca` for its flow).
+Routed figures of the bank are from `signoff` on run `pag_bank-09`
+(extracted parasitics, propagated clocks, flow and RTL of commit
+`ddbcc24`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -53,18 +55,18 @@ Routed figures of the bank are from `signoff` on run `pag_bank-08`
 | Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the netlists | bench `test=latency`, `scripts/flat_timing.tcl` |
 | Placed setup WNS, bank | no worse than -47 ps | +66.7 ps, TNS 0 | run `pag_bank-05` |
 | Placed setup WNS, top | no worse than -47 ps | +0.2 ps, TNS 0 | run `pag-01` |
-| Routed setup WNS, bank, func | at least 0 | +32.9 ps at SS, +253 ps at FF | run `pag_bank-08` |
-| Routed hold WNS, bank | at least 0 | +14.1 ps at SS, +8.0 ps at FF | run `pag_bank-08` |
-| Clock-pin slew at TT, bank | at most 60 ps | 48.3 ps | run `pag_bank-08` |
-| Clock skew and insertion, bank | (for the record) | 56 ps skew, 250 ps insertion at SS | run `pag_bank-08` |
-| Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-08` |
-| Slew, bank | at most 320 ps at SS | 4 pins over, worst 394 ps | run `pag_bank-08` |
-| Static IR drop, bank | at most 1.0 % per rail | 1.02 % VDD, 1.09 % VSS | run `pag_bank-08` |
+| Routed setup WNS, bank, both modes | at least 0 | +17.1 ps at SS, +221 ps at FF | run `pag_bank-09` |
+| Routed hold WNS, bank, both modes | at least 0 | +16.5 ps at SS, +12.1 ps at FF | run `pag_bank-09` |
+| Clock-pin slew at TT, bank | at most 60 ps | 49.2 ps | run `pag_bank-09` |
+| Clock skew and insertion, bank | (for the record) | 98 ps skew, 252 ps insertion (sign-off's figures) | run `pag_bank-09` |
+| Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-09` |
+| Slew, bank | at most 320 ps at SS | none over, worst 282 ps | run `pag_bank-09` |
+| Static IR drop, bank | at most 1.0 % per rail | 0.75 % VDD, 0.70 % VSS | run `pag_bank-09` |
 | Static IR drop, top | at most 2.0 % per rail | not run | |
-| Cells, bank | at most 40,000 | 14,768 synthesized, 19,057 routed | run `pag_bank-08` |
+| Cells, bank | at most 40,000 | 14,768 synthesized, 19,499 routed | run `pag_bank-09` |
 | Cells, top | at most 34,000 | 28,820 synthesized, 31,543 placed | run `pag-01` |
-| SLVT share | at most 35 % of cells | bank 8.4 % routed, top 10.1 % synthesized | `scripts/count_cells.py` |
-| Bank utilization | 52 % after routing | 52.3 % | run `pag_bank-08` |
+| SLVT share | at most 35 % of cells | bank 8.4 % routed (run 08), top 10.1 % synthesized | `scripts/count_cells.py` |
+| Bank utilization | 52 % after routing | 52.5 % (listed as a miss) | run `pag_bank-09` |
 | Channels between partitions | at most 12 um | 11.976 and 12.0 um | run `pag-01` |
 | Block aspect | 2:1 | 421.752 x 210.876 um | run `pag-01` |
 | Mutants, all modules | at least 26 of 30 | 28 of 30 | `signoff --only mutants` |
@@ -75,13 +77,16 @@ Routed figures of the bank are from `signoff` on run `pag_bank-08`
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure.
 
-- The top does not route globally. Run `pag-01` overflowed because the
-  bank's abstract blocked M6, and M7 above it, over the whole outline; run
-  `pag-02` wrote the real shapes and M7 opened, but the router then stopped
-  at the centre of the hub's south edge (runs/pag-02-abstract.rst).
-- Bank: 4 slew misses after the slew ECO, IR drop 0.02 and 0.09 points over
-  its 1.0 % share, and gate-level runs from random starts, whose assertion
-  fault in the hub's RTL is fixed but not yet run again.
+- The top does not route yet. With the banks' layers reserved and M7
+  open over them, 56,796 of global-route overflow remain, all horizontal
+  at the hub's centre line, where about 1,700 nets cross against about
+  1,180 tracks on M2, M4 and M6 (runs/pag-03-route.rst). The choices are
+  M8 for the top's signals (a change to the specification's layer plan), a
+  taller hub strip, or less traffic across the centre line.
+- The routed bank's abstract (`flow/lib/final_views.tcl`) is still written
+  with bloated blockages and must drop its M6 obstructions like the placed
+  one before the top uses it.
+- The bank's routed utilization is 52.5 % against 52 %.
 - The south banks' earliest request arrivals at the top's placement are
   31.4 ps against the bank SDC's 35 ps minimum.
 - The top's own cells (28,820) exceed the planned 17,000, inside the locked
