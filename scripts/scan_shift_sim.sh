@@ -283,42 +283,7 @@ PYTHON
 # Write LVT and SLVT twins of the kit's RVT cell models
 # A flop's output waits 10 ps, so that in a zero-delay simulation no flop
 # behind a clock buffer or gate takes its neighbour's new value.
-awk '
-  FNR == 1 { sequential = (FILENAME ~ /_SEQ_/) }
-  $1 == "module" && $2 ~ /_ASAP7_75t_R/ {
-    name = $2; sub(/_ASAP7_75t_R.*$/, "", name)
-    ports = $0; sub(/^[^(;]*/, "", ports); sub(/;.*$/, "", ports)
-    count = 0; delete direction
-    next
-  }
-  name != "" && ($1 == "input" || $1 == "output") {
-    line = $0; sub(/^[ \t]*(input|output)[ \t]+/, "", line); sub(/;.*$/, "", line)
-    split(line, list, /[ \t]*,[ \t]*/)
-    for (i in list) { order[++count] = list[i]; direction[list[i]] = $1 }
-    next
-  }
-  name != "" && $1 == "endmodule" {
-    for (vt = 1; vt <= 2; vt++) {
-      twin = name (vt == 1 ? "_ASAP7_75t_L" : "_ASAP7_75t_SL")
-      delayed = sequential && name !~ /^ICG/
-      print "module " twin " " ports ";"
-      connections = ""
-      for (i = 1; i <= count; i++) {
-        port = order[i]
-        print "  " direction[port] " " port ";"
-        inner = (delayed && direction[port] == "output") ? port "_model" : port
-        if (inner != port) print "  wire " inner ";"
-        connections = connections (i > 1 ? ", " : "") "." port "(" inner ")"
-      }
-      if (count > 0) print "  " name "_ASAP7_75t_R model (" connections ");"
-      for (i = 1; i <= count; i++) {
-        if (delayed && direction[order[i]] == "output") print "  assign #0.01 " order[i] " = " order[i] "_model;"
-      }
-      print "endmodule"
-    }
-    name = ""
-  }
-' $kit_files > "$out/cell_twins.body" || fail "could not write the cell twins"
+awk -f "$(dirname "$0")/cell_twins.awk" $kit_files > "$out/cell_twins.body" || fail "could not write the cell twins"
 { echo '`timescale 1ns / 1ps'; cat "$out/cell_twins.body"; } > "$out/cell_twins.v"
 rm "$out/cell_twins.body"
 twins=$(grep -c '^module' "$out/cell_twins.v")
