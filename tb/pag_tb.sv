@@ -120,6 +120,23 @@ module pag_tb;
   logic sample_tick;
   bit axi_edge_next;
 
+  // Hold the design's own assertions off until the first core reset has
+  // acted. From a random start the registered core reset can be high for
+  // the first edge, and the banks' checks, which take that register as
+  // their reset, would then judge state that no reset has set yet. Three
+  // edges with rst_n low reset the register and, behind it, every block;
+  // the checks are disabled by their own reset until rst_n rises.
+  initial begin
+    int low_edges;
+    $assertoff(0, dut);
+    low_edges = 0;
+    while (low_edges < 3) begin
+      @(posedge clk);
+      low_edges = (rst_n == 1'b0) ? low_edges + 1 : 0;
+    end
+    $asserton(0, dut);
+  end
+
   // Sample every output a tenth of a period before each rising edge of clk;
   // the main thread acts a tenth after it and the drivers a fifth after it.
   initial begin
