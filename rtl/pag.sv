@@ -212,6 +212,7 @@ module pag
   logic [1:0][KEY_BITS-1:0]      drain_key;
   logic [1:0][SUM_BITS-1:0]      drain_sum;
   logic [1:0][COUNT_BITS-1:0]    drain_count;
+  logic [1:0]                    drain_saturated;
 
   logic                          unused_scan;
 
@@ -393,6 +394,7 @@ module pag
       .drain_key          (drain_key[l]),
       .drain_sum          (drain_sum[l]),
       .drain_count        (drain_count[l]),
+      .drain_saturated    (drain_saturated[l]),
       .marker_write       (marker_write),
       .marker_interval    (ended_interval),
       .write_pointer      (write_pointer),
@@ -704,7 +706,8 @@ module pag
     .release_entry (drain_release),
     .write_key     (drain_key),
     .write_sum     (drain_sum),
-    .write_count   (drain_count)
+    .write_count   (drain_count),
+    .write_saturated (drain_saturated)
   );
 
   // Bank partitions

@@ -33,7 +33,8 @@ module pag_hub_drain
   output logic [1:0]                        release_entry,
   output logic [1:0][KEY_BITS-1:0]          write_key,
   output logic [1:0][SUM_BITS-1:0]          write_sum,
-  output logic [1:0][COUNT_BITS-1:0]        write_count
+  output logic [1:0][COUNT_BITS-1:0]        write_count,
+  output logic [1:0]                        write_saturated
 );
 
   // 4 banks x 2 key macros x 64 words
@@ -84,6 +85,18 @@ module pag_hub_drain
     end
   end
 
+  localparam logic [SUM_BITS-1:0] SUM_MAX = '1;
+  localparam logic [COUNT_BITS-1:0] COUNT_MAX = '1;
+
+  logic [3:0] slot_saturated;
+
+  // Flag saturated slots ahead of the bank select
+  // Compared after the select, the flag was the slowest bit written into
+  // the delay line, 91 ps short at SS after global route.
+  for (genvar b = 0; b < 4; b++) begin : g_slot
+    assign slot_saturated[b] = (slot_sum[b] == SUM_MAX) | (slot_count[b] == COUNT_MAX);
+  end
+
   // Route each returned half to the lane chosen for its operation
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic       first_here;
@@ -99,6 +112,7 @@ module pag_hub_drain
     assign write_key[l] = slot_key[bank];
     assign write_sum[l] = slot_sum[bank];
     assign write_count[l] = slot_count[bank];
+    assign write_saturated[l] = slot_saturated[bank];
   end
 
   // Finish when the second half of the last operation is written

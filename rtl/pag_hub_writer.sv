@@ -19,6 +19,7 @@ module pag_hub_writer
   input  logic [KEY_BITS-1:0]           drain_key,
   input  logic [SUM_BITS-1:0]           drain_sum,
   input  logic [COUNT_BITS-1:0]         drain_count,
+  input  logic                          drain_saturated,
 
   input  logic                          marker_write,
   input  logic [31:0]                   marker_interval,
@@ -39,9 +40,6 @@ module pag_hub_writer
   localparam logic [1:0] KIND_DRAINED = 2'd1;
   localparam logic [1:0] KIND_MARKER = 2'd2;
 
-  localparam logic [SUM_BITS-1:0] SUM_MAX = '1;
-  localparam logic [COUNT_BITS-1:0] COUNT_MAX = '1;
-
   logic [RECORD_BITS-1:0] payload;
   logic [1:0]             kind;
   logic [1:0]             home;
@@ -50,21 +48,25 @@ module pag_hub_writer
   logic                   saturated;
 
   // Pick the one source that writes in this cycle
+  // The record is tested first because record_valid is a register, so the
+  // wide mux is steered by registers. At most one source writes in a
+  // cycle, so the order changes nothing that is written.
   always_comb begin
-    payload = record;
-    kind = KIND_RECORD;
+    payload = {drain_sum, drain_count, drain_key};
+    kind = KIND_DRAINED;
     home = record_home;
     set = record_set;
     tag_interval = interval;
-    saturated = 1'b0;
-    if (marker_write) begin
+    saturated = drain_saturated;
+    if (record_valid) begin
+      payload = record;
+      kind = KIND_RECORD;
+      saturated = 1'b0;
+    end else if (marker_write) begin
       payload = {{(RECORD_BITS-32){1'b0}}, marker_interval};
       kind = KIND_MARKER;
       tag_interval = marker_interval[7:0];
-    end else if (drain_write) begin
-      payload = {drain_sum, drain_count, drain_key};
-      kind = KIND_DRAINED;
-      saturated = (drain_sum == SUM_MAX) | (drain_count == COUNT_MAX);
+      saturated = 1'b0;
     end
   end
 
