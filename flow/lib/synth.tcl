@@ -34,7 +34,14 @@ hierarchy -check -top $top
 
 # Run generic synthesis flat. Adders get a Kogge-Stone carry tree and no
 # full-adder cells, since the kit's adder map gives slower paths.
-synth -top $top -flatten -run :fine
+# A level may keep registers out of memory read ports: merged into the
+# read port of a case statement's ROM, a register loses its RTL name, and
+# sign-off's RTL check cannot pair it.
+set synth_args {}
+if {[info exists cfg(synth_keep_rom_registers)] && $cfg(synth_keep_rom_registers)} {
+  lappend synth_args -nordff
+}
+synth -top $top -flatten {*}$synth_args -run :fine
 synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 renames -wire

@@ -33,6 +33,11 @@ proc macro_libs {macros} {
 
 # Vt mix: flops and clock cells in LVT, logic from three flavours
 set cfg(vts) {LVT RVT SLVT}
+
+# The hash's round-1 registers address the S-box ROMs of round 2. Merged
+# into the ROMs' read ports they lost their names (run pag-09), and
+# sign-off's RTL check left 88 hash registers unproved.
+set cfg(synth_keep_rom_registers) 1
 set cfg(flop_vt) LVT
 
 # Flops without a scan twin are barred, as in the banks
