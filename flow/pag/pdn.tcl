@@ -21,7 +21,7 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 define_pdn_grid -name core -voltage_domains CORE -pins $cfg(pdn_pin_layer)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $cfg(pdn_pitch) -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $cfg(pdn_m5_pitch) -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $cfg(pdn_pitch) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $cfg(m7_pitch) -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $cfg(upper_pitch) -offset 4.0
@@ -41,10 +41,49 @@ define_pdn_grid -name banks -voltage_domains CORE -macro -cells pag_bank -orient
   -halo [lrepeat 4 $cfg(macro_halo_x)]
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
-# Join the delay-line macros' M4 supply pins to the M5 straps
+# Join the delay-line macros' M4 supply pins to M5 straps of their own,
+# and those to the M6 straps. Each memory draws 0.8 mW through its pins.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_32x46 -orient {R0 MY} \
   -halo [lrepeat 4 $cfg(macro_halo_x)]
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch $cfg(regfile_m5_pitch) -offset 0.3
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
+# Reserve layers over each bank for its own wiring, leaving M5 open only
+# over its pins. The abstract of a bank leaves its M6 open, so without a
+# reservation the core grid's M6 straps ran straight over the banks, beside
+# and onto the banks' own M6 wires (run pag-09: 49 M6 spacing and bend
+# markers, and one short of VDD, VSS and two bank pins at LVS).
+proc reserve_over_banks {layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  foreach inst [find_macros pag_bank] {
+    set pin_top 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set pin_top [expr {max($pin_top, [$box yMax])}]
+        }
+      }
+    }
+    set outline [$inst getBBox]
+    foreach layer $layers {
+      set y_min [$outline yMin]
+      if {$layer eq "M5"} {
+        set y_min [expr {$y_min + $pin_top}]
+      }
+      odb::dbObstruction_create $block [$tech findLayer $layer] [$outline xMin] $y_min [$outline xMax] [$outline yMax]
+    }
+  }
+}
+
+# M6 is reserved ahead of the grid, so that the core grid's M6 straps and
+# their vias stop at each bank. The banks' grid still joins their M6
+# supply pins to the M7 straps.
+reserve_over_banks {M6}
 
 pdngen
 
@@ -53,33 +92,10 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/reports/pdn_$net.rpt
 }
 
-# Reserve M1 to M6 over each bank for its own wiring, leaving M5 open only
-# over its pins. The abstract of a placed bank shows little more than its
-# supply straps on those layers, so the routers would otherwise take them
-# for the top's nets. The blockages come after pdngen, so that the grid and
-# its vias onto the banks' M6 supply pins are built as before.
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-foreach inst [find_macros pag_bank] {
-  set pin_top 0
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      continue
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set pin_top [expr {max($pin_top, [$box yMax])}]
-      }
-    }
-  }
-  set outline [$inst getBBox]
-  foreach layer {M1 M2 M3 M4 M5 M6} {
-    set y_min [$outline yMin]
-    if {$layer eq "M5"} {
-      set y_min [expr {$y_min + $pin_top}]
-    }
-    odb::dbObstruction_create $block [$tech findLayer $layer] [$outline xMin] $y_min [$outline xMax] [$outline yMax]
-  }
-}
+# Reserve M1 to M5 over each bank as well. The abstract of a placed bank
+# shows little more than its supply straps on those layers, so the routers
+# would otherwise take them for the top's nets. These come after pdngen, so
+# that the grid is built as before.
+reserve_over_banks {M1 M2 M3 M4 M5}
 puts "Reserved M1 to M6 over [llength [find_macros pag_bank]] banks"
 save_stage pdn

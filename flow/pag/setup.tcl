@@ -95,8 +95,17 @@ set cfg(pin_order) flow/pag/pin_order.csv
 
 # Power grid: hub rails and straps up to M6, then M7 to M9 over the die
 set cfg(pdn_pin_layer) M9
+# M5 straps twice as dense as M6, as in the banks, and M7 straps every
+# 5.4 um. With M5 and M6 every 5.4 um and M7 every 10.8 um, static drop
+# reached 5.3 % at the delay-line memories and 2.3 % at the cells around
+# them (run pag-09). On that layout's cells and power, this grid with the
+# memories' own M5 straps read 1.9 % and 1.0 %, and M6 every 2.7 um instead
+# of the denser M7 read 2.3 %.
+set cfg(pdn_m5_pitch) 2.7
 set cfg(pdn_pitch) 5.4
-set cfg(m7_pitch) 10.8
+set cfg(m7_pitch) 5.4
+# M5 straps over each delay-line memory, about five a net across its 6 um
+set cfg(regfile_m5_pitch) 1.08
 set cfg(upper_pitch) 21.6
 
 # Scan
