@@ -3,8 +3,12 @@
 # Clock buffers in the flop Vt
 set cfg(cts_buffers) {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cfg(cts_root_buffer) BUFx16f_ASAP7_75t_L
-set cfg(cts_cluster_size) 20
-set cfg(cts_cluster_diameter) 40
+# Leaves of at most 10 registers within 20 um. With 20 and 40, the hub's
+# sparse rows gave leaf nets up to 140 um long (run pag-09): their clock
+# pins reached 122 ps of slew at TT, and the hub's registers spread over
+# 122 ps on extracted wires.
+set cfg(cts_cluster_size) 10
+set cfg(cts_cluster_diameter) 20
 
 # Delay-line macros hang on trunks above the register tree's leaves, as in
 # the banks
