@@ -243,24 +243,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set in_bterm [$block findBTerm [lindex $scan_in_ports $chain]]
   set out_bterm [$block findBTerm [lindex $scan_out_ports $chain]]
 
-  # Retime a block's chain at both ends on flops of the level's own beside
-  # the scan pins. In functional mode the pins then time from and to those
-  # flops, not from and to the block's end flops across the die.
+  # A block's chain runs from the buffered scan input straight to the
+  # block's pin, as in the RTL, and is retimed at its end on a flop of the
+  # level's own beside the scan output, so that the output port times from
+  # that flop, not from the block's last flop across the die. A retiming
+  # flop at the input as well (run pag-09) drove the blocks' scan inputs
+  # from a register that the RTL lacks, and sign-off's RTL and equivalence
+  # checks then found the eight pins different.
   if {[dict exists $through_chains $chain]} {
     lassign [dict get $through_chains $chain] in_iterm out_iterm
     set in_buffer [port_buffer scan_in_buffer_$chain $in_bterm]
     [$in_buffer findITerm A] connect [$in_bterm getNet]
     set buffered [odb::dbNet_create $block scan_in_buffered_$chain]
     [$in_buffer findITerm Y] connect $buffered
-    set retime_in [retime_flop scan_retime_in_$chain $in_bterm]
-    [$retime_in findITerm SI] connect $buffered
     $in_iterm disconnect
-    $in_iterm connect [pin_net [$retime_in findITerm QN] scan_block_in_$chain]
+    $in_iterm connect $buffered
     set retime_out [retime_flop scan_retime_out_$chain $out_bterm]
     [$retime_out findITerm SI] connect [pin_net $out_iterm scan_block_out_$chain]
     replace_tie $out_bterm [pin_net [$retime_out findITerm QN] scan_retimed_$chain]
-    puts [format "Chain %d: %s to %s through scan_retime_in_%d, %s and scan_retime_out_%d" $chain \
-      [$in_bterm getName] [$out_bterm getName] $chain [[$out_iterm getInst] getName] $chain]
+    puts [format "Chain %d: %s to %s through %s and scan_retime_out_%d" $chain \
+      [$in_bterm getName] [$out_bterm getName] [[$out_iterm getInst] getName] $chain]
     continue
   }
 
@@ -353,6 +355,10 @@ if {[info exists cfg(repair_after_stitch)] && $cfg(repair_after_stitch)} {
   read_sdc_strict $::env(SDC_FILE)
   set_flow_dont_use
   estimate_parasitics -placement
+  # The blocks' timing views give their pins no slew limit, so the kit's
+  # limit is set on the design: a block's scan input, wired straight from
+  # its port, was otherwise left on one 400 um wire (1.15 ns of slew).
+  set_max_transition [expr {0.9 * 320}] [current_design]
   repair_design
 }
 
