@@ -85,7 +85,7 @@ set cfg(macro_halo_x) 1.0
 set cfg(macro_halo_y) 1.08
 set cfg(regfile_channel) 7.5
 set cfg(regfile_gap) 8.0
-set cfg(regfile_x) 40.0
+set cfg(regfile_x) 110.0
 set cfg(tap_cell) TAPCELL_ASAP7_75t_R
 set cfg(tap_distance) 25
 
