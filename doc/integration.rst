@@ -190,19 +190,20 @@ Every flip-flop of the block is on one of ten scan chains.
 ========= ===============================================
 Chain     Flip-flops
 ========= ===============================================
-0, 1      ``u_bank0``, 1,491 each
-2, 3      ``u_bank1``, 1,491 each
-4, 5      ``u_bank2``, 1,491 each
-6, 7      ``u_bank3``, 1,491 each
+0, 1      ``u_bank0``, 1,490 each
+2, 3      ``u_bank1``, 1,490 each
+4, 5      ``u_bank2``, 1,490 each
+6, 7      ``u_bank3``, 1,490 each
 8         the hub's ``clk`` flip-flops, 7,113
 9         the hub's ``clk_axi`` flip-flops, 287
 ========= ===============================================
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``.
-A bank's chain of 1,489 flip-flops starts and ends on a hub flip-flop
-beside the block's scan pins, which counts in its length.
+A bank's chain of 1,489 flip-flops starts at the block's scan input,
+wired to the bank's pin, and ends on a hub flip-flop beside the block's
+scan output, which counts in its length.
 Every flip-flop inverts, so each chain inverts at every stage.
-The lengths are those of the stitched layout (run ``pag-07``).
+The lengths are those of the stitched layout (run ``pag-10``).
 ``scan_en`` selects shift and is also the test enable of every clock gate,
 so every gated flip-flop shifts.
 Shift at 100 MHz on both clocks, and tie ``scan_en`` low in functional

@@ -603,16 +603,27 @@ The block has ten.
 ============= =============================================================
 Chain         Flops
 ============= =============================================================
-0 to 7        chain ``k mod 2`` of bank ``k / 2``, between two flops of the
-              top's own beside the block's scan pins, 1,491 flops
+0 to 7        chain ``k mod 2`` of bank ``k / 2``, from the block's scan
+              input straight to the bank's pin, and from the bank's scan
+              output through a flop of the top's own beside the block's
+              scan output, 1,490 flops
 8             the top's ``clk`` registers, 7,113 flops
 9             the top's ``s_axi_aclk`` registers, 287 flops
 ============= =============================================================
 
-The flops at both ends of a bank's chain keep the block's scan ports
+The flop at the end of a bank's chain keeps the block's scan output
 timed within the top, since in functional mode the locked limits give
-those ports 380 ps outside and a bank's far chain end lies across the die.
-Their data inputs are tied low.
+that port 380 ps outside and a bank's far chain end lies across the die.
+Its data input is tied low.
+A bank's scan input is wired from the block's port as in the RTL, so that
+the sign-off checks of RTL against netlist see the same bank inputs; a
+flop there too (run ``pag-09``) made the eight bank pins differ from the
+RTL.
+In func mode the setup check from ``scan_in`` to those pins is false:
+``scan_en`` is low, every scan flop in the bank takes its functional
+input, and the bank's own sign-off proves its netlist equal to its RTL,
+which leaves ``scan_in`` unread, with ``scan_en`` at 0.
+Hold stays checked there, and ``scan_shift`` times the whole chain.
 Each clock has chains of its own, so no chain needs a lockup latch.
 The top's chains follow the clock gates: the flops of one gated clock are
 consecutive, because hold repair between flops of different gated
@@ -686,6 +697,10 @@ The hub strip fills the die from y = 0 to 57.78 um.
 Lane 0 logic and its four delay-line macros sit in the west half, lane 1 in
 the east half, dispatch and the collection of the bank responses at the
 centre, and the AXI registers at the west end.
+The delay-line macros start 110 um from each end of the strip, since their
+read data feeds the insert logic at the centre and their write data comes
+from the drain there: at 40 um, both paths crossed 200 um and more, and
+setup at global route was 118 ps worse (run ``pag-10``).
 The strip holds 817 um2 of delay-line macros and, at the first placement,
 5,042 um2 of cells (about 29,000 cells, against 17,000 planned).
 About 1,700 nets cross the die's vertical centre line in the strip, which
@@ -766,9 +781,17 @@ Layers
 Level        Signals      Power
 ============ ============ ==========================================================
 ``pag_bank`` M1 to M6     rails and straps up to M6, supply pins on M6
-``pag``      M1 to M7     straps on M8 and M9, pins on M9, via stacks through M7 to
-                          the partitions' M6 supply pins
+``pag``      M1 to M7     the hub's rails, M5 straps every 2.7 um and M6 every
+                          5.4 um, M7 straps every 5.4 um over the die, M8 and M9
+                          every 21.6 um, pins on M9, via stacks through M7 to the
+                          partitions' M6 supply pins, and M5 straps every 1.08 um
+                          over each delay-line macro
 ============ ============ ==========================================================
+
+No top-level strap runs on M1 to M6 over a partition.
+With the hub's M5 every 5.4 um and M7 every 10.8 um, the drop reached
+5.3 % at the delay-line macros (run ``pag-09``); the denser straps cost
+about 80 ps of setup at global route (run ``pag-10``).
 
 Budgets
 -------
