@@ -13,10 +13,12 @@ set eco_buffer BUFx4f_ASAP7_75t_L
 report_check_types -max_slew -violators
 report_corner_slack "routed, extracted"
 
-# Note every cell's place and every net's pins
+# Note every cell's place and master
 set before [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # Buffer the slow nets and legalize. Slews now come from the extracted
@@ -61,16 +63,70 @@ dict for {name net} $slow_nets {
 repair_timing -setup -setup_margin $cfg(route_setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cfg(hold_margin) -setup_margin $cfg(route_setup_margin)
 report_corner_slack "extracted, repaired"
+
+# Legalize. A level that keeps its untouched wires also keeps every cell
+# that the repair left as it was in its place, so that only new and resized
+# cells move and the fewest nets need new wires.
+set locked {}
+if {[info exists cfg(eco_keep_wires)] && $cfg(eco_keep_wires)} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "Locked [llength $locked] unchanged cells for legalization"
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Unroute each net with a new or moved pin, so that both routers redo it
-set touched [dict create]
+# Unroute each net with a new, moved or resized cell on it, so that both
+# routers redo it. A level that keeps its untouched wires also unroutes the
+# nets of the cells that abut a changed one: their pins' access can change
+# with a new neighbour, and in run pag-09 the router stopped on such a pin
+# (DRT-1231) in its third round, on a net that it had not been given.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} name
+  return $name
+}
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+  if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] &&
+      [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} {
     continue
   }
+  lappend changed $inst
+}
+set neighbours {}
+if {[info exists cfg(eco_keep_wires)] && $cfg(eco_keep_wires)} {
+  set reach [dbu 0.5]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  foreach inst $changed {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach other [dict get $rows [$box yMin]] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+        lappend neighbours $other
+      }
+    }
+  }
+}
+set touched [dict create]
+foreach inst [concat $changed $neighbours] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -78,13 +134,17 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "[llength $changed] cells changed, [llength [lsort -unique $neighbours]] cells beside them"
 puts "Rerouting [dict size $touched] nets globally"
 global_route -end_incremental
 
-# Route every net again in detail on its guides. With only the changed nets
-# unrouted, the bank's router stopped on an untouched pin (DRT-1231). A
-# level whose whole detailed route takes hours keeps the untouched nets'
-# wires instead, and routes every net again only if that stops.
+# Route in detail on the guides. A level whose whole detailed route takes
+# hours keeps the untouched nets' wires and routes only the touched nets.
+# The router can then stop on a pin without an access point (DRT-1231), on
+# a net that the repair did not touch (run pag-09): the wires of that pin's
+# cell are taken away too, and the route runs again, a few times at most.
+# Destroying every wire instead did not converge in run pag-09 (1,504
+# violations after 30 rounds). Other levels route every net again.
 proc destroy_wires {nets} {
   foreach net $nets {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -94,10 +154,34 @@ proc destroy_wires {nets} {
 }
 if {[info exists cfg(eco_keep_wires)] && $cfg(eco_keep_wires)} {
   destroy_wires [dict values $touched]
-  if {[catch {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1} message]} {
-    puts "Routing the touched nets stopped ($message), routing every net again"
-    destroy_wires [$block getNets]
-    detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+  set attempts 0
+  while {1} {
+    set route_log $out/reports/eco_route_$attempts.txt
+    if {![catch {tee -file $route_log {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1}} message]} {
+      break
+    }
+    set file [open $route_log]
+    set text [read $file]
+    close $file
+    set cells {}
+    foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst ne "NULL"} {
+        lappend cells $inst
+      }
+    }
+    incr attempts
+    if {$message ne "DRT-1231" || [llength $cells] == 0 || $attempts > 4} {
+      error "the detailed route of the touched nets stopped: $message"
+    }
+    foreach inst $cells {
+      puts "Taking away the wires of [$inst getName], whose pin has no access point"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          destroy_wires [list [$iterm getNet]]
+        }
+      }
+    }
   }
 } else {
   destroy_wires [$block getNets]
