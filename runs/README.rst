@@ -69,6 +69,9 @@ pag_bank-11            2026-12-25 b39f210, layout of       routed   +15.0    0  
 pag-09 (top)           2026-12-25 bde7aeb RTL, c2d4d84     routed   -133.4   -18040 -11.2  0 (15 %  0     n/a            28,734,
                                   flow; ECO reroute did                             (FF)   derate)                       39,969 routed,
                                   not converge                                                                           7.5 %
+pag-10 (top)           2026-12-26 18776f5 RTL, 1468562     routed   -104.2   -6744  -18.6  0 (15 %  0     n/a            28,338,
+                                  flow; sign-off before                             (FF)   derate)                       39,432 routed,
+                                  the ECO                                                                                3.4 %
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -108,3 +111,7 @@ Records:
 - Run ``pag_bank-11`` is the sign-off of run ``pag_bank-10``'s layout
   again with the testbench of ``b39f210`` (two more bank mutants caught):
   **SIGNOFF PASS**, every figure as in run ``pag_bank-10``.
+- ``pag-10-routed.rst``: the top's second routed run, on a stronger grid
+  with the delay-line macros nearer the centre, the banks' scan inputs
+  wired as in the RTL, and the ECO that keeps to its own cells, with
+  ``pag-10-routed.png``.

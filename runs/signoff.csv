@@ -6,18 +6,18 @@ pag,bench_records_per_cycle_low_threshold,1.628
 pag,bench_records_per_cycle_min_interval,1.572
 pag,bench_workload_end_ns,24247
 pag,bench_workload_start_ns,8830
-pag,cell_area_um2,6033.07
+pag,cell_area_um2,5973.95
 pag,core_area_um2,102167
 pag,die_area_um2,102931
-pag,excepted_endpoints,0
-pag,exceptions,2
-pag,hold_slack_ns,-0.01121
+pag,excepted_endpoints,8
+pag,exceptions,3
+pag,hold_slack_ns,-0.018582
 pag,period_ns,0.941
-pag,power_mw,77.5448
-pag,setup_slack_ns,-0.133415
-pag,synth_cells,28734
-pag,timed_endpoints,34902
-pag,wire_length_um,702173
+pag,power_mw,472.718
+pag,setup_slack_ns,-0.104225
+pag,synth_cells,28338
+pag,timed_endpoints,34878
+pag,wire_length_um,666301
 pag_bank,bench_latency_cycles,12
 pag_bank,bench_records_per_cycle,1.669
 pag_bank,bench_records_per_cycle_full_set,1.719

@@ -42,6 +42,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan ports stand in the RTL with outputs tied low, and the chains are stitched after placement"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "the banks' scan inputs are wired from the scan_in ports as in the RTL; in func mode scan_en is held low, every scan flop in a bank takes its functional input, and the bank's RTL leaves scan_in unread (its sign-off proves the netlist equal to it with scan_en at 0), so the SDC makes setup from these ports to those pins false there; scan_shift times the chains"
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
