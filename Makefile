@@ -50,6 +50,10 @@ endef
 openroad = env LEVEL=$1 OUT_DIR=$2 SDC_FILE=$4 THREADS=$(THREADS) $5 $(OPENROAD) -no_init -exit flow/lib/$3.tcl
 
 SESSION := flow/lib/platform.tcl flow/lib/stage.tcl
+
+# The database that a level's early views are written from: the placed
+# one, or the stitched one (CI), whose scan ports have timing arcs
+VIEW_FROM ?= placed
 BACKEND := $(SESSION) flow/lib/backend.tcl
 
 # Stages of one level, each restarting when its inputs change
@@ -102,14 +106,14 @@ $(2)/reports/summary.txt: $(2)/stamps/report
 $(2)/placed.png: $(2)/placed.odb flow/lib/layout_image.py
 	$(PYTHON) flow/lib/layout_image.py $(2)/placed.def $$@
 
-$(2)/stamps/views: $(2)/placed.odb $(4) FORCE
-	$$(call stamp,$$@,$(2)/placed.odb $(4) $(SESSION) flow/$(1)/setup.tcl flow/lib/views.tcl)
+$(2)/stamps/views: $(2)/$(VIEW_FROM).odb $(4) FORCE
+	$$(call stamp,$$@,$(2)/$(VIEW_FROM).odb $(4) $(SESSION) flow/$(1)/setup.tcl flow/lib/views.tcl,$(VIEW_FROM))
 
 $(2)/views/$(1).lef: $(2)/stamps/views
-	$$(call run_stage,$(1),$(2),views_lef,$$(call openroad,$(1),$(2),views,$(4),VIEW=lef))
+	$$(call run_stage,$(1),$(2),views_lef,$$(call openroad,$(1),$(2),views,$(4),VIEW=lef VIEW_FROM=$(VIEW_FROM)))
 
 $(2)/views/$(1)_%.lib: $(2)/stamps/views
-	$$(call run_stage,$(1),$(2),views_$$*,$$(call openroad,$(1),$(2),views,$(4),VIEW=$$*))
+	$$(call run_stage,$(1),$(2),views_$$*,$$(call openroad,$(1),$(2),views,$(4),VIEW=$$* VIEW_FROM=$(VIEW_FROM)))
 endef
 
 

@@ -22,7 +22,8 @@ ci_function-bank = signoff run signoff/pag_bank.toml --only $(CI_CHECKS) -j $(CI
 ci_cases = python3 model/make_cases.py --check && python3 tests/test_model.py
 ci_pin-order = python3 scripts/pin_order.py rtl/pag.sv $(CI_OUT)/pin_order.csv && cmp flow/pag/pin_order.csv $(CI_OUT)/pin_order.csv
 ci_budgets = python3 scripts/budgets.py --check
-ci_bank-place = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) ci-bank views-bank build/pag_bank/views/pag_bank_tt.lib
+ci_bank-place = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) ci-bank stitch-bank && \
+  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) views-bank build/pag_bank/views/pag_bank_tt.lib VIEW_FROM=scan_stitch
 ci_synth-top = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-top
 ci_early-bank = signoff run signoff/pag_bank.toml --early $(CI_BANK_PLACED) -j $(CI_JOBS) --out $(CI_OUT)/signoff/pag_bank.early
 ci_early-top = signoff run signoff/pag.toml --early $(CI_TOP_SYNTH) -j $(CI_JOBS) --out $(CI_OUT)/signoff/pag.early
@@ -30,7 +31,9 @@ ci_floorplan-bank = LEVEL=pag_bank DESIGN=$(CI_BANK_PLACED) LEGALIZE=1 openroad 
 ci_floorplan-selftest = scripts/check_floorplan_selftest.sh pag_bank $(CI_BANK_PLACED) $(CI_OUT)/floorplan_selftest
 
 # Order the steps that read what another one builds. The top reads the
-# bank's views at every corner.
+# bank's views at every corner, written from the stitched bank, since the
+# top's SDC names paths into the banks' scan inputs, which a placed bank
+# leaves without timing arcs.
 ci-step-early-bank ci-step-floorplan-bank ci-step-floorplan-selftest ci-step-synth-top: ci-step-bank-place
 ci-step-early-top: ci-step-synth-top
 

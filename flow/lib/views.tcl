@@ -3,12 +3,13 @@
 source flow/lib/stage.tcl
 
 set view $::env(VIEW)
+set from [expr {[info exists ::env(VIEW_FROM)] ? $::env(VIEW_FROM) : "placed"}]
 set views $out/views
 file mkdir $views
 
 if {$view eq "lef"} {
   load_libraries ss
-  load_stage placed
+  load_stage $from
   write_block_lef $views/$cfg(top).lef.tmp
   file rename -force $views/$cfg(top).lef.tmp $views/$cfg(top).lef
   exit
@@ -30,7 +31,7 @@ close $sdc
 
 # Write the timing model with only this corner loaded
 load_libraries $view
-load_stage placed
+load_stage $from
 timing_setup 0
 read_sdc_strict $views/$cfg(top)_views.sdc
 estimate_parasitics -placement
