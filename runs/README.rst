@@ -115,3 +115,8 @@ Records:
   with the delay-line macros nearer the centre, the banks' scan inputs
   wired as in the RTL, and the ECO that keeps to its own cells, with
   ``pag-10-routed.png``.
+- Run ``pag_bank-12`` is the sign-off of run ``pag_bank-10``'s layout
+  again with the top's RTL of ``18776f5``, through which the bank's bench
+  runs: **SIGNOFF PASS** (27 checks), every figure as in run
+  ``pag_bank-10``. The top's ``levels`` check then passes
+  (``--only levels``).

@@ -157,7 +157,9 @@ ir                   6.06 % VDD and 4.74 % VSS at the banks' own nodes (each ban
                      alone); 2.77 % and 3.26 % elsewhere; the delay-line macros
                      2.26 % and 2.36 %
 levels               run ``pag_bank-11`` passed, but its bench runs through the
-                     top's RTL, which changed since
+                     top's RTL, which changed since; run ``pag_bank-12`` judged
+                     the bank again with this RTL (SIGNOFF PASS), and
+                     ``--only levels`` then passes
 crossings            the eight ``scan_in`` paths into the banks, asynchronous in
                      func mode once their setup is false; the ``[[crossing]]``
                      entry added after this run answers them (``--only crossings``

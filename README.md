@@ -25,11 +25,14 @@ The design is **not signed off**.
 The RTL, testbench, model, constraints and flow are complete at full size.
 The bank partition is routed on its final outline (220.008 x 78.18 um),
 streamed and gives **SIGNOFF PASS** in a whole `signoff` run (runs
-`pag_bank-10` and `pag_bank-11`).
+`pag_bank-10`, `pag_bank-11`, and `pag_bank-12` with the top's RTL of
+`18776f5`, through which its bench runs).
 The top is placed, scan-stitched, clock-tree built, routed in detail with
 no router violations, filled and streamed (run `pag-10`).
 Its whole `signoff` run, on the routed database before the ECO, passes 19
-checks and leaves slack, electrical, clocks, drop and levels open: setup
+checks and leaves slack, electrical, clocks and drop open, and levels,
+which passes once the bank is judged again with the top's new RTL (run
+`pag_bank-12`, then `--only levels`): setup
 is 104 ps short at SS on the delay-line macros' write data and hold 19 ps
 short at FF into the banks; the ECO's repair estimates +5.1 ps and +15.0
 ps, and its reroute was still running when these figures were recorded.
@@ -47,8 +50,8 @@ gate-level runs now pass, and setup improved from -133 ps.
 | RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; not frozen, last changed in `18776f5` |
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
-| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks pass) |
-| Top to GDS | routed (router DRC 0), filled and streamed; `signoff` open on slack, electrical, clocks, drop and levels (run `pag-10`, figures below) |
+| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks pass, run `pag_bank-12`) |
+| Top to GDS | routed (router DRC 0), filled and streamed; `signoff` open on slack, electrical, clocks and drop (run `pag-10`, figures below) |
 | Own checks (`make signoff-own`) | reset X (RTL and netlist) and scan shift of both levels pass; targets (bank utilization, the south banks' response budget at FF, the banks' clock balance) and flat timing fail (run `pag-10`) |
 
 ## Targets and results
@@ -124,8 +127,6 @@ and runs/pag-10-routed.rst gives the causes found so far.
   pins as naming no endpoint, since a flat netlist ends those paths inside
   the banks; written with `-through`, the same script reads -104.2 ps, as
   sign-off. The SDC keeps the form that run `pag-10` was built with.
-- The bank's sign-off must be run again for the top's `levels` check, since
-  its bench runs through the top's changed RTL (run `pag_bank-12`).
 - The bank's routed utilization is 52.45 % against 52 %; three more rows
   would give 52 % without changing the die.
 - The south banks' minimum response-port budget at FF is -2.3 and -2.5 ps
@@ -158,9 +159,10 @@ The test command is:
 It installs what it needs and runs `make ci`: the sign-off function
 checks (lock, design, bench, coverage, mutants) at both levels, the model's case
 check and self-test, the bank's unit bench, the pin-order and partition
-budgets checks, the bank flow through global placement with its checks,
-the top's synthesis, `signoff run --early` at
-both levels, and the floorplan check with its self-test.
+budgets checks, the bank flow through placement with its checks, the
+bank's chains and its early views written from them, the top's synthesis,
+`signoff run --early` at both levels, and the floorplan check with its
+self-test.
 
 Other targets: `make place-bank report-bank views-bank`, `make fill-bank
 gds-bank final-views-bank` for the bank's back end, `make place-top
