@@ -10,7 +10,7 @@ carried over, and detailed routing and the stages after it ran here with
 eight threads.
 Sign-off and the own checks judged the routed database before its ECO
 (``make gds-top final-views-top clock-report-top FILL_FROM_pag=routed``),
-since the ECO's reroute was still running.
+since the ECO's reroute had not finished.
 
 Changes from run ``pag-09``, each from that run's sign-off or a trial
 after it:
@@ -132,8 +132,17 @@ On this run the ECO's repair read::
    extracted, repaired: setup TNS 0.0 ps, hold TNS 0.0 ps, violating endpoints 0 setup, 0 hold
 
 It changed 1,363 cells and reroutes 5,108 nets (2,855 cells beside the
-changed ones); its detailed route was in its second round (19,700
-violations after the first) when this record was written.
+changed ones).
+Its detailed route went 19,700 and 2,355 violations in its first two
+rounds and then stopped in the third on a pin without access point
+(DRT-1231), ``u_settings.seed[58]``'s SI, a flop that neither changed nor
+stood beside a changed cell; as written, it took that cell's wires away
+and started the route again, which was in its first round when this
+record was written.
+So the router can still reach pins that the ECO did not hand it, as it
+widens its search in the third round: the next step is to hand it the
+nets of every cell in the rows above and below a change as well, or to
+reroute every net on the kept guides in a session of its own.
 
 Sign-off of the routed database
 -------------------------------

@@ -35,7 +35,7 @@ which passes once the bank is judged again with the top's new RTL (run
 `pag_bank-12`, then `--only levels`): setup
 is 104 ps short at SS on the delay-line macros' write data and hold 19 ps
 short at FF into the banks; the ECO's repair estimates +5.1 ps and +15.0
-ps, and its reroute was still running when these figures were recorded.
+ps, and its reroute had not finished when these figures were recorded.
 The same run failed DRC, LVS, RTL and equivalence only on pending rows
 that those checks no longer need (now removed), and crossings on eight
 `scan_in` paths that a `[[crossing]]` entry added after the run now names
@@ -77,7 +77,7 @@ own checks on the same layout.
 | Clock skew and insertion, bank | (for the record) | 39 ps skew, 255 ps insertion at SS (sign-off's figures) | run `pag_bank-10` |
 | Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-10` |
 | Static IR drop, bank | at most 1.0 % per rail | 0.74 % (worst rail) | run `pag_bank-10` |
-| Routed setup WNS, top, func | at least 0 | -104.2 ps at SS (TNS -6.74 ns), +216.4 ps at FF (the ECO's own estimate +5.1 ps; its reroute was running) | run `pag-10` |
+| Routed setup WNS, top, func | at least 0 | -104.2 ps at SS (TNS -6.74 ns), +216.4 ps at FF (the ECO's own estimate +5.1 ps; its reroute had not finished) | run `pag-10` |
 | Routed hold WNS, top | at least 0 | +29.3 ps at SS, -18.6 ps at FF (the ECO's own estimate +15.0 ps) | run `pag-10` |
 | Flat timing across both levels | at least 0 | func setup -202.5 ps at SS on the eight `scan_in` paths into the banks (their false path names the banks' pins, no endpoints in a flat netlist; -104.2 ps without them), func hold -14.6 ps at FF, scan_shift hold -13.3 ps at FF | run `pag-10`, `scripts/flat_timing.tcl` |
 | Clock-pin slew at TT, top | at most 60 ps | 159.9 ps on 26 of 7,408 pins | run `pag-10` |
@@ -107,8 +107,9 @@ and runs/pag-10-routed.rst gives the causes found so far.
   -6.74 ns), from the drain's lane-select registers through the writer's
   mux into macros that are clocked 64 ps ahead of the hub's registers.
   The ECO's repair reads +5.1 ps on its own estimate; its reroute of 5,108
-  nets was running when these figures were recorded, so sign-off judged
-  the routed database without it.
+  nets stopped once in its third round on a pin that it had not been
+  handed (DRT-1231) and was routing again when these figures were
+  recorded, so sign-off judged the routed database without it.
 - Hold at the top: -18.6 ps at FF on 71 hub-to-bank request paths before
   the ECO (+15.0 ps on its estimate), -14.6 ps in flat timing.
 - Slew: 26 pins over 320 ps at SS before the ECO.
