@@ -120,8 +120,9 @@ router still stop on such a pin, takes that cell's wires away and routes
 again.
 A first version that only retried after the stop hit the same pin again
 in the third round on run ``pag-09``'s database and started over.
-The version committed rerouted 4,146 nets there (979 cells changed, 2,063
-beside them) and went 17,758, 2,026, 1,587, 134 and 59 violations in its
+The version committed rerouted 4,146 nets there (979 cells changed; 2,063
+cells within 0.5 um of a change in its row, the changed ones among them,
+as the stage's log line counts them) and went 17,758, 2,026, 1,587, 134 and 59 violations in its
 first five rounds without a stop; that trial was ended there, since the
 run's own ECO needed the cores.
 
@@ -131,8 +132,8 @@ On this run the ECO's repair read::
    extracted, repaired ff: setup WNS 227.1 ps, hold WNS 15.0 ps
    extracted, repaired: setup TNS 0.0 ps, hold TNS 0.0 ps, violating endpoints 0 setup, 0 hold
 
-It changed 1,363 cells and reroutes 5,108 nets (2,855 cells beside the
-changed ones).
+It changed 1,363 cells and reroutes 5,108 nets (2,855 cells within
+0.5 um of a change in its row, the changed ones among them).
 Its detailed route went 19,700 and 2,355 violations in its first two
 rounds and then stopped in the third on a pin without access point
 (DRT-1231), ``u_settings.seed[58]``'s SI, a flop that neither changed nor
