@@ -446,7 +446,8 @@ Cycle 0 is the edge that loads the ingress register.
 Cycle Place   Step
 ===== ======= =======================================================
 0     hub     ingress register
-1-2   hub     hash, two stages; record written to the delay line
+1-2   hub     hash, two stages; delay-line entry allocated and the
+              write registered (the memories take it at cycle 3)
 3     hub     dispatch: lane compare, merge or stall, launch registers
 4     channel transport; bank request port registers
 5     bank    macro read (count-min and key macros)
@@ -461,6 +462,15 @@ Cycle Place   Step
 
 A bank's response port registers are loaded four edges after the hub's
 launch registers, in every bank.
+
+The delay line's write port is fed from registers: the entry that a
+record, a drained slot or an interval marker takes is chosen in one cycle,
+and the memories and the result store take the write at the next edge.
+The egress sees an entry only from then. The register gives the write
+mux and the wire to the memories a cycle of their own, since in run pag-10
+the path from the drain's lane select to the memories' write data missed
+setup by 104 ps at SS. It lies outside the path of a record through the
+banks, so the latency below is unchanged.
 The latency from the ingress register to the egress register of an
 uncontended record is measured by the testbench and must be at most 18
 cycles.
@@ -488,7 +498,7 @@ The round-trip count through each bank is reported from the routed
 netlists.
 
 Even at 18 cycles a lane at full rate has at most 16 records between the
-delay-line write (cycle 2) and the egress register, half of its 32 entries,
+delay-line allocation (cycle 2) and the egress register, half of its 32 entries,
 so the delay line never limits the rate.
 
 Throughput

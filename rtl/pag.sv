@@ -323,6 +323,7 @@ module pag
     logic [7:0]             record_set;
     logic                   marker_write;
     logic [5:0]             write_pointer;
+    logic [5:0]             written_pointer;
     logic [4:0]             record_entry;
     logic                   line_write_enable;
     logic [4:0]             line_write_address;
@@ -398,6 +399,7 @@ module pag
       .marker_write       (marker_write),
       .marker_interval    (ended_interval),
       .write_pointer      (write_pointer),
+      .written_pointer    (written_pointer),
       .record_entry       (record_entry),
       .line_write_enable  (line_write_enable),
       .line_write_address (line_write_address),
@@ -470,7 +472,7 @@ module pag
       .reset_n          (core_reset_n),
       .port_reset_n     (rst_n),
       .scan_en          (scan_en),
-      .write_pointer    (write_pointer),
+      .write_pointer    (written_pointer),
       .read_entry       (line_read_address),
       .read_arrived     (read_arrived),
       .read_absorb      (read_absorb),

@@ -25,6 +25,7 @@ module pag_hub_writer
   input  logic [31:0]                   marker_interval,
 
   output logic [5:0]                    write_pointer,
+  output logic [5:0]                    written_pointer,
   output logic [4:0]                    record_entry,
 
   output logic                          line_write_enable,
@@ -70,19 +71,41 @@ module pag_hub_writer
     end
   end
 
-  assign line_write_enable = record_valid | drain_write | marker_write;
-  assign line_write_address = write_pointer[4:0];
-  assign line_write_data = {{(TAG_BITS-21){1'b0}}, saturated, tag_interval, set, home, kind, payload};
+  // The write reaches the delay line and the result store a cycle after
+  // its source, from registers, so that the wide mux above and the wire to
+  // the memories have a cycle of their own. In run pag-10 the path from the
+  // drain's lane select through the mux to the memories' write data missed
+  // setup by 104 ps at SS. written_pointer counts the writes that have
+  // reached the delay line, so that the egress reads no entry before it is
+  // written.
+  logic write_now;
 
+  assign write_now = record_valid | drain_write | marker_write;
   assign record_entry = write_pointer[4:0];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      line_write_enable <= 1'b0;
+      written_pointer <= '0;
+    end else begin
+      line_write_enable <= write_now;
+      written_pointer <= write_pointer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    line_write_address <= write_pointer[4:0];
+    line_write_data <= {{(TAG_BITS-21){1'b0}}, saturated, tag_interval, set, home, kind, payload};
+    allocate_arrived <= ~record_valid;
+  end
+
   assign allocate = line_write_enable;
-  assign allocate_arrived = ~record_valid;
 
   // Advance the write pointer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
-    end else if (line_write_enable) begin
+    end else if (write_now) begin
       write_pointer <= write_pointer + 6'd1;
     end
   end
