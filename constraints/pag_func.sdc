@@ -61,10 +61,12 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # flop in a bank takes its functional input and those pins reach no
 # register: the bank's RTL leaves scan_in unread, and the bank's sign-off
 # proves its netlist equal to that RTL with scan_en at 0. The setup check
-# from the ports to those pins is therefore false in this mode; the chains
-# are timed in scan_shift mode, and hold stays checked here. A north bank's
-# pin lies about 450 um from its port, 100 ps beyond the port's budget.
-set_false_path -setup -from [get_ports scan_in*] -to [get_pins u_bank*/scan_in*]
+# from the ports through those pins is therefore false in this mode; the
+# chains are timed in scan_shift mode, and hold stays checked here. A north
+# bank's pin lies about 450 um from its port, 100 ps beyond the port's
+# budget. The exception names the pins with -through, so that it also ends
+# these paths in flat timing, where they go on into the bank's chain.
+set_false_path -setup -from [get_ports scan_in*] -through [get_pins u_bank*/scan_in*]
 
 # AXI4-Lite slave
 set axi_inputs [get_ports -filter "direction == input" {s_axi_aw* s_axi_ar* s_axi_w* s_axi_b* s_axi_r*}]

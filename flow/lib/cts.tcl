@@ -36,6 +36,84 @@ clock_tree_synthesis -buf_list $cfg(cts_buffers) -root_buf $cfg(cts_root_buffer)
   -sink_clustering_enable -sink_clustering_size $cfg(cts_cluster_size) \
   -sink_clustering_max_diameter $cfg(cts_cluster_diameter) -repair_clock_nets
 
+# Split the tree's wide leaf nets. The tree builder clusters the sinks of
+# the clock port's own tree only: below a clock gate it hangs up to 15
+# registers straight on each last buffer, wherever they stand. In run
+# pag-10 such nets below the banks' insert gates spanned 150 um, and their
+# clock pins reached 160 ps of slew at TT. A net whose registers spread
+# wider than cfg(clock_leaf_span) is cut in halves across its longer side
+# until each group fits, and each group gets a buffer at its centre. The
+# tree's dummy loads on such a net are grouped like its registers.
+proc leaf_groups {points span} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= 1 || $width + $height <= $span} {
+    return [list $points]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [leaf_groups [lrange $sorted $half end] $span]]
+}
+if {[info exists cfg(clock_leaf_span)]} {
+  set span [dbu $cfg(clock_leaf_span)]
+  set sta_pins [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    dict set sta_pins [sta::sta_to_db_pin $pin] $pin
+  }
+  set split 0
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set register ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {$register eq "" && [dict exists $sta_pins $iterm]} {
+        set register [dict get $sta_pins $iterm]
+      }
+    }
+    if {$driver eq "" || $register eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set sta_net [get_nets -of_objects $register]
+    set points {}
+    foreach pin [get_pins -of_objects $sta_net] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend points [list $pin $x $y]
+    }
+    set groups [leaf_groups $points $span]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group] / double([dbu 1.0])}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group] / double([dbu 1.0])}]
+      set pins [lmap point $group {lindex $point 0}]
+      insert_buffer -net $sta_net -load_pins $pins -buffer_cell [lindex $cfg(cts_buffers) 0] \
+        -location [list $x $y] -buffer_name clkleaf -net_name clkleaf
+      incr added
+    }
+    incr split
+  }
+  foreach net [$block getNets] {
+    if {[string match clkleaf* [$net getName]]} {
+      $net setSigType CLOCK
+    }
+  }
+  puts "Split $split wide leaf nets with $added buffers"
+  detailed_placement
+}
+
 # Clock the macros from a trunk buffer of their own on a net near the top of
 # the register tree, which leaves them a little ahead of the registers,
 # as their input hold and read path want. Hung on a leaf net itself, a
@@ -291,13 +369,16 @@ if {[llength $block_clock_pins] > 0} {
   puts [format "Blocks' own insertion delay %.1f ps" $insertion]
 
   # Delay the register tree or the blocks' branch at the root, a buffer at
-  # a time, until the blocks' registers and the top's agree within one
-  # buffer's delay
+  # a time, until the blocks' registers lead the top's by
+  # cfg(block_clock_bias) within one buffer's delay. The blocks' long
+  # branch is slower on its routed wires than on these estimates.
+  set bias [expr {[info exists cfg(block_clock_bias)] ? $cfg(block_clock_bias) : 0}]
   set root_driver [[$block findInst clkbuf_block_root] findITerm A]
   while {1} {
     estimate_parasitics -placement
     set difference [expr {[mean_arrival $block_pins] + $insertion - [mean_arrival $register_pins]}]
-    puts [format "The blocks' registers trail the top's by %.1f ps" $difference]
+    puts [format "The blocks' registers trail the top's by %.1f ps, aimed at %.1f" $difference [expr {-$bias}]]
+    set difference [expr {$difference + $bias}]
     if {abs($difference) <= $cfg(block_clock_tolerance)} {
       break
     }

@@ -87,9 +87,11 @@ check_placement -verbose
 
 # Unroute each net with a new, moved or resized cell on it, so that both
 # routers redo it. A level that keeps its untouched wires also unroutes the
-# nets of the cells that abut a changed one: their pins' access can change
-# with a new neighbour, and in run pag-09 the router stopped on such a pin
-# (DRT-1231) in its third round, on a net that it had not been given.
+# nets of the cells within 0.5 um of a changed one, in its row and the rows
+# above and below: their pins' access can change with a new neighbour. In
+# run pag-09 the router stopped on such a pin (DRT-1231) in its third round,
+# on a net that it had not been given; in run pag-10, with the same row
+# alone, it stopped on a pin of a cell beside no change in that row.
 proc footprint {master_name} {
   regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} name
   return $name
@@ -114,13 +116,16 @@ if {[info exists cfg(eco_keep_wires)] && $cfg(eco_keep_wires)} {
   }
   foreach inst $changed {
     set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-      continue
-    }
-    foreach other [dict get $rows [$box yMin]] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
-        lappend neighbours $other
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+      if {![dict exists $rows $row]} {
+        continue
+      }
+      foreach other [dict get $rows $row] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+          lappend neighbours $other
+        }
       }
     }
   }

@@ -9,6 +9,12 @@ set cfg(cts_root_buffer) BUFx16f_ASAP7_75t_L
 # 122 ps on extracted wires.
 set cfg(cts_cluster_size) 10
 set cfg(cts_cluster_diameter) 20
+# Leaf nets whose registers spread wider than this (width plus height, um)
+# are split into groups with a buffer each. In run pag-10 the clock pins of
+# leaves up to 100 um kept within the clock slew limit, and the four of
+# 150 um did not. At 40 um, with groups of at most 10 as well, a trial on
+# pag-10's tree split 324 nets with 682 buffers.
+set cfg(clock_leaf_span) 80
 
 # Delay-line macros hang on trunks above the register tree's leaves, as in
 # the banks
@@ -25,6 +31,10 @@ set cfg(block_clock_buffer) BUFx12f_ASAP7_75t_L
 set cfg(block_clock_buffer_gap) 2.0
 set cfg(clock_delay_buffer) BUFx4f_ASAP7_75t_L
 set cfg(block_clock_tolerance) 15
+# The banks' registers are aimed this far ahead of the hub's on placement
+# estimates. In run pag-10, balanced to agree there, they trailed the hub's
+# by 41 and 43 ps (south) and 65 and 82 ps (north) on extracted wires.
+set cfg(block_clock_bias) 45
 
 # Corners that repair sees: setup at SS, hold at SS and FF, clock slew at TT
 set cfg(repair_corners) {ss ff tt}
