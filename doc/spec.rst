@@ -792,16 +792,23 @@ Level        Signals      Power
 ============ ============ ==========================================================
 ``pag_bank`` M1 to M6     rails and straps up to M6, supply pins on M6
 ``pag``      M1 to M7     the hub's rails, M5 straps every 2.7 um and M6 every
-                          5.4 um, M7 straps every 5.4 um over the die, M8 and M9
-                          every 21.6 um, pins on M9, via stacks through M7 to the
-                          partitions' M6 supply pins, and M5 straps every 1.08 um
-                          over each delay-line macro
+                          5.4 um, M7 pairs every 5.4 um over the die with a pair
+                          over each partition's centre line, M8 every 7.2 um and
+                          M9 every 10.8 um, pins on M9, via stacks through M7 to
+                          the partitions' M6 supply pins, and M5 straps every
+                          1.08 um over each delay-line macro
 ============ ============ ==========================================================
 
 No top-level strap runs on M1 to M6 over a partition.
 With the hub's M5 every 5.4 um and M7 every 10.8 um, the drop reached
 5.3 % at the delay-line macros (run ``pag-09``); the denser straps cost
 about 80 ps of setup at global route (run ``pag-10``).
+Sign-off draws each partition's power at its centre line, on each of its
+M6 supply straps. With M8 and M9 every 21.6 um those nodes read 6.06 % on
+VDD (run ``pag-10``); the denser M8 and M9 and the M7 pair over the centre
+line brought a trial on that layout to 1.81 %. The row just under each
+partition's halo holds no cells, since the hub's M5 straps stop short of
+it under the partition's pins.
 
 Budgets
 -------

@@ -23,9 +23,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $cfg(pdn_m5_pitch) -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $cfg(pdn_pitch) -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $cfg(m7_pitch) -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $cfg(upper_pitch) -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $cfg(upper_pitch) -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $cfg(m7_spacing) -pitch $cfg(m7_pitch) \
+  -offset $cfg(m7_offset)
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $cfg(m8_pitch) -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $cfg(m9_pitch) -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -86,6 +87,44 @@ proc reserve_over_banks {layers} {
 reserve_over_banks {M6}
 
 pdngen
+
+# Keep cells out of the row just under each bank's halo. Under a bank's
+# pins the core grid's M5 straps stop two rows short of the bank, so the
+# rail along that row's top edge has no via stack there: in a trial on run
+# pag-10's layout, cells in that row under bank 1's pins read 2.99 % of
+# static drop on VSS, against at most 1.8 % elsewhere in the hub.
+# The blockages leave out the tap and end cells, which the floorplan has
+# placed in that row already.
+set block [ord::get_db_block]
+set rows_kept 0
+foreach inst [find_macros pag_bank] {
+  set outline [$inst getBBox]
+  set top [expr {[$outline yMin] - [dbu $cfg(macro_halo_y)]}]
+  set bottom [expr {$top - [dbu $row_height]}]
+  set x_min [expr {[$outline xMin] - [dbu $cfg(macro_halo_x)]}]
+  set x_max [expr {[$outline xMax] + [dbu $cfg(macro_halo_x)]}]
+  set fixed {}
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[$other isFixed] && [$box yMin] < $top && [$box yMax] > $bottom &&
+        [$box xMax] > $x_min && [$box xMin] < $x_max} {
+      lappend fixed [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x $x_min
+  foreach span [lsort -integer -index 0 $fixed] {
+    lassign $span left right
+    if {$left > $x} {
+      odb::dbBlockage_create $block $x $bottom $left $top
+    }
+    set x [expr {max($x, $right)}]
+  }
+  if {$x < $x_max} {
+    odb::dbBlockage_create $block $x $bottom $x_max $top
+  }
+  incr rows_kept
+}
+puts "Kept cells out of the row under $rows_kept banks"
 
 # Check both nets
 foreach net {VDD VSS} {
