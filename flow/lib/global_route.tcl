@@ -34,11 +34,50 @@ if {[info exists cfg(route_repair_from_file)] && $cfg(route_repair_from_file)} {
 # Repair on the routes' parasitics, then route the changes. Extracted
 # wires are slower than these estimates, so slew and load keep a margin.
 global_route -start_incremental
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 repair_design -slew_margin $cfg(slew_margin) -cap_margin $cfg(cap_margin)
 repair_timing -setup -setup_margin $cfg(route_setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cfg(hold_margin) -setup_margin $cfg(route_setup_margin) \
   -max_buffer_percent $cfg(hold_buffer_percent)
-detailed_placement
+
+# Legalize. A level that keeps its unchanged cells in place locks every
+# cell that the repair left as it was, so that only new and resized cells
+# move. In run pag-11's first global route, legalizing every cell after
+# 643 hold buffers moved cells up to 38.9 um, and setup at SS went from
+# +6.8 ps after its repair to -124.7 ps, on the delay-line memories' read
+# data into the insert registers. Setup is then repaired once more on the
+# legalized cells.
+if {[info exists cfg(route_keep_unchanged)] && $cfg(route_keep_unchanged)} {
+  proc legalize_changed {masters} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+          [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    puts "Legalized with [llength $locked] unchanged cells locked"
+  }
+  legalize_changed $masters
+  report_corner_slack "global route, legalized"
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  repair_timing -setup -setup_margin $cfg(route_setup_margin) -repair_tns 100
+  legalize_changed $masters
+} else {
+  detailed_placement
+}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/global_route_congestion_repaired.rpt
 

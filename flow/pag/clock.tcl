@@ -52,6 +52,9 @@ set cfg(route_setup_margin) 5
 set cfg(slew_margin) 25
 set cfg(cap_margin) 10
 
+# Repair at global route moves only new and resized cells
+set cfg(route_keep_unchanged) 1
+
 # Clock nets on M4 to M7, since the banks' branches cross the channels
 set cfg(clock_route_layers) M4-M7
 
