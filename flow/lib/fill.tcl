@@ -6,7 +6,11 @@ load_libraries ss
 load_stage $::env(FILL_FROM)
 set block [ord::get_db_block]
 
-# Fill every gap in the rows, taps stay
+# Fill every gap in the rows, taps stay. A row that a level kept free of
+# cells with placement blockages is filled as well: the blockages end here.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $cfg(fill_cells)
 global_connect
 check_placement -verbose
