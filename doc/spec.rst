@@ -17,6 +17,10 @@ This document is the specification that the RTL, the reference model in
 The port and register tables are in the interface description, which also
 gives the outcome wherever two requests meet on one resource.
 
+The RTL is frozen at commit ``0f94e1d``. Its last change registers the
+delay line's write port (see Pipeline and latency); the top's remaining
+timing misses after routing are left to the physical flow.
+
 Levels and names
 ----------------
 

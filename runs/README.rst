@@ -72,6 +72,9 @@ pag-09 (top)           2026-12-25 bde7aeb RTL, c2d4d84     routed   -133.4   -18
 pag-10 (top)           2026-12-26 18776f5 RTL, 1468562     routed   -104.2   -6744  -18.6  0 (15 %  0     n/a            28,338,
                                   flow; sign-off before                             (FF)   derate)                       39,432 routed,
                                   the ECO                                                                                3.4 %
+pag-11 (top)           2026-12-26 0f94e1d RTL, afb1784     routed   -58.4    -2540  met    0 (15 %  1     n/a            29,132,
+                                  flow; sign-off before                                    derate)                       40,906 routed,
+                                  the ECO                                                                                2.6 %
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -120,3 +123,11 @@ Records:
   runs: **SIGNOFF PASS** (27 checks), every figure as in run
   ``pag_bank-10``. The top's ``levels`` check then passes
   (``--only levels``).
+- ``pag-11-routed.rst``: the top's third routed run, with the delay line's
+  write registered, the banks aimed ahead of the hub, wide clock leaves
+  split, denser M8 and M9 and legalization that keeps unchanged cells at
+  global route, with ``pag-11-routed.png``. The bank was built again with
+  the changed scripts and came out byte-identical to run ``pag_bank-10``.
+- Run ``pag_bank-13`` is the sign-off of that bank again with the top's
+  RTL of ``0f94e1d``: **SIGNOFF PASS** (27 checks), every timing figure as
+  in run ``pag_bank-10``.

@@ -21,10 +21,10 @@ pag,wire_length_um,666301
 pag_bank,bench_latency_cycles,12
 pag_bank,bench_records_per_cycle,1.669
 pag_bank,bench_records_per_cycle_full_set,1.719
-pag_bank,bench_records_per_cycle_low_threshold,1.628
+pag_bank,bench_records_per_cycle_low_threshold,1.638
 pag_bank,bench_records_per_cycle_min_interval,1.572
-pag_bank,bench_workload_end_ns,24247
-pag_bank,bench_workload_start_ns,8830
+pag_bank,bench_workload_end_ns,24248
+pag_bank,bench_workload_start_ns,8831
 pag_bank,cell_area_um2,2833.19
 pag_bank,core_area_um2,16845.6
 pag_bank,die_area_um2,17200.2

@@ -113,8 +113,9 @@ set cfg(regfile_m5_pitch) 1.08
 # power: M8 every 7.2 um, 3.50 % on VDD; with M9 every 10.8 um, 2.48 %;
 # with each M7 pair 0.256 apart as well, and placed so that the pair's
 # middle falls within 0.11 um of every bank's centre line, 1.81 % on VDD
-# and 1.4 % on VSS at the banks. The signal layers end at M7, so the denser
-# M8 and M9 take no routing.
+# and 2.05 % on VSS at the banks (the west banks' VSS nodes lie 0.24 um of
+# M6 from their nearest V6 cuts). Run pag-11 read the same two figures.
+# The signal layers end at M7, so the denser M8 and M9 take no routing.
 set cfg(m7_spacing) 0.256
 set cfg(m7_offset) 1.82
 set cfg(m8_pitch) 7.2

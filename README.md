@@ -13,7 +13,7 @@ The block (`pag`) is a hub along the south edge with eight delay-line
 macros, around four copies of the bank partition (`pag_bank`, ten 128x64
 and two 64x256 macros each), 56 macros in all.
 
-![The top's own wiring after detailed routing (run pag-10); the four banks, read as abstracts, are the blank areas above the hub strip](runs/pag-10-routed.png)
+![The top's own wiring after detailed routing (run pag-11); the four banks, read as abstracts, are the blank areas above the hub strip](runs/pag-11-routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), and the chip-level
@@ -25,114 +25,121 @@ The design is **not signed off**.
 The RTL, testbench, model, constraints and flow are complete at full size.
 The bank partition is routed on its final outline (220.008 x 78.18 um),
 streamed and gives **SIGNOFF PASS** in a whole `signoff` run (runs
-`pag_bank-10`, `pag_bank-11`, and `pag_bank-12` with the top's RTL of
-`18776f5`, through which its bench runs).
-The top is placed, scan-stitched, clock-tree built, routed in detail with
-no router violations, filled and streamed (run `pag-10`).
-Its whole `signoff` run, on the routed database before the ECO, passes 19
-checks and leaves slack, electrical, clocks and drop open, and levels,
-which passes once the bank is judged again with the top's new RTL (run
-`pag_bank-12`, then `--only levels`): setup
-is 104 ps short at SS on the delay-line macros' write data and hold 19 ps
-short at FF into the banks; the ECO's repair estimates +5.1 ps and +15.0
-ps, and its reroute had not finished when these figures were recorded.
-The same run failed DRC, LVS, RTL and equivalence only on pending rows
-that those checks no longer need (now removed), and crossings on eight
-`scan_in` paths that a `[[crossing]]` entry added after the run now names
-(`--only crossings` passes).
-Compared with run `pag-09`, LVS, the RTL and equivalence checks and the
-gate-level runs now pass, and setup improved from -133 ps.
+`pag_bank-10` to `pag_bank-13`; `pag_bank-13` judged it with the top's RTL
+of `0f94e1d`, through which its bench runs, after the bank had been built
+again with the current scripts and come out byte-identical).
+The top is placed, scan-stitched, clock-tree built, routed in detail,
+filled and streamed (run `pag-11`, RTL of `0f94e1d`, flow of `afb1784`).
+Its whole `signoff` run, on the routed database before the ECO, leaves
+slack, electrical, clocks, drop and routing open: setup is 58 ps short at
+SS on the delay-line memories' read data into the insert registers (hold
+is met everywhere), 46 pins are over the slew limit at SS, one clock pin
+is over the slew limit and four port registers over the skew limit, VSS
+drops 2.05 % against 2 % at the west banks' nodes, and one M6 short is
+left beside bank 1. LVS, equivalence, RTL, crossings, levels and every
+function check pass.
+The ECO (repair estimate +5.5 ps at SS, hold +15.0 ps at FF, 390 changed
+cells, 3,533 nets rerouted, the rows above and below each change now
+included) went from 14,738 to 1,541 router violations in two rounds, then
+stopped in its third on a pin without an access point (DRT-1231,
+`g_lane[1].u_results.g_entry[31].entry_absorb/D`, on a cell that it had
+not been handed), took that cell's wires away and was routing again from
+the start when these figures were recorded; see
+[runs/pag-11-routed.rst](runs/pag-11-routed.rst).
+Compared with run `pag-10`, setup went from -104 to -58 ps, hold from
+-18.6 ps to met, the clock-pin slew misses from 26 pins to one, and the
+drop from 6.06 % to 2.05 %.
 
 | Item | State |
 |---|---|
 | Specification, interface, design review, integration notes | written |
 | Reference model and directed cases | written, self-test in CI |
-| RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; not frozen, last changed in `18776f5` |
+| RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; frozen at `0f94e1d` (see below) |
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
-| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks pass, run `pag_bank-12`) |
-| Top to GDS | routed (router DRC 0), filled and streamed; `signoff` open on slack, electrical, clocks and drop (run `pag-10`, figures below) |
-| Own checks (`make signoff-own`) | reset X (RTL and netlist) and scan shift of both levels pass; targets (bank utilization, the south banks' response budget at FF, the banks' clock balance) and flat timing fail (run `pag-10`) |
+| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks pass, run `pag_bank-13`) |
+| Top to GDS | routed, filled and streamed; `signoff` open on slack, electrical, clocks, drop and routing (run `pag-11`, before its ECO, figures below) |
+| Own checks (`make signoff-own`) | reset X (RTL and netlist), scan shift of both levels and the round trip pass; targets (bank utilization, the south banks' response budget at FF, the banks' clock balance at FF) and flat timing fail (run `pag-11`) |
 
 ## Targets and results
 
-Bench figures are from the top's sign-off run of `pag-10` (RTL of commit
-`18776f5`, testbench of `5a0d1e0`); the bank's run `pag_bank-11` read the
-same on the RTL before.
+Bench figures are from the top's sign-off run of `pag-11` (RTL of commit
+`0f94e1d`); the bank's run `pag_bank-13` read the same.
 Routed figures of the bank are from `signoff` on run `pag_bank-10`
-(extracted parasitics, propagated clocks, flow of commit `19cd938`; run
-`pag_bank-11` judged the same layout again with equal figures).
-Routed figures of the top are from the `signoff` run of `pag-10` (RTL of
-`18776f5`, flow of `1468562`, the routed database before its ECO) and the
-own checks on the same layout.
+(extracted parasitics, propagated clocks, flow of commit `19cd938`; runs
+`pag_bank-11` to `pag_bank-13` judged the same layout again with equal
+figures, `pag_bank-13` after it was built again with the flow of
+`d428d0b`).
+Routed figures of the top are from the `signoff` run of `pag-11` (RTL of
+`0f94e1d`, flow of `afb1784`, the routed database before its ECO; drop
+and power from its `--only power,ir,levels` run with the bank's run
+beside it) and the own checks on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, uniform random keys | at least 1.5 records per cycle | 1.669 | bench `test=workload` |
 | Rate at the minimum interval, with full drains | (for the record) | 1.572 | bench `test=workload` |
-| Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-10` |
+| Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-11` |
 | Routed setup WNS, bank, both modes | at least 0 | +15.0 ps at SS, +201 ps at FF | run `pag_bank-10` |
 | Routed hold WNS, bank, both modes | at least 0 | +23.6 ps at SS, +13.2 ps at FF | run `pag_bank-10` |
 | Clock-pin slew at TT, bank | at most 60 ps | 50.5 ps | run `pag_bank-10` |
 | Clock skew and insertion, bank | (for the record) | 39 ps skew, 255 ps insertion at SS (sign-off's figures) | run `pag_bank-10` |
 | Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-10` |
 | Static IR drop, bank | at most 1.0 % per rail | 0.74 % (worst rail) | run `pag_bank-10` |
-| Routed setup WNS, top, func | at least 0 | -104.2 ps at SS (TNS -6.74 ns), +216.4 ps at FF (the ECO's own estimate +5.1 ps; its reroute had not finished) | run `pag-10` |
-| Routed hold WNS, top | at least 0 | +29.3 ps at SS, -18.6 ps at FF (the ECO's own estimate +15.0 ps) | run `pag-10` |
-| Flat timing across both levels | at least 0 | func setup -202.5 ps at SS on the eight `scan_in` paths into the banks (their false path names the banks' pins, no endpoints in a flat netlist; -104.2 ps without them), func hold -14.6 ps at FF, scan_shift hold -13.3 ps at FF | run `pag-10`, `scripts/flat_timing.tcl` |
-| Clock-pin slew at TT, top | at most 60 ps | 159.9 ps on 26 of 7,408 pins | run `pag-10` |
-| Global route overflow, top | 0 | 0 at a 15 % track derate | run `pag-10` |
-| Router DRC, top; DRC deck | 0; clean | 0 (98 minutes, eight rounds); the deck passes (212 of 1,058 windows, sign-off's draw) | run `pag-10` |
-| LVS, top | clean | passes (run `pag-09`'s short between the supplies and two bank pins came from the top's M6 straps over the banks) | run `pag-10` |
-| Static IR drop, top | at most 2.0 % per rail | 6.06 % VDD, 4.74 % VSS at the banks' own nodes; 2.77 % and 3.26 % elsewhere; delay-line macros 2.26 % and 2.36 % (5.3 % in run `pag-09`) | run `pag-10` |
-| Clock balance, banks against hub | within 40 ps | +41.2 to +82.1 ps at SS on extracted wires (listed as a miss) | run `pag-10`, own targets check |
-| Scan shift through every chain | every bit | 10 chains of the routed top (19,320 scan flops) and 2 of the bank flushed without error | run `pag-10`, `scripts/scan_shift_sim.sh` |
+| Routed setup WNS, top, func | at least 0 | -58.4 ps at SS (TNS -2.54 ns, 167 endpoints), +99.0 ps at TT, +190.0 ps at FF (the ECO's own estimate +5.5 ps at SS) | run `pag-11` |
+| Routed hold WNS, top | at least 0 | +18.6 ps at SS, +18.9 ps at TT, +7.4 ps at FF, both modes | run `pag-11` |
+| Flat timing across both levels | at least 0 | func setup -64.0 ps at SS (164 endpoints), func hold -14.2 ps at SS (82 endpoints, the south banks' responses into the hub) and -1.0 ps at FF; scan_shift met | run `pag-11`, `scripts/flat_timing.tcl` |
+| Clock-pin slew at TT, top | at most 60 ps | 104.1 ps on 1 of 7,796 pins (26 pins in run `pag-10`) | run `pag-11` |
+| Global route overflow, top | 0 | 0 at a 15 % track derate | run `pag-11` |
+| Router DRC, top; DRC deck | 0; clean | 1 (an M6 short beside bank 1, after eight rounds); the deck: see runs/pag-11-routed.rst | run `pag-11` |
+| LVS, top | clean | passes | run `pag-11` |
+| Static IR drop, top | at most 2.0 % per rail | VDD 1.81 %, VSS 2.05 %, both at the banks' nodes (6.06 % and 4.74 % in run `pag-10`) | run `pag-11` |
+| Clock balance, banks against hub | within 40 ps | SS -5.6 to +29.1 ps; FF +9.2 to +48.6 ps (listed as a miss) | run `pag-11`, own targets check |
+| Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-11`, `scripts/scan_shift_sim.sh` |
 | Cells, bank | at most 40,000 | 14,768 synthesized, 20,864 placed with fill and taps | run `pag_bank-10` |
-| Cells, top | at most 34,000 synthesized | 28,338 synthesized, 39,432 routed | run `pag-10` |
-| SLVT share | at most 35 % of cells | bank 7.8 %, top 3.4 %, routed | own targets check on run `pag-10` |
+| Cells, top | at most 34,000 synthesized | 29,132 synthesized, 40,906 routed | run `pag-11` |
+| SLVT share | at most 35 % of cells | bank 7.8 %, top 2.6 %, routed | own count on runs `pag_bank-10`, `pag-11` |
 | Bank utilization | 52 % after routing | 52.45 % (listed as a miss) | run `pag_bank-10` |
-| Channels between partitions | at most 12 um | 11.976 and 12.0 um | own targets check on run `pag-10` |
+| Channels between partitions | at most 12 um | 11.976 and 12.0 um | floorplan check on run `pag-11` |
 | Block aspect and die | 2:1 | 453.72 x 226.86 um, 102,931 um2 | run `pag-04` |
-| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-10`, `pag_bank-11` |
-| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-10`, `pag_bank-11` |
-| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-10`, `pag_bank-11` |
+| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-11`, `pag_bank-13` |
+| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-11`, `pag_bank-13` |
+| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-11`, `pag_bank-13` |
 
 ## Open items
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure,
-and runs/pag-10-routed.rst gives the causes found so far.
+and [runs/pag-11-routed.rst](runs/pag-11-routed.rst) gives the causes read
+so far.
 
-- Setup at the top: the delay-line macros' write data misses by up to
-  104 ps at SS on the routed top's extracted wires (255 endpoints, TNS
-  -6.74 ns), from the drain's lane-select registers through the writer's
-  mux into macros that are clocked 64 ps ahead of the hub's registers.
-  The ECO's repair reads +5.1 ps on its own estimate; its reroute of 5,108
-  nets stopped once in its third round on a pin that it had not been
-  handed (DRT-1231) and was routing again when these figures were
-  recorded, so sign-off judged the routed database without it.
-- Hold at the top: -18.6 ps at FF on 71 hub-to-bank request paths before
-  the ECO (+15.0 ps on its estimate), -14.6 ps in flat timing.
-- Slew: 26 pins over 320 ps at SS before the ECO.
-- The top's clock tree: 26 clock pins over the 60 ps slew limit at TT, on
-  the leaves of each bank's gated insert clock, which the tree builder
-  builds without sink clustering and which span 150 um; port-register
-  skew of 54 ps against 47 ps; the hub's registers spread over 129 ps; the
-  banks' registers trail the hub's by 41 to 82 ps on extracted wires
-  (balanced on placement estimates within 15 ps).
-- Static IR drop at the top: 6.06 % (VDD) and 4.74 % (VSS) at the banks'
-  own nodes in sign-off's drop file, which draw each bank's 99 mW at the
-  bank's centre; the top's M6 straps no longer cross the banks, so that
-  current now comes through the M7 straps alone. Elsewhere the drop is
-  2.8 % and 3.3 %; the delay-line macros fell from 5.3 % to 2.3 %.
-- Flat timing reads the func-mode false path from `scan_in` to the banks'
-  pins as naming no endpoint, since a flat netlist ends those paths inside
-  the banks; written with `-through`, the same script reads -104.2 ps, as
-  sign-off. The SDC keeps the form that run `pag-10` was built with.
+- Setup at the top: -58.4 ps at SS on the routed top before its ECO (167
+  endpoints, TNS -2.54 ns), from lane 0's fourth delay-line memory's read
+  data across the hub to the insert registers of banks 0 and 2, whose
+  gated clock comes 19 ps before the memories'. The ECO's repair reads
+  +5.5 ps on its own estimate; its reroute of 3,533 nets stopped once on
+  DRT-1231 and had not finished when these figures were recorded, so
+  sign-off judged the routed database without it. Each such stop restarts
+  the reroute from its first round (about 30 minutes a round at the top).
+- Slew: 46 pins over 320 ps at SS before the ECO, which its slew repair
+  answers on its own estimate.
+- The top's clock tree: one clock pin at 104 ps of slew at TT (a main-tree
+  leaf of 73 um, under the 80 um at which leaves are split, with one
+  register 50 um from its buffer), and port-register skew of 88 ps at SS
+  against 47 ps (the ungated registers come about 58 ps after the gated
+  ones). The hub's registers spread over 195 ps at SS.
+- Static drop: VSS 2.05 % against 2 % at the west banks' nodes (VDD
+  1.81 %), where one M7 offset can't centre a supply pair on both the west
+  and the east banks' centre lines.
+- Routing: one M6 short beside bank 1's west edge (net6641), left by the
+  detailed router; LVS passes.
+- Flat timing: func hold -14.2 ps at SS and -1.0 ps at FF on the south
+  banks' responses into the hub, since the banks are now aimed 45 ps ahead
+  of the hub and the south ones came out 4 to 6 ps ahead at SS; the south
+  banks' minimum response budget at FF is -2.5 and -2.4 ps, and bank 2
+  trails the hub by 48.6 ps at FF.
 - The bank's routed utilization is 52.45 % against 52 %; three more rows
   would give 52 % without changing the die.
-- The south banks' minimum response-port budget at FF is -2.3 and -2.5 ps
-  against 0.
-- The top's own cells (28,338) exceed the planned 17,000, inside the locked
+- The top's own cells (29,132) exceed the planned 17,000, inside the locked
   ceiling of 34,000.
 - Three mutants survive at the top and five in the bank's own draw; no
   legal traffic at the ports can reveal them, for the reasons listed in
@@ -141,9 +148,13 @@ and runs/pag-10-routed.rst gives the causes found so far.
   a short top-level run. The bank's unit bench (`tests/pag_bank_tb.sv`)
   covers it with preloaded words, and the forwarding run raises one count
   past 2^34.
-- RTL freeze has not been declared: setup at the top is not yet met after
-  its ECO, and the read and write paths of the delay line may still call
-  for RTL changes.
+
+RTL freeze is declared at commit `0f94e1d`, whose last change registers
+the delay line's write port (run `pag-10`'s 104 ps setup miss on the
+memories' write data). What remains at the top is physical: the read path
+that misses setup by 58 ps read +6.7 ps at global route with the repaired
+cells legalized and +5.5 ps on the ECO's estimate, and hold, drop and the
+clock tree call for no RTL change.
 
 The final partition outline is 220.008 x 78.18 um (core 16,846 um2, routed
 at 52.45 %), and the die that it gives is 453.72 x 226.86 um (102,931
