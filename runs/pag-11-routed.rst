@@ -133,11 +133,18 @@ Results
 Sign-off ran whole on the routed database before the ECO, in the scratch
 checkout of ``afb1784`` where the route was copied
 (``make gds-top final-views-top clock-report-top FILL_FROM_pag=routed``,
-then ``signoff run signoff/pag.toml -j 4 --record``). That checkout had no
-``build/signoff/pag_bank``, so its power and drop checks counted the banks
-at 0 mW (78.7 mW in all) and its drop passed; ``--only power,ir,levels``
-then ran again with the bank's run ``pag_bank-13`` beside it (474.8 mW in
-all), and its figures stand below.
+then ``signoff run signoff/pag.toml -j 4 --record``): **SIGNOFF FAIL**, 22
+checks passed, routing, ir and levels failed, and slack, clocks and
+electrical stayed open on their pending rows. That checkout had no
+``build/signoff/pag_bank``, so levels found no run of the bank, and power
+and drop counted the banks at 0 mW (78.7 mW in all): drop then passed and
+failed only on its pending row, which matched nothing. ``--only
+power,ir,levels`` ran again there with the bank's run ``pag_bank-13``
+beside it (474.8 mW in all): levels passed and drop stayed open at
+2.05 %, and those figures stand below; ``--only power --record`` then
+wrote that power figure into runs/signoff.csv. Routing failed on the one
+short, which had no pending row then; it has one now. The deck's DRC
+passed (212 of 1,058 windows, sign-off's draw).
 
 ============================ ============================================
 Check                        Run ``pag-11`` (routed, before the ECO)

@@ -2,22 +2,22 @@ name,figure,value
 pag,bench_latency_cycles,12
 pag,bench_records_per_cycle,1.669
 pag,bench_records_per_cycle_full_set,1.719
-pag,bench_records_per_cycle_low_threshold,1.628
+pag,bench_records_per_cycle_low_threshold,1.638
 pag,bench_records_per_cycle_min_interval,1.572
-pag,bench_workload_end_ns,24247
-pag,bench_workload_start_ns,8830
-pag,cell_area_um2,5973.95
+pag,bench_workload_end_ns,24248
+pag,bench_workload_start_ns,8831
+pag,cell_area_um2,6210.45
 pag,core_area_um2,102167
 pag,die_area_um2,102931
 pag,excepted_endpoints,8
 pag,exceptions,3
-pag,hold_slack_ns,-0.018582
+pag,hold_slack_ns,0.007386
 pag,period_ns,0.941
-pag,power_mw,472.718
-pag,setup_slack_ns,-0.104225
-pag,synth_cells,28338
-pag,timed_endpoints,34878
-pag,wire_length_um,666301
+pag,power_mw,474.839
+pag,setup_slack_ns,-0.058438
+pag,synth_cells,29132
+pag,timed_endpoints,36430
+pag,wire_length_um,696358
 pag_bank,bench_latency_cycles,12
 pag_bank,bench_records_per_cycle,1.669
 pag_bank,bench_records_per_cycle_full_set,1.719

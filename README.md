@@ -30,13 +30,17 @@ of `0f94e1d`, through which its bench runs, after the bank had been built
 again with the current scripts and come out byte-identical).
 The top is placed, scan-stitched, clock-tree built, routed in detail,
 filled and streamed (run `pag-11`, RTL of `0f94e1d`, flow of `afb1784`).
-Its whole `signoff` run, on the routed database before the ECO, leaves
-slack, electrical, clocks, drop and routing open: setup is 58 ps short at
+Its whole `signoff` run, on the routed database before the ECO, gave
+SIGNOFF FAIL with 22 checks passed; in the scratch checkout where it ran,
+levels and drop found no run of the bank beside them, and routing's one
+short had no pending row yet. Judged again with the bank's run beside it
+(`--only power,ir,levels`), levels passes, and slack, electrical, clocks,
+drop and routing are open: setup is 58 ps short at
 SS on the delay-line memories' read data into the insert registers (hold
 is met everywhere), 46 pins are over the slew limit at SS, one clock pin
 is over the slew limit and four port registers over the skew limit, VSS
 drops 2.05 % against 2 % at the west banks' nodes, and one M6 short is
-left beside bank 1. LVS, equivalence, RTL, crossings, levels and every
+left beside bank 1. DRC, LVS, equivalence, RTL, crossings and every
 function check pass.
 The ECO (repair estimate +5.5 ps at SS, hold +15.0 ps at FF, 390 changed
 cells, 3,533 nets rerouted, the rows above and below each change now
@@ -91,7 +95,7 @@ beside it) and the own checks on the same layout.
 | Flat timing across both levels | at least 0 | func setup -64.0 ps at SS (164 endpoints), func hold -14.2 ps at SS (82 endpoints, the south banks' responses into the hub) and -1.0 ps at FF; scan_shift met | run `pag-11`, `scripts/flat_timing.tcl` |
 | Clock-pin slew at TT, top | at most 60 ps | 104.1 ps on 1 of 7,796 pins (26 pins in run `pag-10`) | run `pag-11` |
 | Global route overflow, top | 0 | 0 at a 15 % track derate | run `pag-11` |
-| Router DRC, top; DRC deck | 0; clean | 1 (an M6 short beside bank 1, after eight rounds); the deck: see runs/pag-11-routed.rst | run `pag-11` |
+| Router DRC, top; DRC deck | 0; clean | 1 (an M6 short beside bank 1, after eight rounds); the deck passes (212 of 1,058 windows, sign-off's draw) | run `pag-11` |
 | LVS, top | clean | passes | run `pag-11` |
 | Static IR drop, top | at most 2.0 % per rail | VDD 1.81 %, VSS 2.05 %, both at the banks' nodes (6.06 % and 4.74 % in run `pag-10`) | run `pag-11` |
 | Clock balance, banks against hub | within 40 ps | SS -5.6 to +29.1 ps; FF +9.2 to +48.6 ps (listed as a miss) | run `pag-11`, own targets check |
