@@ -161,7 +161,9 @@ clocks                       clock-pin slew 104.1 ps at TT on 1 of 7,796
                              port-register skew 88.4 ps at SS (4 of 724),
                              68.6 at TT, 57.8 at FF, against 47.05
 ir                           VDD 1.81 %, VSS 2.05 %, both at the banks'
-                             nodes (6.06 % and 4.74 % in ``pag-10``)
+                             nodes (6.06 % and 4.74 % in ``pag-10``);
+                             two VSS nodes above 1.8 %, both at the west
+                             banks, none in the hub's top row
 routing                      one M6 short (above)
 levels                       passes with ``pag_bank-13``
 lvs, equiv, rtl, crossings,  pass
@@ -201,3 +203,15 @@ Causes read so far
    - The VSS drop: one M7 offset can't centre a pair on both the west and
      the east banks' centre lines, and the west banks' VSS nodes lie
      0.24 um of M6 from their V6 cuts.
+
+Next
+   - Let the ECO's reroute finish, or run a reroute that can't stop on
+     DRT-1231 (each stop costs the rounds before it), then judge the ECO's
+     layout whole.
+   - Reroute the net of the router's last short, or keep the channel's M6
+     clear of the banks' edges.
+   - Place the M7 pairs over the west and the east banks' centre lines
+     each, for the last 0.05 % of VSS drop.
+   - Split clock leaves by the distance from their buffer; balance the
+     ungated registers against the gated ones for the port skew; a smaller
+     aim ahead of the hub for the south banks.
