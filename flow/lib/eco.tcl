@@ -15,11 +15,10 @@ report_corner_slack "routed, extracted"
 
 # Note every cell's place and master
 set before [dict create]
-set masters [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
-  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+set masters [cell_masters]
 
 # Buffer the slow nets and legalize. Slews now come from the extracted
 # wires, so a small margin serves.
@@ -67,21 +66,10 @@ report_corner_slack "extracted, repaired"
 # Legalize. A level that keeps its untouched wires also keeps every cell
 # that the repair left as it was in its place, so that only new and resized
 # cells move and the fewest nets need new wires.
-set locked {}
 if {[info exists cfg(eco_keep_wires)] && $cfg(eco_keep_wires)} {
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-        [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  puts "Locked [llength $locked] unchanged cells for legalization"
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  legalize_changed $masters
+} else {
+  detailed_placement
 }
 check_placement -verbose
 

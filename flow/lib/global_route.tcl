@@ -34,11 +34,7 @@ if {[info exists cfg(route_repair_from_file)] && $cfg(route_repair_from_file)} {
 # Repair on the routes' parasitics, then route the changes. Extracted
 # wires are slower than these estimates, so slew and load keep a margin.
 global_route -start_incremental
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set masters [cell_masters]
 repair_design -slew_margin $cfg(slew_margin) -cap_margin $cfg(cap_margin)
 repair_timing -setup -setup_margin $cfg(route_setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cfg(hold_margin) -setup_margin $cfg(route_setup_margin) \
@@ -52,27 +48,9 @@ repair_timing -hold -hold_margin $cfg(hold_margin) -setup_margin $cfg(route_setu
 # data into the insert registers. Setup is then repaired once more on the
 # legalized cells.
 if {[info exists cfg(route_keep_unchanged)] && $cfg(route_keep_unchanged)} {
-  proc legalize_changed {masters} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-          [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    puts "Legalized with [llength $locked] unchanged cells locked"
-  }
   legalize_changed $masters
   report_corner_slack "global route, legalized"
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  set masters [cell_masters]
   repair_timing -setup -setup_margin $cfg(route_setup_margin) -repair_tns 100
   legalize_changed $masters
 } else {
