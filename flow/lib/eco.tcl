@@ -63,10 +63,12 @@ repair_timing -setup -setup_margin $cfg(route_setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cfg(hold_margin) -setup_margin $cfg(route_setup_margin)
 report_corner_slack "extracted, repaired"
 
-# Legalize. A level that keeps its untouched wires also keeps every cell
+# Legalize. A level that keeps its untouched wires, or that keeps its
+# unchanged cells in their places after global route, also keeps every cell
 # that the repair left as it was in its place, so that only new and resized
 # cells move and the fewest nets need new wires.
-if {[info exists cfg(eco_keep_wires)] && $cfg(eco_keep_wires)} {
+if {([info exists cfg(eco_keep_wires)] && $cfg(eco_keep_wires)) ||
+    ([info exists cfg(route_keep_unchanged)] && $cfg(route_keep_unchanged))} {
   legalize_changed $masters
 } else {
   detailed_placement

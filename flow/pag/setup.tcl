@@ -165,6 +165,11 @@ set cfg(route_adjustment) 0.15
 # nets without finishing (run pag-07)
 set cfg(route_repair_from_file) 1
 
-# The ECO after detailed routing unroutes only the nets that it touched,
-# since a whole detailed route of the top takes about two hours
-set cfg(eco_keep_wires) 1
+# The ECO after detailed routing routes every net again on the kept
+# guides. Keeping the untouched nets' wires saved no time at this size:
+# the router's first three rounds visit the whole die either way (28 and
+# 30 minutes for the first two in run pag-11's ECO, 28 and 35 in its whole
+# route), and with the wires kept the router stopped in its third round on
+# a pin without an access point inside its window (DRT-1231) in runs
+# pag-09, pag-10 and pag-11.
+set cfg(eco_keep_wires) 0
