@@ -100,7 +100,7 @@ if {[info exists cfg(clock_leaf_span)]} {
       set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group] / double([dbu 1.0])}]
       set pins [lmap point $group {lindex $point 0}]
       insert_buffer -net $sta_net -load_pins $pins -buffer_cell [lindex $cfg(cts_buffers) 0] \
-        -location [list $x $y] -buffer_name clkleaf -net_name clkleaf
+        -location [list $x $y] -buffer_name clkleaf -net_name clkleaf_net
       incr added
     }
     incr split
@@ -235,6 +235,7 @@ proc delay_root {net iterms {place {}}} {
   return [$block findInst clkbuf_delay_$index]
 }
 
+
 set trunk 0
 set trunks {}
 dict for {feed macros} $feeds {
@@ -302,6 +303,89 @@ while {1} {
   puts "Moved $moved trunks up to [$above getName]"
 }
 
+# Delay each clock gate's registers to the ungated registers of its clock.
+# The tree builder hangs a gate's own tree on the register tree so that the
+# gated registers come early: in run pag-11 the 6,626 gated registers
+# averaged 441 ps at SS on extracted wires and the 1,170 ungated ones
+# 492 ps. That spread the registers on port paths over 88 ps (the limit is
+# 47), and it clocked the insert registers, which capture the delay-line
+# memories' read data, early. A delay buffer goes in ahead of a gate's
+# clock pin, one round at a time, until the gate's registers average
+# within cfg(gated_clock_tolerance) of the ungated ones. This comes after
+# the macros' trunks are hung on the register tree, since their wires slow
+# the ungated registers' branches (by 45 ps in a trial on run pag-11's
+# placement) and not the gates'.
+proc gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $inst
+      } elseif {[string match BUF* $master_name]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+if {[info exists cfg(gated_clock_tolerance)]} {
+  set_propagated_clock [all_clocks]
+  set gates [dict create]
+  set gated [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [clock_port $inst] eq $clock_port} {
+      set registers [gate_registers $inst]
+      if {[llength $registers] > 0} {
+        dict set gates $inst [lmap register $registers {get_pins "[$register getName]/CLK"}]
+        foreach register $registers {
+          dict set gated $register 1
+        }
+      }
+    }
+  }
+  set ungated {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [clock_port $inst] eq $clock_port &&
+        ![dict exists $gated $inst]} {
+      lappend ungated [get_pins "[$inst getName]/CLK"]
+    }
+  }
+  puts "[dict size $gates] clock gates clock [dict size $gated] registers, [llength $ungated] registers ungated"
+  for {set round 0} {$round < $cfg(gated_clock_rounds)} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[tcl::mathop::+ {*}[lmap pin $ungated {get_property $pin arrival_max_rise}]] / [llength $ungated]}]
+    set delayed 0
+    set worst 0.0
+    dict for {gate pins} $gates {
+      set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+      set lag [expr {$target - [tcl::mathop::+ {*}$times] / [llength $times]}]
+      set worst [expr {max($worst, $lag)}]
+      if {$lag > $cfg(gated_clock_tolerance)} {
+        set clock_pin [$gate findITerm CLK]
+        delay_root [$clock_pin getNet] [list $clock_pin] [center [$gate getBBox]]
+        incr delayed
+      }
+    }
+    puts [format "Gated registers lead the ungated ones (%.1f ps) by up to %.1f ps; %d gates delayed" \
+      $target $worst $delayed]
+    if {$delayed == 0} {
+      break
+    }
+  }
+  detailed_placement
+}
+
 # Clock each block from a buffer at its clock pin, on a branch of its own
 # from the clock port. The block's registers then stand its own insertion
 # delay, as its view gives it, behind that pin.
@@ -330,14 +414,24 @@ if {[llength $block_clock_pins] > 0} {
   # (run pag-07). Each delay buffer stands beside the block's buffer, so
   # that the root's long wire keeps its strong driver.
   set block_root_net [[[$block findInst clkbuf_block_root] findITerm Y] getNet]
+  # A block named in cfg(block_clock_lead) is aimed that far ahead of the
+  # others: on extracted wires in run pag-11 the north banks' clock pins
+  # trailed the south banks' by 35 and 22 ps, with all four pins within
+  # 15 ps on these estimates.
   set heads {}
+  set leads {}
   foreach iterm $block_clock_pins {
     set name [string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]
     lappend heads [[$block findInst clkbuf_block_$name] findITerm A]
+    set lead 0
+    if {[info exists cfg(block_clock_lead)] && [dict exists $cfg(block_clock_lead) [[$iterm getInst] getName]]} {
+      set lead [dict get $cfg(block_clock_lead) [[$iterm getInst] getName]]
+    }
+    lappend leads $lead
   }
   while {1} {
     estimate_parasitics -placement
-    set arrivals [lmap pin $block_pins {get_property $pin arrival_max_rise}]
+    set arrivals [lmap pin $block_pins lead $leads {expr {[get_property $pin arrival_max_rise] + $lead}}]
     set latest [tcl::mathfunc::max {*}$arrivals]
     set delayed 0
     set next_heads {}
@@ -351,7 +445,7 @@ if {[llength $block_clock_pins] > 0} {
       lappend next_heads $head
     }
     set heads $next_heads
-    puts [format "Block clock pins spread over %.1f ps, %d delayed" \
+    puts [format "Block clock pins, each with its lead, spread over %.1f ps, %d delayed" \
       [expr {$latest - [tcl::mathfunc::min {*}$arrivals]}] $delayed]
     if {$delayed == 0} {
       break

@@ -51,7 +51,7 @@ dict for {name net} $slow_nets {
   }
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $eco_buffer -net $net -buffer_name eco_slew -net_name eco_slew \
+  insert_buffer -buffer_cell $eco_buffer -net $net -buffer_name eco_slew -net_name eco_slew_net \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   puts "Buffered $name after [get_full_name $driver]"
 }

@@ -13,8 +13,15 @@ set cfg(cts_cluster_diameter) 20
 # are split into groups with a buffer each. In run pag-10 the clock pins of
 # leaves up to 100 um kept within the clock slew limit, and the four of
 # 150 um did not. At 40 um, with groups of at most 10 as well, a trial on
-# pag-10's tree split 324 nets with 682 buffers.
-set cfg(clock_leaf_span) 80
+# pag-10's tree split 324 nets with 682 buffers. At 80 um, run pag-11 left
+# a leaf of 73 um whose farthest clock pin, 51 um from the buffer, read
+# 104 ps of slew at TT and came 105 ps after the registers' mean at SS.
+set cfg(clock_leaf_span) 60
+
+# Clock gates' registers are delayed to the ungated ones (see the clock
+# tree stage), a buffer at a time
+set cfg(gated_clock_tolerance) 10
+set cfg(gated_clock_rounds) 8
 
 # Delay-line macros hang on trunks above the register tree's leaves, as in
 # the banks
@@ -35,6 +42,13 @@ set cfg(block_clock_tolerance) 15
 # estimates. In run pag-10, balanced to agree there, they trailed the hub's
 # by 41 and 43 ps (south) and 65 and 82 ps (north) on extracted wires.
 set cfg(block_clock_bias) 45
+# The north banks' clock pins are aimed ahead of the south banks'. In run
+# pag-11, with the four pins balanced on placement estimates, the north
+# banks' pins came 35 and 22 ps after the south banks' on extracted wires;
+# the south banks' responses then missed hold into the hub in flat timing
+# (-14.2 ps at SS) while the north banks' registers trailed the hub's by
+# 48.6 ps at FF.
+set cfg(block_clock_lead) {u_bank2 30 u_bank3 20}
 
 # Corners that repair sees: setup at SS, hold at SS and FF, clock slew at TT
 set cfg(repair_corners) {ss ff tt}

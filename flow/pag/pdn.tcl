@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $cfg(pdn_
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing $cfg(m7_spacing) -pitch $cfg(m7_pitch) \
   -offset $cfg(m7_offset)
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $cfg(m8_pitch) -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $cfg(m9_pitch) -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $cfg(m9_pitch) -offset $cfg(m9_offset)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

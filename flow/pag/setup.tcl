@@ -95,7 +95,7 @@ set cfg(pin_order) flow/pag/pin_order.csv
 
 # Power grid: hub rails and straps up to M6, then M7 to M9 over the die
 set cfg(pdn_pin_layer) M9
-# M5 straps twice as dense as M6, as in the banks, and M7 straps every
+# M5 straps twice as dense as M6, as in the banks, and M7 straps about every
 # 5.4 um. With M5 and M6 every 5.4 um and M7 every 10.8 um, static drop
 # reached 5.3 % at the delay-line memories and 2.3 % at the cells around
 # them (run pag-09). On that layout's cells and power, this grid with the
@@ -103,7 +103,6 @@ set cfg(pdn_pin_layer) M9
 # of the denser M7 read 2.3 %.
 set cfg(pdn_m5_pitch) 2.7
 set cfg(pdn_pitch) 5.4
-set cfg(m7_pitch) 5.4
 # M5 straps over each delay-line memory, about five a net across its 6 um
 set cfg(regfile_m5_pitch) 1.08
 # Sign-off draws each bank's power at the bank's centre, on every one of
@@ -113,13 +112,25 @@ set cfg(regfile_m5_pitch) 1.08
 # power: M8 every 7.2 um, 3.50 % on VDD; with M9 every 10.8 um, 2.48 %;
 # with each M7 pair 0.256 apart as well, and placed so that the pair's
 # middle falls within 0.11 um of every bank's centre line, 1.81 % on VDD
-# and 2.05 % on VSS at the banks (the west banks' VSS nodes lie 0.24 um of
-# M6 from their nearest V6 cuts). Run pag-11 read the same two figures.
-# The signal layers end at M7, so the denser M8 and M9 take no routing.
+# and 2.05 % on VSS (run pag-11 read the same). Trials on run pag-11's
+# layout and power then showed two causes. A node's drop grows with the
+# M6 between it and the nearest M7 strap of its net: 1.0 to 1.2 % at
+# 0.02 um, 1.7 to 1.9 % at 0.24 um. And it grows with the M8 between that
+# M7 strap and the nearest M9 strap of its net: the east banks had an M9
+# strap within 0.8 um, the west banks none nearer than 2.2 um, and with
+# the same M7 pairs the west banks read 0.4 % more. So the M7 pitch and
+# the M9 pitch each divide the 231.984 um between the west and the east
+# banks' centre lines (43 and 22 times), the M7 pair's middle falls on
+# every bank's centre line (each net's node 0.128 um from its strap), and
+# the M9 pair's middle does too: 1.74 % on VDD and 1.70 % on VSS in that
+# trial. The signal layers end at M7, so the denser M8 and M9 take no
+# routing.
+set cfg(m7_pitch) 5.395
 set cfg(m7_spacing) 0.256
-set cfg(m7_offset) 1.82
+set cfg(m7_offset) 2.028
 set cfg(m8_pitch) 7.2
-set cfg(m9_pitch) 10.8
+set cfg(m9_pitch) 10.545
+set cfg(m9_offset) 3.278
 
 # Scan
 set cfg(scan_enable_port) scan_en
