@@ -19,15 +19,17 @@ proc area_um2 {master} {
 # Read the constraints and the parasitics of the stage
 proc load_timing {} {
   timing_setup
-  set ::clock_tree_built $::env(PROPAGATED)
-  read_sdc_strict $::env(SDC_FILE)
-  if {$::env(PROPAGATED)} {
-    set_propagated_clock [all_clocks]
-  }
+  # The parasitics come before the SDC, whose port delays count from the
+  # register nearest the mean clock arrival when it is read
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
   } else {
     estimate_parasitics -placement
+  }
+  set ::clock_tree_built $::env(PROPAGATED)
+  read_sdc_strict $::env(SDC_FILE)
+  if {$::env(PROPAGATED)} {
+    set_propagated_clock [all_clocks]
   }
 
   # Time the design before reading pin properties, which crash on a graph not yet built

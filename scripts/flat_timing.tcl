@@ -49,6 +49,20 @@ if {[info exists ::env(MODE)]} {
   }
   link_design $level
 
+  # Read the parasitics, the bank's once for each of its places. They come
+  # before the SDC, whose port delays count from the register nearest the
+  # mean clock arrival when it is read.
+  if {$level eq "pag"} {
+    if {$top_spef ne "none"} {
+      read_spef [spef_path $top_spef $corner]
+    }
+    foreach bank $banks {
+      read_spef -path $bank [spef_path $bank_spef $corner]
+    }
+  } else {
+    read_spef [spef_path $bank_spef $corner]
+  }
+
   # Read the level's constraints on the built tree
   # The top's SDC derates only its own macros, so the banks' 10 % on theirs
   # is set here as in the bank's SDC.
@@ -59,18 +73,6 @@ if {[info exists ::env(MODE)]} {
     set cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
     set_timing_derate -early 0.90 -cell_delay $cells
     set_timing_derate -late 1.10 -cell_delay $cells
-  }
-
-  # Read the parasitics, the bank's once for each of its places
-  if {$level eq "pag"} {
-    if {$top_spef ne "none"} {
-      read_spef [spef_path $top_spef $corner]
-    }
-    foreach bank $banks {
-      read_spef -path $bank [spef_path $bank_spef $corner]
-    }
-  } else {
-    read_spef [spef_path $bank_spef $corner]
   }
 
   # Count drivers of loaded nets that the parasitics miss

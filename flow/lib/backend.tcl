@@ -65,12 +65,14 @@ proc load_extracted {stage spef} {
   load_corners $::cfg(repair_corners)
   load_stage $stage
   timing_setup
-  set ::clock_tree_built 1
-  read_flow_sdc
-  set_propagated_clock [all_clocks]
+  # The parasitics come before the SDC, whose port delays count from the
+  # register nearest the mean clock arrival when it is read
   foreach corner $::cfg(repair_corners) {
     read_spef -corner $corner $spef
   }
+  set ::clock_tree_built 1
+  read_flow_sdc
+  set_propagated_clock [all_clocks]
 }
 
 # Note each cell's master, for legalize_changed

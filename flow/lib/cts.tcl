@@ -504,7 +504,10 @@ dict for {port pins} $other_register_pins {
 }
 
 # Read the SDC again, so that port delays count from the registers' mean
-# clock arrival, then repair setup and hold at every corner
+# clock arrival, then repair setup and hold at every corner. The last
+# buffers get their parasitics first, since the port delays count from the
+# register nearest that mean when the SDC is read.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]

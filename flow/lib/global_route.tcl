@@ -5,9 +5,6 @@ source flow/lib/backend.tcl
 load_corners $cfg(repair_corners)
 load_stage cts
 timing_setup
-set ::clock_tree_built 1
-read_flow_sdc
-set_propagated_clock [all_clocks]
 set_flow_dont_use
 
 # Route globally, supplies stay on their own layers up to M6
@@ -15,7 +12,15 @@ set_routing_layers -signal $cfg(route_layers) -clock $cfg(clock_route_layers)
 set_global_routing_layer_adjustment $cfg(route_layers) $cfg(route_adjustment)
 global_route -congestion_report_file $out/reports/global_route_congestion.rpt -verbose
 
+# Read the SDC once the wires have parasitics. Its port delays count from
+# the register whose clock arrival is nearest the mean when it is read; read
+# on bare wires, that register came 75 ps after the mean on the routes'
+# estimates, and input ports missed setup by that much (a trial on run
+# pag-13's global route).
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_flow_sdc
+set_propagated_clock [all_clocks]
 report_corner_slack "global route"
 
 # A level may repair on the routes' parasitics as a fixed file, with new
