@@ -168,8 +168,9 @@ Flat timing
 and the block's final netlists, links ``pag``, and reads the block's SPEF
 and the bank's SPEF once for each instance (``read_spef -path u_bankN``).
 Each mode at SS and at FF runs in a session of its own.
-A session reads the mode's SDC for ``pag`` with ``::clock_tree_built``
-set, so that the port delays count from the mean register arrival, and
+A session reads the parasitics first and then the mode's SDC for ``pag``
+with ``::clock_tree_built`` set, so that the port delays count from the
+register nearest the mean register arrival on those parasitics, and
 propagates the clocks.
 It also sets the 10 % derate on the banks' macros, which the block's SDC
 does not carry.
