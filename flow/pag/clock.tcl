@@ -24,11 +24,18 @@ set cfg(gated_clock_tolerance) 10
 set cfg(gated_clock_rounds) 8
 
 # Delay-line macros hang on trunks above the register tree's leaves, as in
-# the banks
+# the banks, aimed well ahead of the registers. Their read data crosses the
+# hub to the insert registers through 870 to 1,050 ps of logic and wire
+# (global routes of runs pag-11 and pag-13), while their write ports take
+# data from registers beside them. With a lead of 60 ps, the memories'
+# clock came 21 to 36 ps ahead of those insert registers' early arrival,
+# and the read path missed setup by up to 122 ps at global route (pag-13).
+# The buffer at each memory's clock pins is a BUFx8: a BUFx4f there took
+# 85 ps and left 122 ps of slew at SS.
 set cfg(macro_trunk_buffer) BUFx12f_ASAP7_75t_L
-set cfg(macro_clock_buffer) BUFx4f_ASAP7_75t_L
+set cfg(macro_clock_buffer) BUFx8_ASAP7_75t_L
 set cfg(macro_clock_levels) 2
-set cfg(macro_clock_lead) 60
+set cfg(macro_clock_lead) 120
 
 # Banks hang on a branch of their own from the clock port, with a buffer
 # just south of each bank's clock pin. The roots are delayed a buffer at a
