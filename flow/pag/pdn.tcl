@@ -55,7 +55,7 @@ add_pdn_connect -grid regfiles -layers {M5 M6}
 # reservation the core grid's M6 straps ran straight over the banks, beside
 # and onto the banks' own M6 wires (run pag-09: 49 M6 spacing and bend
 # markers, and one short of VDD, VSS and two bank pins at LVS).
-proc reserve_over_banks {layers} {
+proc reserve_over_banks {layers {margin 0}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   foreach inst [find_macros pag_bank] {
@@ -76,15 +76,20 @@ proc reserve_over_banks {layers} {
       if {$layer eq "M5"} {
         set y_min [expr {$y_min + $pin_top}]
       }
-      odb::dbObstruction_create $block [$tech findLayer $layer] [$outline xMin] $y_min [$outline xMax] [$outline yMax]
+      odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$outline xMin] - [dbu $margin]}] $y_min \
+        [expr {[$outline xMax] + [dbu $margin]}] [$outline yMax]
     }
   }
 }
 
 # M6 is reserved ahead of the grid, so that the core grid's M6 straps and
 # their vias stop at each bank. The banks' grid still joins their M6
-# supply pins to the M7 straps.
-reserve_over_banks {M6}
+# supply pins to the M7 straps. The reservation reaches past each bank's
+# west and east edges by cfg(bank_m6_margin): in runs pag-11 and pag-12 the
+# router took a north bank's net up an M7 track on bank 1's west edge,
+# reached it by an M6 jog whose via poked 27 nm into the bank, and left
+# that short after every round.
+reserve_over_banks {M6} $cfg(bank_m6_margin)
 
 pdngen
 

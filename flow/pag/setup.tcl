@@ -131,6 +131,9 @@ set cfg(m7_offset) 2.028
 set cfg(m8_pitch) 7.2
 set cfg(m9_pitch) 10.545
 set cfg(m9_offset) 3.278
+# M6 reserved this far past each bank's west and east edges (see the
+# power grid stage)
+set cfg(bank_m6_margin) 0.2
 
 # Scan
 set cfg(scan_enable_port) scan_en
