@@ -21,9 +21,13 @@ set cfg(dont_use) {
 # The core holds the routed cells at 52 % utilization (runs pag_bank-02 and
 # pag_bank-09), and its shape sets the hub strip's height at the top, where
 # the nets across the die's centre line need about 58 um of rows
-# (runs/pag-04-hub.rst).
-set cfg(die_area) {0 0 220.008 78.18}
-set cfg(core_area) {0.54 0.54 219.468 77.49}
+# (runs/pag-04-hub.rst). Run pag_bank-10 routed at 52.45 % of a core three
+# rows shorter (77.49 um to the top of the core): hold buffers, slew repair
+# and the ECO grew the cells after the outline was sized. Three more rows
+# give 51.9 % on those cells, and the top keeps its die, its hub strip
+# 0.81 um lower.
+set cfg(die_area) {0 0 220.008 78.99}
+set cfg(core_area) {0.54 0.54 219.468 78.30}
 set cfg(site) asap7sc7p5t
 
 # Macros, taps and pins
