@@ -7,9 +7,10 @@ set_flow_dont_use
 set block [ord::get_db_block]
 
 # Report the slew misses that the extracted wires show. The kit's limit
-# is 320 ps.
+# is 320 ps. The slew buffers are strong ones: in run pag-12 a BUFx4f at
+# the driver of a long net left its far load at 409 ps.
 set slew_limit 320
-set eco_buffer BUFx4f_ASAP7_75t_L
+set eco_buffer BUFx12f_ASAP7_75t_L
 report_check_types -max_slew -violators
 report_corner_slack "routed, extracted"
 
@@ -34,7 +35,13 @@ tee -variable slew_report {report_check_types -max_slew -violators}
 set slow_nets [dict create]
 foreach line [split $slew_report "\n"] {
   if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # A bank's bus pin is found by its name as printed, a register's pin
+    # by its name with the brackets of the register's name escaped. In run
+    # pag-12 the escaped name alone missed all 166 bank pins in the list.
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
     if {$pin eq ""} {
       puts "Port $name left as it is"
       continue
