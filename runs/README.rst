@@ -75,6 +75,9 @@ pag-10 (top)           2026-12-26 18776f5 RTL, 1468562     routed   -104.2   -67
 pag-11 (top)           2026-12-26 0f94e1d RTL, afb1784     routed   -58.4    -2540  met    0 (15 %  1     n/a            29,132,
                                   flow; sign-off before                                    derate)                       40,906 routed,
                                   the ECO                                                                                2.6 %
+pag-12 (top)           2026-12-26 pag-11's route; ECO to   routed   +1.9     0      +9.1   0 (15 %  1     n/a            29,132,
+                                  views with 098ae39;                               (FF)   derate)                       41,272 routed,
+                                  sign-off after the ECO                                                                 2.8 %
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -131,3 +134,10 @@ Records:
 - Run ``pag_bank-13`` is the sign-off of that bank again with the top's
   RTL of ``0f94e1d``: **SIGNOFF PASS** (27 checks), every timing figure as
   in run ``pag_bank-10``.
+- ``pag-12-eco.rst``: run ``pag-11``'s routed top through the ECO with
+  every net routed again, and its sign-off: setup and hold met, with
+  ``pag-12-routed.png`` and the sign-off excerpt ``pag-12-signoff.txt``.
+- ``pag-13-clock.rst``: the top built again with the gated registers
+  balanced to the ungated ones, the north banks and the delay-line
+  memories aimed ahead, the grid's M7 and M9 pairs centred on every bank,
+  and the SDC read after the parasitics.

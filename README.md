@@ -13,7 +13,7 @@ The block (`pag`) is a hub along the south edge with eight delay-line
 macros, around four copies of the bank partition (`pag_bank`, ten 128x64
 and two 64x256 macros each), 56 macros in all.
 
-![The top's own wiring after detailed routing (run pag-11); the four banks, read as abstracts, are the blank areas above the hub strip](runs/pag-11-routed.png)
+![The top's own wiring after its ECO (run pag-12); the four banks, read as abstracts, are the blank areas above the hub strip](runs/pag-12-routed.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), and the chip-level
@@ -23,36 +23,32 @@ notes in [doc/integration.rst](doc/integration.rst).
 
 The design is **not signed off**.
 The RTL, testbench, model, constraints and flow are complete at full size.
-The bank partition is routed on its final outline (220.008 x 78.18 um),
+
+The bank partition is routed on the outline of 220.008 x 78.18 um,
 streamed and gives **SIGNOFF PASS** in a whole `signoff` run (runs
-`pag_bank-10` to `pag_bank-13`; `pag_bank-13` judged it with the top's RTL
-of `0f94e1d`, through which its bench runs, after the bank had been built
-again with the current scripts and come out byte-identical).
-The top is placed, scan-stitched, clock-tree built, routed in detail,
-filled and streamed (run `pag-11`, RTL of `0f94e1d`, flow of `afb1784`).
-Its whole `signoff` run, on the routed database before the ECO, gave
-SIGNOFF FAIL with 22 checks passed; in the scratch checkout where it ran,
-levels and drop found no run of the bank beside them, and routing's one
-short had no pending row yet. Judged again with the bank's run beside it
-(`--only power,ir,levels`), levels passes, and slack, electrical, clocks,
-drop and routing are open: setup is 58 ps short at
-SS on the delay-line memories' read data into the insert registers (hold
-is met everywhere), 46 pins are over the slew limit at SS, one clock pin
-is over the slew limit and four port registers over the skew limit, VSS
-drops 2.05 % against 2 % at the west banks' nodes, and one M6 short is
-left beside bank 1. DRC, LVS, equivalence, RTL, crossings and every
-function check pass.
-The ECO (repair estimate +5.5 ps at SS, hold +15.0 ps at FF, 390 changed
-cells, 3,533 nets rerouted, the rows above and below each change now
-included) went from 14,738 to 1,541 router violations in two rounds, then
-stopped in its third on a pin without an access point (DRT-1231,
-`g_lane[1].u_results.g_entry[31].entry_absorb/D`, on a cell that it had
-not been handed), took that cell's wires away and was routing again from
-the start when these figures were recorded; see
-[runs/pag-11-routed.rst](runs/pag-11-routed.rst).
-Compared with run `pag-10`, setup went from -104 to -58 ps, hold from
--18.6 ps to met, the clock-pin slew misses from 26 pins to one, and the
-drop from 6.06 % to 2.05 %.
+`pag_bank-10` to `pag_bank-13`). Its routed utilization, 52.45 %, is over
+the 52 % that sizes it; the outline with three more rows (78.99 um tall,
+`11702ff`) is being built again as run `pag_bank-14` (in its ECO when this was written; no figures yet).
+
+The top's best layout is run `pag-12`: run `pag-11`'s routed database
+(RTL of `0f94e1d`, flow of `afb1784`) taken through the ECO, the Vt swap,
+fill and stream with the flow of `098ae39`, on the banks of run
+`pag_bank-10`. Its whole `signoff` run gave SIGNOFF FAIL with 24 checks
+passed: **slack is met** at every corner in both modes (setup +1.9 ps at
+SS, hold +9.1 ps at FF; run `pag-11` missed setup by 58.4 ps), and the
+slack check failed only on its pending row, which no longer matched a
+miss. Still open: two pins over the slew limit (408.7 and 330.7 ps
+against 320), the clock tree (one clock pin at 104 ps of slew at TT
+against 60, port registers spread 88.6 ps against 47.05), VSS drop 2.05 %
+against 2 % at the west banks, and one M6 short beside bank 1 that the
+router leaves (the deck's DRC and LVS pass). See
+[runs/pag-12-eco.rst](runs/pag-12-eco.rst).
+
+Run `pag-13` rebuilt the top with the clock tree balanced between gated
+and ungated registers, the north banks aimed ahead of the south ones, the
+delay-line memories aimed 120 ps ahead of the registers, and the M7 and M9
+supply pairs centred on every bank; see
+[runs/pag-13-clock.rst](runs/pag-13-clock.rst) (routed in detail when this was written; not yet judged).
 
 | Item | State |
 |---|---|
@@ -61,88 +57,90 @@ drop from 6.06 % to 2.05 %.
 | RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; frozen at `0f94e1d` (see below) |
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
-| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks pass, run `pag_bank-13`) |
-| Top to GDS | routed, filled and streamed; `signoff` open on slack, electrical, clocks, drop and routing (run `pag-11`, before its ECO, figures below) |
-| Own checks (`make signoff-own`) | reset X (RTL and netlist), scan shift of both levels and the round trip pass; targets (bank utilization, the south banks' response budget at FF, the banks' clock balance at FF) and flat timing fail (run `pag-11`) |
+| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks pass, run `pag_bank-13`); utilization 52.45 % against 52 %, taller outline in progress |
+| Top to GDS | routed, repaired, filled and streamed; slack met; `signoff` open on electrical, clocks, drop and routing (run `pag-12`) |
+| Own checks (`make signoff-own`) | reset X (RTL and netlist), scan shift of both levels and the round trip pass; targets (bank utilization, the south banks' response budget at FF, bank 2's clock at FF) and flat timing (hold at SS on the south banks' responses) fail (run `pag-12`) |
 
 ## Targets and results
 
-Bench figures are from the top's sign-off run of `pag-11` (RTL of commit
+Bench figures are from the top's sign-off run of `pag-12` (RTL of commit
 `0f94e1d`); the bank's run `pag_bank-13` read the same.
 Routed figures of the bank are from `signoff` on run `pag_bank-10`
 (extracted parasitics, propagated clocks, flow of commit `19cd938`; runs
 `pag_bank-11` to `pag_bank-13` judged the same layout again with equal
 figures, `pag_bank-13` after it was built again with the flow of
 `d428d0b`).
-Routed figures of the top are from the `signoff` run of `pag-11` (RTL of
-`0f94e1d`, flow of `afb1784`, the routed database before its ECO; drop
-and power from its `--only power,ir,levels` run with the bank's run
-beside it) and the own checks on the same layout.
+Routed figures of the top are from the whole `signoff` run of `pag-12`
+(RTL of `0f94e1d`, flow of `afb1784` up to detailed routing and of
+`098ae39` from the ECO on) and the own checks on the same layout (scripts
+of `3edb1d0`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, uniform random keys | at least 1.5 records per cycle | 1.669 | bench `test=workload` |
 | Rate at the minimum interval, with full drains | (for the record) | 1.572 | bench `test=workload` |
-| Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-11` |
+| Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-12` |
 | Routed setup WNS, bank, both modes | at least 0 | +15.0 ps at SS, +201 ps at FF | run `pag_bank-10` |
 | Routed hold WNS, bank, both modes | at least 0 | +23.6 ps at SS, +13.2 ps at FF | run `pag_bank-10` |
 | Clock-pin slew at TT, bank | at most 60 ps | 50.5 ps | run `pag_bank-10` |
 | Clock skew and insertion, bank | (for the record) | 39 ps skew, 255 ps insertion at SS (sign-off's figures) | run `pag_bank-10` |
 | Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-10` |
 | Static IR drop, bank | at most 1.0 % per rail | 0.74 % (worst rail) | run `pag_bank-10` |
-| Routed setup WNS, top, func | at least 0 | -58.4 ps at SS (TNS -2.54 ns, 167 endpoints), +99.0 ps at TT, +190.0 ps at FF (the ECO's own estimate +5.5 ps at SS) | run `pag-11` |
-| Routed hold WNS, top | at least 0 | +18.6 ps at SS, +18.9 ps at TT, +7.4 ps at FF, both modes | run `pag-11` |
-| Flat timing across both levels | at least 0 | func setup -64.0 ps at SS (164 endpoints), func hold -14.2 ps at SS (82 endpoints, the south banks' responses into the hub) and -1.0 ps at FF; scan_shift met | run `pag-11`, `scripts/flat_timing.tcl` |
-| Clock-pin slew at TT, top | at most 60 ps | 104.1 ps on 1 of 7,796 pins (26 pins in run `pag-10`) | run `pag-11` |
-| Global route overflow, top | 0 | 0 at a 15 % track derate | run `pag-11` |
-| Router DRC, top; DRC deck | 0; clean | 1 (an M6 short beside bank 1, after eight rounds); the deck passes (212 of 1,058 windows, sign-off's draw) | run `pag-11` |
-| LVS, top | clean | passes | run `pag-11` |
-| Static IR drop, top | at most 2.0 % per rail | VDD 1.81 %, VSS 2.05 %, both at the banks' nodes (6.06 % and 4.74 % in run `pag-10`) | run `pag-11` |
-| Clock balance, banks against hub | within 40 ps | SS -5.6 to +29.1 ps; FF +9.2 to +48.6 ps (listed as a miss) | run `pag-11`, own targets check |
-| Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-11`, `scripts/scan_shift_sim.sh` |
+| Routed setup WNS, top | at least 0 | +1.9 ps at SS, +132.6 ps at TT, +203.2 ps at FF in func (TNS 0); scan_shift +6.28 ns at SS | run `pag-12` |
+| Routed hold WNS, top | at least 0 | +20.3 ps at SS, +20.2 ps at TT, +9.1 ps at FF, both modes | run `pag-12` |
+| Slew, top | at most 320 ps | 408.7 ps at SS on 2 pins, 383.8 ps at TT and 370.9 ps at FF on 1 (listed as a miss) | run `pag-12` |
+| Flat timing across both levels | at least 0 | func setup +1.9 ps at SS; func hold -13.6 ps at SS (16 endpoints, the south banks' responses into the hub) and +1.7 ps at FF; scan_shift hold -4.6 ps at FF (1 endpoint) | run `pag-12`, `scripts/flat_timing.tcl` |
+| Clock-pin slew at TT, top | at most 60 ps | 104.0 ps on 1 of 7,796 pins | run `pag-12` |
+| Port-register skew, top | within 47.05 ps of the mean | 88.6 ps at SS (4 of 724), 68.8 at TT, 57.8 at FF | run `pag-12` |
+| Global route overflow, top | 0 | 0 at a 15 % track derate | run `pag-11` (the layout of `pag-12`) |
+| Router DRC, top; DRC deck | 0; clean | 1 (an M6 short beside bank 1); the deck passes (212 of 1,058 windows, sign-off's draw) | run `pag-12` |
+| LVS, top | clean | passes | run `pag-12` |
+| Static IR drop, top | at most 2.0 % per rail | VDD 1.81 %, VSS 2.05 %, both at the banks' nodes | run `pag-12` |
+| Clock balance, banks against hub | within 40 ps | SS -5.0 to +29.4 ps; FF +9.6 to +48.7 ps (listed as a miss) | run `pag-12`, own targets check |
+| Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-12`, `scripts/scan_shift_sim.sh` |
 | Cells, bank | at most 40,000 | 14,768 synthesized, 20,864 placed with fill and taps | run `pag_bank-10` |
-| Cells, top | at most 34,000 synthesized | 29,132 synthesized, 40,906 routed | run `pag-11` |
-| SLVT share | at most 35 % of cells | bank 7.8 %, top 2.6 %, routed | own count on runs `pag_bank-10`, `pag-11` |
+| Cells, top | at most 34,000 synthesized | 29,132 synthesized, 41,272 routed | run `pag-12` |
+| SLVT share | at most 35 % of cells | bank 7.8 %, top 2.8 %, routed | own count on runs `pag_bank-10`, `pag-12` |
 | Bank utilization | 52 % after routing | 52.45 % (listed as a miss) | run `pag_bank-10` |
-| Channels between partitions | at most 12 um | 11.976 and 12.0 um | floorplan check on run `pag-11` |
+| Channels between partitions | at most 12 um | 11.976 and 12.0 um | floorplan check on run `pag-12` |
 | Block aspect and die | 2:1 | 453.72 x 226.86 um, 102,931 um2 | run `pag-04` |
-| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-11`, `pag_bank-13` |
-| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-11`, `pag_bank-13` |
-| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-11`, `pag_bank-13` |
+| Power, top | (for the record) | 474.9 mW at TT | run `pag-12` |
+| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-12`, `pag_bank-13` |
+| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-12`, `pag_bank-13` |
+| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-12`, `pag_bank-13` |
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure,
-and [runs/pag-11-routed.rst](runs/pag-11-routed.rst) gives the causes read
-so far.
+Every miss stands in [signoff/pending](signoff/pending) with its figure;
+[runs/pag-12-eco.rst](runs/pag-12-eco.rst) and
+[runs/pag-13-clock.rst](runs/pag-13-clock.rst) give the causes read so
+far.
 
-- Setup at the top: -58.4 ps at SS on the routed top before its ECO (167
-  endpoints, TNS -2.54 ns), from lane 0's fourth delay-line memory's read
-  data across the hub to the insert registers of banks 0 and 2, whose
-  gated clock comes 19 ps before the memories'. The ECO's repair reads
-  +5.5 ps on its own estimate; its reroute of 3,533 nets stopped once on
-  DRT-1231 and had not finished when these figures were recorded, so
-  sign-off judged the routed database without it. Each such stop restarts
-  the reroute from its first round (about 30 minutes a round at the top).
-- Slew: 46 pins over 320 ps at SS before the ECO, which its slew repair
-  answers on its own estimate.
-- The top's clock tree: one clock pin at 104 ps of slew at TT (a main-tree
-  leaf of 73 um, under the 80 um at which leaves are split, with one
-  register 50 um from its buffer), and port-register skew of 88 ps at SS
-  against 47 ps (the ungated registers come about 58 ps after the gated
-  ones). The hub's registers spread over 195 ps at SS.
-- Static drop: VSS 2.05 % against 2 % at the west banks' nodes (VDD
-  1.81 %), where one M7 offset can't centre a supply pair on both the west
-  and the east banks' centre lines.
-- Routing: one M6 short beside bank 1's west edge (net6641), left by the
-  detailed router; LVS passes.
-- Flat timing: func hold -14.2 ps at SS and -1.0 ps at FF on the south
-  banks' responses into the hub, since the banks are now aimed 45 ps ahead
-  of the hub and the south ones came out 4 to 6 ps ahead at SS; the south
-  banks' minimum response budget at FF is -2.5 and -2.4 ps, and bank 2
-  trails the hub by 48.6 ps at FF.
-- The bank's routed utilization is 52.45 % against 52 %; three more rows
-  would give 52 % without changing the die.
+- Slew at the top: two pins over 320 ps in run `pag-12`. The ECO's slew
+  buffering put a BUFx4f at the driver of a net that crosses bank 0, and
+  skipped every bank pin in its list; it now uses a BUFx12f and finds the
+  banks' pins (`7a3e222`, not yet run on a layout that sign-off judged).
+- The top's clock tree in run `pag-12` (run `pag-11`'s): one clock pin at
+  104 ps of slew at TT, port registers spread 88.6 ps against 47.05, the
+  ungated registers about 50 ps after the gated ones. Run `pag-13`
+  balances them.
+- Static drop: VSS 2.05 % against 2 % at the west banks' nodes on run
+  `pag-11`'s grid. A trial of the re-aimed grid on that layout read
+  1.74 % and 1.70 %; run `pag-13` carries it.
+- Routing: one M6 short beside bank 1's west edge (net6641), the same in
+  runs `pag-11` and `pag-12`; M6 reserved 0.2 um past the banks' edges
+  (`3c20a11`) has not run yet. LVS and the deck's DRC pass.
+- Flat timing: func hold -13.6 ps at SS on the south banks' responses
+  into the hub, and -4.6 ps at FF on one scan_shift path; the south banks'
+  minimum response budget at FF is -2.5 and -2.4 ps, and bank 2 trails the
+  hub by 48.7 ps at FF. Run `pag-13` aims the north banks 30 and 20 ps
+  ahead of the south ones, which moves the south banks later.
+- Every stage after the tree read the SDC before its parasitics until
+  `3edb1d0`, so the port delays of runs up to `pag-12` counted, inside the
+  flow and the own checks, from a register chosen on bare wires; sign-off
+  was not affected.
+- The bank's routed utilization is 52.45 % against 52 %; the taller
+  outline is committed (`11702ff`) and the top will keep its die.
 - The top's own cells (29,132) exceed the planned 17,000, inside the locked
   ceiling of 34,000.
 - Three mutants survive at the top and five in the bank's own draw; no
@@ -155,14 +153,14 @@ so far.
 
 RTL freeze is declared at commit `0f94e1d`, whose last change registers
 the delay line's write port (run `pag-10`'s 104 ps setup miss on the
-memories' write data). What remains at the top is physical: the read path
-that misses setup by 58 ps read +6.7 ps at global route with the repaired
-cells legalized and +5.5 ps on the ECO's estimate, and hold, drop and the
-clock tree call for no RTL change.
+memories' write data). Run `pag-12` met setup and hold with that RTL, and
+what remains at the top is physical: slew, the clock tree, drop and one
+router short call for no RTL change.
 
-The final partition outline is 220.008 x 78.18 um (core 16,846 um2, routed
-at 52.45 %), and the die that it gives is 453.72 x 226.86 um (102,931
-um2). A bank at exactly 52 % would be 0.81 um taller, with the same die.
+The final partition outline is 220.008 x 78.99 um (core 17,024 um2, three
+rows more than run `pag_bank-10`'s 78.18 um, for 51.9 % on that run's
+cells), and the die that it gives is 453.72 x 226.86 um (102,931 um2),
+as before: the hub strip is 0.81 um lower.
 
 ## Running it
 
