@@ -796,11 +796,12 @@ Level        Signals      Power
 ============ ============ ==========================================================
 ``pag_bank`` M1 to M6     rails and straps up to M6, supply pins on M6
 ``pag``      M1 to M7     the hub's rails, M5 straps every 2.7 um and M6 every
-                          5.4 um, M7 pairs every 5.4 um over the die with a pair
-                          over each partition's centre line, M8 every 7.2 um and
-                          M9 every 10.8 um, pins on M9, via stacks through M7 to
-                          the partitions' M6 supply pins, and M5 straps every
-                          1.08 um over each delay-line macro
+                          5.4 um, M7 pairs every 5.395 um over the die, M8 every
+                          7.2 um and M9 every 10.545 um, with an M7 pair and an
+                          M9 pair centred on each partition's centre line, pins
+                          on M9, via stacks through M7 to the partitions' M6
+                          supply pins, and M5 straps every 1.08 um over each
+                          delay-line macro
 ============ ============ ==========================================================
 
 No top-level strap runs on M1 to M6 over a partition.
@@ -810,7 +811,12 @@ about 80 ps of setup at global route (run ``pag-10``).
 Sign-off draws each partition's power at its centre line, on each of its
 M6 supply straps. With M8 and M9 every 21.6 um those nodes read 6.06 % on
 VDD (run ``pag-10``); the denser M8 and M9 and the M7 pair over the centre
-line brought a trial on that layout to 1.81 %. The row just under each
+line brought a trial on that layout to 1.81 %, and run ``pag-11`` read
+2.05 % on VSS at the west partitions, whose nodes lay further from their
+M7 and M9 straps than the east ones'. With the M7 and M9 pitches each
+dividing the distance between the west and east centre lines and both
+pairs centred on every centre line, run ``pag-13`` read 1.74 % and
+1.70 %. The row just under each
 partition's halo holds no cells, since the hub's M5 straps stop short of
 it under the partition's pins.
 

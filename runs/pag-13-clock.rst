@@ -107,4 +107,73 @@ Macro clock lead
    two BUFx3), and the skid buffers' data into their gates' enables.
    Overflow was 0. Detailed routing started there.
 
-RESULTS_PLACEHOLDER
+Detailed route
+   Six rounds at eight threads, 97 minutes: 23,558 violations after the
+   first, 5,058, 3,548, 143 and 7 after the next ones, and none after the
+   last. The M6 short beside bank 1 of runs ``pag-11`` and ``pag-12`` did
+   not come back, though M6 was not yet reserved past the banks' edges.
+
+Results before the ECO
+----------------------
+
+The routed database was filled and streamed in a scratch checkout of
+``0b71acf`` (``fill.tcl`` with ``FILL_FROM=routed``, then
+``stream_gds.py``) and judged there without the deck's DRC and the
+function checks (``signoff run signoff/pag.toml -j 4 --only`` with every
+layout and timing check; ``runs/pag-13-signoff-routed.txt``), with the
+bank's run ``pag_bank-13`` beside it. That checkout's pending rows were
+those of run ``pag-11``. Size and equivalence failed there at first for
+want of the synthesized netlist, and passed once it was copied in.
+
+============================ ============================================
+Check                        Run ``pag-13``, routed, before the ECO
+============================ ============================================
+clocks                       pass: port-register skew 46.2 ps at SS,
+                             36.2 at TT, 31.2 at FF (at most 47.05; run
+                             ``pag-12``: 88.6, 68.8, 57.8); clock-pin
+                             slew 48.5 ps at TT (at most 60; 104.0);
+                             clock skew 124.9 ps; the check failed only on
+                             its pending row, which matched nothing
+ir                           pass: VDD 1.74 % (u_bank2), VSS 1.70 %
+                             (u_bank3), as the trial read; failed only on
+                             its pending row
+routing                      pass: no violation, no short; failed only on
+                             its pending row
+slack                        setup -99.3 ps at SS (224 endpoints, TNS
+                             -5.75 ns), the ingress record-valid select
+                             into the delay-line write registers; hold
+                             -10.2 ps at SS (5 endpoints), the delay-line
+                             memories' read data into the insert
+                             registers, which the memories now lead by
+                             about 200 ps
+electrical                   41 pins over 320 ps of slew at SS (worst
+                             464.8 ps), 11 at TT, 9 at FF
+levels, lvs, grid, power,    pass
+equiv, size, design,
+structure, placement,
+crossings, parasitics,
+corners, rtl, exceptions,
+constrained, sdc, macros
+============================ ============================================
+
+Power reads 476.4 mW and wire length 714,132 um.
+
+ECO
+   On the extracted routed database the repair read -99.3 ps of setup
+   and -10.2 ps of hold at SS. The slew buffering (``7cc76a3``, the
+   change of ``7a3e222`` on this run's checkout) found every slow bank
+   pin and buffered 304 nets with a BUFx12f at the driver; setup and hold
+   repair followed, and the estimate read +5.0 ps at SS and +15.1 ps of
+   hold. 757 cells changed and 1,472 nets got new guides. ECO_ROUTE
+
+RESULTS_AFTER_ECO
+
+Next
+   - The memories' lead came out at 200 ps, and their read data into the
+     insert registers now misses hold before the ECO: aim them 80 ps
+     ahead, about 150 at the end of the stage.
+   - Port-register skew passes by 0.9 ps at SS: the late ungated
+     registers of the egress (``g_lane[0].u_egress.entry_freed``) lead the
+     list.
+   - The bank with three more rows (run ``pag_bank-14``), then the top on
+     it, with M6 reserved past the banks' edges.

@@ -48,7 +48,12 @@ Run `pag-13` rebuilt the top with the clock tree balanced between gated
 and ungated registers, the north banks aimed ahead of the south ones, the
 delay-line memories aimed 120 ps ahead of the registers, and the M7 and M9
 supply pairs centred on every bank; see
-[runs/pag-13-clock.rst](runs/pag-13-clock.rst) (routed in detail when this was written; not yet judged).
+[runs/pag-13-clock.rst](runs/pag-13-clock.rst). Judged before its ECO
+without the deck's DRC and the function checks, its **clocks, drop and
+routing pass** (port-register skew 46.2 ps at SS, clock-pin slew 48.5 ps
+at TT, VDD 1.74 % and VSS 1.70 %, no router violation), while setup
+misses by 99.3 ps and hold by 10.2 ps at SS and 41 pins are over the slew
+limit before the repair. PAG13_ECO_STATUS
 
 | Item | State |
 |---|---|
