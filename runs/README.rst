@@ -78,6 +78,13 @@ pag-11 (top)           2026-12-26 0f94e1d RTL, afb1784     routed   -58.4    -25
 pag-12 (top)           2026-12-26 pag-11's route; ECO to   routed   +1.9     0      +9.1   0 (15 %  1     n/a            29,132,
                                   views with 098ae39;                               (FF)   derate)                       41,272 routed,
                                   sign-off after the ECO                                                                 2.8 %
+pag-13 (top)           2026-12-26 0f94e1d RTL, 0b71acf     routed   -99.3    -5754  -10.2  0 (15 %  0     n/a            29,132,
+                                  flow; sign-off before                             (SS)   derate)                       3,278 hold
+                                  the ECO, no DRC deck                                                                   buffers at
+                                                                                                                         the tree
+pag_bank-14            2026-12-26 11702ff, three more      routed   +20.2    0      +12.4  0        0     53.6 % of      14,768, cell
+                                  rows, SDC after                                                         17,023 um2     area 3,124 um2
+                                  parasitics
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -137,7 +144,12 @@ Records:
 - ``pag-12-eco.rst``: run ``pag-11``'s routed top through the ECO with
   every net routed again, and its sign-off: setup and hold met, with
   ``pag-12-routed.png`` and the sign-off excerpt ``pag-12-signoff.txt``.
+- ``pag_bank-14-rows.rst``: the bank three rows taller on the current
+  flow: **SIGNOFF FAIL** on one register's port skew and the cell area
+  against the record, and 53.62 % utilization, with the sign-off excerpt
+  ``pag_bank-14-signoff.txt``.
 - ``pag-13-clock.rst``: the top built again with the gated registers
   balanced to the ungated ones, the north banks and the delay-line
   memories aimed ahead, the grid's M7 and M9 pairs centred on every bank,
-  and the SDC read after the parasitics.
+  and the SDC read after the parasitics, judged before its ECO
+  (``pag-13-signoff-routed.txt``).

@@ -27,8 +27,13 @@ The RTL, testbench, model, constraints and flow are complete at full size.
 The bank partition is routed on the outline of 220.008 x 78.18 um,
 streamed and gives **SIGNOFF PASS** in a whole `signoff` run (runs
 `pag_bank-10` to `pag_bank-13`). Its routed utilization, 52.45 %, is over
-the 52 % that sizes it; the outline with three more rows (78.99 um tall,
-`11702ff`) is being built again as run `pag_bank-14` (in its ECO when this was written; no figures yet).
+the 52 % that sizes it. The outline with three more rows (78.99 um tall,
+`11702ff`), built on the current flow as run `pag_bank-14`, did not get
+there: its cells grew about 10 % (53.62 % of the taller core), and its
+sign-off failed on one register's port skew (63.2 ps against 47.05) and
+on the cell area against the record; see
+[runs/pag_bank-14-rows.rst](runs/pag_bank-14-rows.rst). The top's runs
+use run `pag_bank-10`'s bank.
 
 The top's best layout is run `pag-12`: run `pag-11`'s routed database
 (RTL of `0f94e1d`, flow of `afb1784`) taken through the ECO, the Vt swap,
@@ -62,7 +67,7 @@ limit before the repair. PAG13_ECO_STATUS
 | RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; frozen at `0f94e1d` (see below) |
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
-| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks pass, run `pag_bank-13`); utilization 52.45 % against 52 %, taller outline in progress |
+| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks pass, run `pag_bank-13`); utilization 52.45 % against 52 %; the taller outline on the current flow failed (run `pag_bank-14`) |
 | Top to GDS | routed, repaired, filled and streamed; slack met; `signoff` open on electrical, clocks, drop and routing (run `pag-12`) |
 | Own checks (`make signoff-own`) | reset X (RTL and netlist), scan shift of both levels and the round trip pass; targets (bank utilization, the south banks' response budget at FF, bank 2's clock at FF) and flat timing (hold at SS on the south banks' responses) fail (run `pag-12`) |
 
@@ -144,8 +149,12 @@ far.
   `3edb1d0`, so the port delays of runs up to `pag-12` counted, inside the
   flow and the own checks, from a register chosen on bare wires; sign-off
   was not affected.
-- The bank's routed utilization is 52.45 % against 52 %; the taller
-  outline is committed (`11702ff`) and the top will keep its die.
+- The bank's routed utilization is 52.45 % against 52 % (run
+  `pag_bank-10`). Three more rows (`11702ff`) on the current flow gave
+  53.62 % in run `pag_bank-14`, whose cells grew about 10 % under the
+  port budgets now read on real wires, and whose sign-off failed on one
+  register's port skew (63.2 ps) and on the cell area against the record.
+  Neither cause is traced yet, and main's flow builds the bank that way.
 - The top's own cells (29,132) exceed the planned 17,000, inside the locked
   ceiling of 34,000.
 - Three mutants survive at the top and five in the bank's own draw; no
@@ -162,10 +171,12 @@ memories' write data). Run `pag-12` met setup and hold with that RTL, and
 what remains at the top is physical: slew, the clock tree, drop and one
 router short call for no RTL change.
 
-The final partition outline is 220.008 x 78.99 um (core 17,024 um2, three
-rows more than run `pag_bank-10`'s 78.18 um, for 51.9 % on that run's
-cells), and the die that it gives is 453.72 x 226.86 um (102,931 um2),
-as before: the hub strip is 0.81 um lower.
+The partition outline is not final. Run `pag_bank-10`'s outline, 220.008
+x 78.18 um (core 16,846 um2), routed at 52.45 %; three more rows (78.99
+um, core 17,023 um2) would give 51.9 % on that run's cells, but run
+`pag_bank-14` on the current flow grew its cells to 53.62 % of the
+taller core. The die, 453.72 x 226.86 um (102,931 um2), stays as it is
+either way: the hub strip below the south banks gets lower.
 
 ## Running it
 
