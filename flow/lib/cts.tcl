@@ -235,7 +235,6 @@ proc delay_root {net iterms {place {}}} {
   return [$block findInst clkbuf_delay_$index]
 }
 
-
 set trunk 0
 set trunks {}
 dict for {feed macros} $feeds {

@@ -15,7 +15,7 @@ set cfg(cts_cluster_diameter) 20
 # 150 um did not. At 40 um, with groups of at most 10 as well, a trial on
 # pag-10's tree split 324 nets with 682 buffers. At 80 um, run pag-11 left
 # a leaf of 73 um whose farthest clock pin, 51 um from the buffer, read
-# 104 ps of slew at TT and came 105 ps after the registers' mean at SS.
+# 104 ps of slew at TT and came 147 ps after the registers' mean at SS.
 set cfg(clock_leaf_span) 60
 
 # Clock gates' registers are delayed to the ungated ones (see the clock
