@@ -164,11 +164,16 @@ ECO
    change of ``7a3e222`` on this run's checkout) found every slow bank
    pin and buffered 304 nets with a BUFx12f at the driver; setup and hold
    repair followed, and the estimate read +5.0 ps at SS and +15.1 ps of
-   hold. 757 cells changed and 1,472 nets got new guides. ECO_ROUTE
-
-RESULTS_AFTER_ECO
+   hold. 757 cells changed and 1,472 nets got new guides. The whole reroute
+   had reached 40 % of its first round (6,756 violations, 18.5 GB) when
+   the kernel killed it for want of memory: the bank's own ECO route
+   (run ``pag_bank-14``), a CI run on a clean clone and that bank's
+   sign-off were running beside it on the 47 GB machine. No ECO'd
+   database of this run exists; the stage has to run again.
 
 Next
+   - Run the ECO again with nothing else routing beside it, then judge
+     the ECO'd layout whole.
    - The memories' lead came out at 200 ps, and their read data into the
      insert registers now misses hold before the ECO: aim them 80 ps
      ahead, about 150 at the end of the stage.

@@ -41,13 +41,24 @@ Results
    to 347.3 ps.
 
 Reading
-   The taller outline alone does not reach 52 %: under port budgets that
-   now count from a register chosen on real wires, global route and the
-   ECO repaired much more, and one register's clock came out 63 ps after
-   the mean. Neither cause has been traced yet. The top's runs ``pag-12``
-   and ``pag-13`` use run ``pag_bank-10``'s bank, which still passes.
+   The taller outline alone does not reach 52 %. Two sessions on this
+   run's databases showed where to look, not yet why the cells grew:
+
+   - Global route's -132.7 ps was the counters' valid register into a
+     counter memory's read address (the memories lead the registers by
+     design), and -52.8 ps the reset register into an exact-table memory's
+     address; the ECO repaired both.
+   - The late register is one of the 18 on a leaf of the exact table's
+     write gate (``u_exact.u_write_gate``), all at 341 to 345 ps at SS
+     against a mean of 252: the gate's output took 79.6 ps and the stage
+     from the gate's first buffer to that leaf's buffer 78.7 ps, the gate
+     driving a tree that spans the write key's 96 registers.
+
+   The top's runs ``pag-12`` and ``pag-13`` use run ``pag_bank-10``'s
+   bank, which still passes.
 
 Next
-   - Trace the bank's setup paths at global route and the hold buffers of
-     its ECO under the new SDC order, and the late clock of
-     ``u_exact.write_key[49]``, before choosing the outline.
+   - Trace where the bank's cells grew (the ECO's 486 hold buffers and
+     the setup repair at global route) under the new SDC order, and give
+     the exact table's write gate a faster tree, before choosing the
+     outline.

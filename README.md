@@ -58,7 +58,10 @@ without the deck's DRC and the function checks, its **clocks, drop and
 routing pass** (port-register skew 46.2 ps at SS, clock-pin slew 48.5 ps
 at TT, VDD 1.74 % and VSS 1.70 %, no router violation), while setup
 misses by 99.3 ps and hold by 10.2 ps at SS and 41 pins are over the slew
-limit before the repair. PAG13_ECO_STATUS
+limit before the repair. Its ECO (estimate +5.0 ps of setup and
++15.1 ps of hold at SS, slow nets into the banks buffered too) was
+killed for want of memory in its first routing round, with the bank's
+own ECO, a CI run and a sign-off beside it, and has to run again.
 
 | Item | State |
 |---|---|
