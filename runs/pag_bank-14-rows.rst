@@ -41,8 +41,17 @@ Results
    to 347.3 ps.
 
 Reading
-   The taller outline alone does not reach 52 %. Two sessions on this
-   run's databases showed where to look, not yet why the cells grew:
+   The taller outline alone does not reach 52 %. Counting the cells named
+   ``hold*`` in each stage's database showed where the cells grew: 3,063
+   after the tree (3,060 in run ``pag_bank-10``), 8,525 after global route
+   (4,428), 9,011 at the end (4,591). Global route's log reports only the
+   last round of its hold repair (32 and 20 buffers), and found 1,418
+   endpoints short of hold against 455. That stage's script changed in
+   one way, the SDC read after the route's parasitics, so that the port
+   delays count from another register; the placement differed too, on the
+   taller core. Sign-off passed hold in run ``pag_bank-10`` with the fewer
+   buffers. Which registers' ports took the new buffers is
+   not yet traced. Two sessions on this run's databases showed more:
 
    - Global route's -132.7 ps was the counters' valid register into a
      counter memory's read address (the memories lead the registers by
@@ -58,7 +67,7 @@ Reading
    bank, which still passes.
 
 Next
-   - Trace where the bank's cells grew (the ECO's 486 hold buffers and
-     the setup repair at global route) under the new SDC order, and give
-     the exact table's write gate a faster tree, before choosing the
+   - Trace the 4,100 more hold buffers of global route under the new
+     SDC order (which ports, and against which reference register), and
+     give the exact table's write gate a faster tree, before choosing the
      outline.

@@ -29,7 +29,8 @@ streamed and gives **SIGNOFF PASS** in a whole `signoff` run (runs
 `pag_bank-10` to `pag_bank-13`). Its routed utilization, 52.45 %, is over
 the 52 % that sizes it. The outline with three more rows (78.99 um tall,
 `11702ff`), built on the current flow as run `pag_bank-14`, did not get
-there: its cells grew about 10 % (53.62 % of the taller core), and its
+there: its cells grew about 10 % (53.62 % of the taller core), mostly
+hold buffers from global route, and its
 sign-off failed on one register's port skew (63.2 ps against 47.05) and
 on the cell area against the record; see
 [runs/pag_bank-14-rows.rst](runs/pag_bank-14-rows.rst). The top's runs
@@ -154,10 +155,13 @@ far.
   was not affected.
 - The bank's routed utilization is 52.45 % against 52 % (run
   `pag_bank-10`). Three more rows (`11702ff`) on the current flow gave
-  53.62 % in run `pag_bank-14`, whose cells grew about 10 % under the
-  port budgets now read on real wires, and whose sign-off failed on one
-  register's port skew (63.2 ps) and on the cell area against the record.
-  Neither cause is traced yet, and main's flow builds the bank that way.
+  53.62 % in run `pag_bank-14`, whose sign-off failed on one register's
+  port skew (63.2 ps) and on the cell area against the record. Its global
+  route, now reading the SDC after the route's parasitics, put in about
+  4,100 more hold buffers than run `pag_bank-10`'s (8,525 cells named
+  `hold*` after it, against 4,428), though sign-off passed hold on the
+  fewer; which ports took them is not yet traced, and main's flow builds
+  the bank that way.
 - The top's own cells (29,132) exceed the planned 17,000, inside the locked
   ceiling of 34,000.
 - Three mutants survive at the top and five in the bank's own draw; no
