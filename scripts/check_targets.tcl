@@ -20,16 +20,24 @@ proc area_um2 {master} {
 proc load_timing {} {
   timing_setup
   # The parasitics come before the SDC, whose port delays count from the
-  # register nearest the mean clock arrival when it is read
+  # register nearest the mean clock arrival when it is read. Estimated
+  # parasitics need the clocks defined first, or the clock nets are timed
+  # as signal nets: the SDC is then read once without the built tree and
+  # once with it.
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
   } else {
+    set ::clock_tree_built 0
+    read_sdc_strict $::env(SDC_FILE)
     estimate_parasitics -placement
   }
   set ::clock_tree_built $::env(PROPAGATED)
   read_sdc_strict $::env(SDC_FILE)
   if {$::env(PROPAGATED)} {
     set_propagated_clock [all_clocks]
+  }
+  if {![info exists ::env(SPEF)] || $::env(SPEF) eq ""} {
+    estimate_parasitics -placement
   }
 
   # Time the design before reading pin properties, which crash on a graph not yet built

@@ -5,6 +5,14 @@ source flow/lib/backend.tcl
 load_corners $cfg(repair_corners)
 load_stage cts
 timing_setup
+# Define the clocks before any parasitics are estimated: estimated without
+# them, the clock nets were timed as signal nets, and a trial on run
+# pag_bank-14's tree found 1,123 hold misses after global route where the
+# same route with the clocks defined found 205. The port delays count from
+# the clock itself until the SDC is read again below.
+set ::clock_tree_built 0
+read_flow_sdc
+set_propagated_clock [all_clocks]
 set_flow_dont_use
 
 # Route globally, supplies stay on their own layers up to M6
@@ -12,15 +20,17 @@ set_routing_layers -signal $cfg(route_layers) -clock $cfg(clock_route_layers)
 set_global_routing_layer_adjustment $cfg(route_layers) $cfg(route_adjustment)
 global_route -congestion_report_file $out/reports/global_route_congestion.rpt -verbose
 
-# Read the SDC once the wires have parasitics. Its port delays count from
-# the register whose clock arrival is nearest the mean when it is read; read
-# on bare wires, that register came 75 ps after the mean on the routes'
-# estimates, and input ports missed setup by that much (a trial on run
-# pag-13's global route).
+# Read the SDC again once the wires have parasitics. Its port delays count
+# from the register whose clock arrival is nearest the mean when it is
+# read; read on bare wires, that register came 75 ps after the mean on the
+# routes' estimates, and input ports missed setup by that much (a trial on
+# run pag-13's global route). The parasitics are estimated once more after
+# it, since the SDC's loads are timed wrongly until they are.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 report_corner_slack "global route"
 
 # A level may repair on the routes' parasitics as a fixed file, with new
