@@ -57,7 +57,8 @@ Found on the way
      arrival is nearest the mean when it is read, so on bare wires that
      register could stand far from the mean (75 ps after it on run
      ``pag-13``'s global route). Each stage, the own targets and flat
-     timing now read the parasitics first (``3edb1d0``). This run's ECO
+     timing now read the parasitics first (``3edb1d0``), and a stage that
+     estimates them defines the clocks first (``c45f44e``). This run's ECO
      repaired with the old order.
 
 Results

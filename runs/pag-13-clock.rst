@@ -27,7 +27,13 @@ its layout:
   cells (``d72a170``), so that a SPEF read back gives those nets their
   parasitics.
 - SDC order (``3edb1d0``): global route, the ECO, the Vt swap, the own
-  targets and flat timing read their parasitics before the SDC.
+  targets and flat timing read their parasitics before the SDC. At global
+  route that meant estimating them before any clock was defined, so the
+  clock nets were estimated as signal nets; ``c45f44e``, after this run,
+  defines the clocks first. This run's global route put in 589 hold
+  buffers (run ``pag-11``'s, 684), so the top was not hit as the bank
+  was (run ``pag_bank-14``), but its global-route figures below come from
+  that order.
 - Macros (``0b71acf``): the delay-line memories are aimed 120 ps ahead of
   the registers instead of 60, with a BUFx8 instead of a BUFx4f at each
   memory's clock pins.

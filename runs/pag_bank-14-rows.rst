@@ -47,11 +47,17 @@ Reading
    (4,428), 9,011 at the end (4,591). Global route's log reports only the
    last round of its hold repair (32 and 20 buffers), and found 1,418
    endpoints short of hold against 455. That stage's script changed in
-   one way, the SDC read after the route's parasitics, so that the port
-   delays count from another register; the placement differed too, on the
-   taller core. Sign-off passed hold in run ``pag_bank-10`` with the fewer
-   buffers. Which registers' ports took the new buffers is
-   not yet traced. Two sessions on this run's databases showed more:
+   one way (``3edb1d0``): it estimated the route's parasitics before any
+   clock was defined, and read the SDC only after them. Trials of global
+   route on this run's tree, with four threads each, found 1,123 hold
+   misses in that order, 205 with the SDC read first as before, and 191
+   with the clocks defined first and the SDC read again on the route's
+   parasitics: without clocks, the clock nets were estimated as signal
+   nets. The stage now works the third way (``c45f44e``); run again on
+   this tree with eight threads, it put in 817 hold buffers (3,880 cells
+   named ``hold*`` after it) and read -41.8 ps of setup at SS and -0.4 ps
+   of hold at FF after repair. The rest of this run was not built again.
+   Two sessions on this run's databases showed more:
 
    - Global route's -132.7 ps was the counters' valid register into a
      counter memory's read address (the memories lead the registers by
@@ -67,7 +73,6 @@ Reading
    bank, which still passes.
 
 Next
-   - Trace the 4,100 more hold buffers of global route under the new
-     SDC order (which ports, and against which reference register), and
-     give the exact table's write gate a faster tree, before choosing the
-     outline.
+   - Build the bank again with ``c45f44e`` and judge it, then choose the
+     outline from its cells; give the exact table's write gate a faster
+     tree.

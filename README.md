@@ -30,7 +30,9 @@ streamed and gives **SIGNOFF PASS** in a whole `signoff` run (runs
 the 52 % that sizes it. The outline with three more rows (78.99 um tall,
 `11702ff`), built on the current flow as run `pag_bank-14`, did not get
 there: its cells grew about 10 % (53.62 % of the taller core), mostly
-hold buffers from global route, and its
+hold buffers from a global route that estimated its parasitics before
+the clocks were defined (fixed in `c45f44e`, not yet built again), and
+its
 sign-off failed on one register's port skew (63.2 ps against 47.05) and
 on the cell area against the record; see
 [runs/pag_bank-14-rows.rst](runs/pag_bank-14-rows.rst). The top's runs
@@ -152,16 +154,17 @@ far.
 - Every stage after the tree read the SDC before its parasitics until
   `3edb1d0`, so the port delays of runs up to `pag-12` counted, inside the
   flow and the own checks, from a register chosen on bare wires; sign-off
-  was not affected.
+  was not affected. `3edb1d0` then estimated global route's parasitics
+  before the clocks were defined, which `c45f44e` mends; run `pag-13`'s
+  global route ran in that order.
 - The bank's routed utilization is 52.45 % against 52 % (run
   `pag_bank-10`). Three more rows (`11702ff`) on the current flow gave
   53.62 % in run `pag_bank-14`, whose sign-off failed on one register's
   port skew (63.2 ps) and on the cell area against the record. Its global
-  route, now reading the SDC after the route's parasitics, put in about
-  4,100 more hold buffers than run `pag_bank-10`'s (8,525 cells named
-  `hold*` after it, against 4,428), though sign-off passed hold on the
-  fewer; which ports took them is not yet traced, and main's flow builds
-  the bank that way.
+  route estimated the parasitics before any clock was defined (since
+  `3edb1d0`), timed the clock nets as signal nets, and put in 5,462 hold
+  buffers; with the clocks defined first (`c45f44e`), the same stage on
+  the same tree put in 817. The bank has not been built again with it.
 - The top's own cells (29,132) exceed the planned 17,000, inside the locked
   ceiling of 34,000.
 - Three mutants survive at the top and five in the bank's own draw; no
