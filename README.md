@@ -139,13 +139,20 @@ far.
 - The top's clock tree in run `pag-12` (run `pag-11`'s): one clock pin at
   104 ps of slew at TT, port registers spread 88.6 ps against 47.05, the
   ungated registers about 50 ps after the gated ones. Run `pag-13`
-  balances them.
+  balances them and passed the clocks check before its ECO (46.2 ps at
+  SS, 0.9 ps inside the limit, and 48.5 ps of clock-pin slew).
 - Static drop: VSS 2.05 % against 2 % at the west banks' nodes on run
-  `pag-11`'s grid. A trial of the re-aimed grid on that layout read
-  1.74 % and 1.70 %; run `pag-13` carries it.
+  `pag-11`'s grid. The re-aimed grid read 1.74 % and 1.70 % in a trial
+  on that layout and again in run `pag-13`, before its ECO.
 - Routing: one M6 short beside bank 1's west edge (net6641), the same in
-  runs `pag-11` and `pag-12`; M6 reserved 0.2 um past the banks' edges
-  (`3c20a11`) has not run yet. LVS and the deck's DRC pass.
+  runs `pag-11` and `pag-12`; LVS and the deck's DRC pass. Run `pag-13`
+  routed without it, before M6 was reserved 0.2 um past the banks' edges
+  (`3c20a11`, not yet run).
+- Run `pag-13` has no ECO'd layout: its ECO was killed for want of memory
+  and has to run again, and its layout has not been judged whole (the
+  deck's DRC and the function checks were left out before the ECO). Its
+  delay-line memories lead the registers by about 200 ps, and their read
+  data into the insert registers missed hold by 10.2 ps before the ECO.
 - Flat timing: func hold -13.6 ps at SS on the south banks' responses
   into the hub, and -4.6 ps at FF on one scan_shift path; the south banks'
   minimum response budget at FF is -2.5 and -2.4 ps, and bank 2 trails the
