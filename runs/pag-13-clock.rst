@@ -111,7 +111,11 @@ Macro clock lead
    select into
    the delay-line write registers (27 endpoints, a select of 75 loads on
    two BUFx3), and the skid buffers' data into their gates' enables.
-   Overflow was 0. Detailed routing started there.
+   Overflow was 0. Detailed routing started there. Global route run
+   again on this tree with ``c45f44e`` (clocks defined before the route's
+   parasitics, eight threads, into a scratch folder) read -73.3 ps at SS
+   after repair (83 endpoints, TNS -1.32 ns) and put in 960 hold buffers:
+   the order had not hidden a better route at the top.
 
 Detailed route
    Six rounds at eight threads, 97 minutes: 23,558 violations after the
