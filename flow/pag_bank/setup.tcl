@@ -25,7 +25,10 @@ set cfg(dont_use) {
 # rows shorter (77.49 um to the top of the core): hold buffers, slew repair
 # and the ECO grew the cells after the outline was sized. Three more rows
 # give 51.9 % on those cells, and the top keeps its die, its hub strip
-# 0.81 um lower.
+# 0.81 um lower. Run pag_bank-14 on this outline read 53.62 %, its global
+# route having estimated its parasitics before the clocks were defined
+# (5,462 hold buffers; 817 on the same tree once that was mended); it has
+# not been built again since.
 set cfg(die_area) {0 0 220.008 78.99}
 set cfg(core_area) {0.54 0.54 219.468 78.30}
 set cfg(site) asap7sc7p5t
