@@ -131,8 +131,9 @@ The routed database was filled and streamed in a scratch checkout of
 ``stream_gds.py``) and judged there without the deck's DRC and the
 function checks (``signoff run signoff/pag.toml -j 4 --only`` with every
 layout and timing check; ``runs/pag-13-signoff-routed.txt``), with the
-bank's run ``pag_bank-13`` beside it. That checkout's pending rows were
-those of run ``pag-11``. Size and equivalence failed there at first for
+bank's run ``pag_bank-13`` beside it; the deck's DRC ran there alone
+afterwards (``--only drc``). That checkout's pending rows were those of
+run ``pag-11``. Size and equivalence failed there at first for
 want of the synthesized netlist, and passed once it was copied in.
 
 ============================ ============================================
@@ -158,6 +159,8 @@ slack                        setup -99.3 ps at SS (224 endpoints, TNS
                              about 200 ps
 electrical                   41 pins over 320 ps of slew at SS (worst
                              464.8 ps), 11 at TT, 9 at FF
+drc (deck)                   passes (212 of 1,058 windows), run alone
+                             afterwards (``--only drc``)
 levels, lvs, grid, power,    pass
 equiv, size, design,
 structure, placement,

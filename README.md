@@ -57,8 +57,8 @@ and ungated registers, the north banks aimed ahead of the south ones, the
 delay-line memories aimed 120 ps ahead of the registers, and the M7 and M9
 supply pairs centred on every bank; see
 [runs/pag-13-clock.rst](runs/pag-13-clock.rst). Judged before its ECO
-without the deck's DRC and the function checks, its **clocks, drop and
-routing pass** (port-register skew 46.2 ps at SS, clock-pin slew 48.5 ps
+without the function checks, its **clocks, drop and routing pass** and
+the deck's DRC passes (port-register skew 46.2 ps at SS, clock-pin slew 48.5 ps
 at TT, VDD 1.74 % and VSS 1.70 %, no router violation), while setup
 misses by 99.3 ps and hold by 10.2 ps at SS and 41 pins are over the slew
 limit before the repair. Its ECO (estimate +5.0 ps of setup and
@@ -150,7 +150,8 @@ far.
   (`3c20a11`, not yet run).
 - Run `pag-13` has no ECO'd layout: its ECO was killed for want of memory
   and has to run again, and its layout has not been judged whole (the
-  deck's DRC and the function checks were left out before the ECO). Its
+  function checks were left out before the ECO; the RTL is that of run
+  `pag-12`, where they pass). Its
   delay-line memories lead the registers by about 200 ps, and their read
   data into the insert registers missed hold by 10.2 ps before the ECO.
 - Flat timing: func hold -13.6 ps at SS on the south banks' responses
