@@ -152,4 +152,5 @@ Records:
   balanced to the ungated ones, the north banks and the delay-line
   memories aimed ahead, the grid's M7 and M9 pairs centred on every bank,
   and the SDC read after the parasitics, judged before its ECO
-  (``pag-13-signoff-routed.txt``).
+  (``pag-13-signoff-routed.txt``), with ``pag-13-routed.png`` (its filled
+  layout before the ECO).

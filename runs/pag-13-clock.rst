@@ -169,7 +169,9 @@ corners, rtl, exceptions,
 constrained, sdc, macros
 ============================ ============================================
 
-Power reads 476.4 mW and wire length 714,132 um.
+Power reads 476.4 mW and wire length 714,132 um. ``pag-13-routed.png``
+shows the filled layout before the ECO (the top's own wiring; the banks,
+read as abstracts, are blank).
 
 ECO
    On the extracted routed database the repair read -99.3 ps of setup
