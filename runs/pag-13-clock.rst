@@ -197,3 +197,8 @@ Next
      list.
    - The bank with three more rows (run ``pag_bank-14``), then the top on
      it, with M6 reserved past the banks' edges.
+   - The M7 and M9 pitches and offsets are set by hand from the banks'
+     centre lines; the grid stage could derive them from the placed banks.
+   - Global route and the own targets each define the clocks, estimate,
+     read the SDC again and estimate again in lines of their own; one
+     procedure could serve both.
