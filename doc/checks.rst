@@ -176,6 +176,11 @@ It also sets the 10 % derate on the banks' macros, which the block's SDC
 does not carry.
 The check passes when setup and hold slack are at least 0 ps in all four
 sessions and every driver of a loaded net has parasitics.
+A driver is a cell's output pin or an input port; a name in the
+annotation report that is neither counts as missing.
+An input port with nothing on its net, such as the two low bits of each
+AXI address, which the word-wide registers do not read, has no
+parasitics to miss.
 
 The same run counts each bank's round trip.
 That is the number of register stages from the registers that take
@@ -215,4 +220,6 @@ targets             ``pin_order.csv`` with ``s_axi_awaddr[7]`` and             F
                     ``s_axi_awaddr[6]`` swapped
 flat timing         the bank's SPEF at SS and FF without its first 20 nets     FAIL: 20 nets without parasitics in every
                                                                                session
+flat timing, ports  the block's SPEF at FF (run ``pag-12``) without the net of FAIL: func at FF, 1 net without parasitics
+                    the loaded input ``s_axi_araddr[2]``                       (``s_axi_araddr[2]``)
 =================== ========================================================== ==============================================

@@ -85,9 +85,24 @@ if {[info exists ::env(MODE)]} {
     if {![regexp {^\s+(\S+)$} $line -> name]} {
       continue
     }
+    # A driver is a cell's output pin or an input port. A port's net
+    # counts as loaded when any pin stands on it; a name that is neither
+    # counts as missing.
     set pin [get_pins -quiet $name]
-    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1)} {
+    set net ""
+    set loaded 0
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+      set loaded [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1}]
+    } else {
+      set port [get_ports -quiet $name]
+      if {$port ne ""} {
+        set pin $port
+        set net [get_nets -quiet $name]
+        set loaded [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0}]
+      }
+    }
+    if {$pin eq "" || $loaded} {
       incr missing
       if {$missing <= 5} {
         puts "flat_timing: no parasitics for the net of $name"
