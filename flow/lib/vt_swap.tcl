@@ -22,6 +22,7 @@ proc faster_master {inst} {
 # faster Vt, a round at a time. Flops, clock gates and every cell on a
 # clock net keep their masters, and no wire moves.
 set swapped 0
+set originals [dict create]
 for {set round 1} {$round <= $cfg(vt_swap_rounds)} {incr round} {
   set paths [find_timing_paths -path_delay max -scenes ss -slack_max $cfg(vt_swap_margin) \
     -group_path_count 200 -endpoint_path_count 1]
@@ -52,6 +53,7 @@ for {set round 1} {$round <= $cfg(vt_swap_rounds)} {incr round} {
       if {$on_clock || $twin eq ""} {
         continue
       }
+      dict set originals [get_full_name $cell] [list [$inst getName] $master_name]
       replace_cell [$inst getName] [$twin getName]
       incr changed
     }
@@ -65,7 +67,38 @@ for {set round 1} {$round <= $cfg(vt_swap_rounds)} {incr round} {
 puts "Swapped $swapped cells to a faster Vt"
 report_corner_slack "swapped"
 
-# Stop on a hold miss that the swaps made
+# Give a swapped cell its old master back where it stands on a path that
+# now misses hold. In run pag-13 the swap took setup at SS from -72.5 to
+# -20.2 ps, and hold at SS from +3.4 to -3.2 ps on one endpoint, through
+# cells that the setup paths share with a hold path.
+for {set round 1} {$round <= $cfg(vt_swap_rounds)} {incr round} {
+  set reverted 0
+  foreach corner $::flow_corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+        -group_path_count 200 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {$cell eq ""} {
+          continue
+        }
+        set name [get_full_name $cell]
+        if {[dict exists $originals $name]} {
+          replace_cell {*}[dict get $originals $name]
+          dict unset originals $name
+          incr reverted
+        }
+      }
+    }
+  }
+  if {$reverted == 0} {
+    break
+  }
+  puts "Hold round $round: $reverted swapped cells on hold misses given their old master"
+  incr swapped -$reverted
+  report_corner_slack "swapped, hold restored"
+}
+
+# Stop on a hold miss that is left
 foreach corner $::flow_corners {
   if {[worst_slack_at $corner min] < 0} {
     error "hold misses at $corner after the swap"
