@@ -678,8 +678,12 @@ The top's global route then showed that the hub strip which that shape
 leaves, 32.13 um, carries too few horizontal tracks for the nets that
 cross the die's centre line, and that a strip of about 56 um routes (run
 ``pag-04``).
-The outline is therefore 220.008 x 78.18 um, with a core of 16,847 um2,
-1.5 % more than before, for the same cells at about 52 %.
+The outline became 220.008 x 78.18 um, with a core of 16,847 um2,
+1.5 % more than before, for the same cells at about 52 %; the bank routed
+at 52.45 % there (run ``pag_bank-10``).
+Three more rows give the final outline, 220.008 x 78.99 um with a core of
+17,023 um2, on which the bank routed at 51.50 % (run ``pag_bank-15``);
+on those cells the outline three rows shorter would read 52.04 %.
 Its width is an odd multiple of half an M5 pitch, so that a mirrored copy
 keeps its M5 pins on track, and its core is a whole number of rows.
 
@@ -690,24 +694,26 @@ The die is computed from the bank's outline.
 Two banks and a vertical channel of at most 12 um need 452 um on a
 0.432 um grid, and the die is 453.72 x 226.86 um (2:1), which leaves
 0.864 um at the west and east edges.
-Up the die, two banks and the 12 um horizontal channel take 168.4 um, and
-the hub strip takes the remaining 57.78 um.
+Up the die, two banks and the 12 um horizontal channel take 169.98 um,
+the north banks end 0.72 um below the die's top edge, and the hub strip
+takes the remaining 56.16 um.
 The die area is 102,931 um2.
 Banks are mirrored but never rotated.
 
 ============ ========= ============= ===================================
 Instance     Place     Orientation   Lower-left corner of the outline
 ============ ========= ============= ===================================
-``u_bank0``  SW        R0            (0.864, 57.78) um
-``u_bank1``  SE        MY            (232.848, 57.78) um
-``u_bank2``  NW        R0            (0.864, 147.96) um
-``u_bank3``  NE        MY            (232.848, 147.96) um
+``u_bank0``  SW        R0            (0.864, 56.16) um
+``u_bank1``  SE        MY            (232.848, 56.16) um
+``u_bank2``  NW        R0            (0.864, 147.15) um
+``u_bank3``  NE        MY            (232.848, 147.15) um
 ============ ========= ============= ===================================
 
 The vertical channel is 11.976 um wide and the horizontal one 12.0 um.
 Channels are at most 12 um wide, for die cost.
 
-The hub strip fills the die from y = 0 to 57.78 um.
+The hub strip fills the die from y = 0 to 56.16 um (57.78 um with the
+earlier outline, on which the top's runs up to ``pag-13`` were built).
 Lane 0 logic and its four delay-line macros sit in the west half, lane 1 in
 the east half, dispatch and the collection of the bank responses at the
 centre, and the AXI registers at the west end.
@@ -763,7 +769,7 @@ left for gaps between pairs and ends          23.91
 The 11 um channel serves about 520 pins on each 46.8 um macro edge, and
 each 7 um channel 212 pins on each 33.6 um edge.
 The row reaches 46.8 um down at the 64x256 pair and 33.6 um elsewhere,
-which leaves at least 30 um of the 78.18 um height for logic and the
+which leaves at least 30 um of the 78.99 um height for logic and the
 partition pins.
 
 Block pins
@@ -786,7 +792,7 @@ The 682 south pins are spread evenly along the 453.7 um edge, 0.624 um
 apart, so lane 0 fills the west half and lane 1 the east half.
 The 121 west pins stand beside the hub strip, since no top-level wire can
 cross a bank on a horizontal layer.
-At four M4 tracks (0.192 um) apiece they take 23.2 um of the 57.78 um.
+At four M4 tracks (0.192 um) apiece they take 23.2 um of the 56.16 um.
 
 Layers
 ~~~~~~

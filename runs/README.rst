@@ -85,6 +85,17 @@ pag-13 (top)           2026-12-26 0f94e1d RTL, 0b71acf     routed   -99.3    -57
 pag_bank-14            2026-12-26 11702ff, three more      routed   +20.2    0      +12.4  0        0     53.6 % of      14,768, cell
                                   rows, SDC after                                                         17,023 um2     area 3,124 um2
                                   parasitics
+pag_bank-15            2026-12-26 77ee454, clocks defined  routed   +18.2    0      +12.8  0        0     51.5 % of      14,768, 22,950
+                                  before global route                                                     17,023 um2     before fill,
+                                                                                                                         3,989 hold
+pag-13 (top, ECO)      2026-12-26 run 13's route; ECO with routed   -20.2    -48    +3.4   0 (15 %  0     n/a            29,132,
+                                  7cc76a3, Vt swap with                             (SS)   derate)                       42,097 routed,
+                                  0d1ff9c                                                                                2.9 %
+pag-14 (top, trial)    2026-12-26 0d1ff9c on run           global   -101.9   -1244  +1.0   0 (15 %  n/a   n/a            3,628 and
+                                  pag_bank-15's bank;      route    (lead    (lead  (FF)   derate)                       3,789 hold
+                                  memories aimed 80, then           80),     80)                                         buffers at
+                                  120 ps ahead                      -87.5                                                the tree
+                                                                    (120)
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -154,3 +165,15 @@ Records:
   and the SDC read after the parasitics, judged before its ECO
   (``pag-13-signoff-routed.txt``), with ``pag-13-routed.png`` (its filled
   layout before the ECO).
+- ``pag_bank-15-routed.rst``: the bank built again with the clocks defined
+  before global route: **SIGNOFF PASS** and 51.50 % utilization, with
+  ``pag_bank-15-routed.png`` and the sign-off excerpt
+  ``pag_bank-15-signoff.txt``.
+- ``pag-13-eco.rst``: run ``pag-13``'s routed top through its ECO and the
+  Vt swap, judged whole: clocks, drop and routing pass; setup misses by
+  20.2 ps at SS on three clock-gate enables, and the ECO's placement
+  estimates read long nets' wires 30 % light. With ``pag-13-eco.png`` and
+  the sign-off excerpt ``pag-13-signoff-eco.txt``.
+- ``pag-14-trial.rst``: the top to global route on run ``pag_bank-15``'s
+  bank, with the memories aimed 80 and 120 ps ahead, and the long nets'
+  estimate scaled.

@@ -13,7 +13,7 @@ The block (`pag`) is a hub along the south edge with eight delay-line
 macros, around four copies of the bank partition (`pag_bank`, ten 128x64
 and two 64x256 macros each), 56 macros in all.
 
-![The top's own wiring after its ECO (run pag-12); the four banks, read as abstracts, are the blank areas above the hub strip](runs/pag-12-routed.png)
+![The top's own wiring after its ECO (run pag-13); the four banks, read as abstracts, are the blank areas above the hub strip](runs/pag-13-eco.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), and the chip-level
@@ -21,50 +21,44 @@ notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**: the bank partition is, the top is not.
 The RTL, testbench, model, constraints and flow are complete at full size.
+The figures below come from the runs that they name: the bank's from run
+`pag_bank-15` (flow of `77ee454`), the top's from run `pag-13` (flow of
+`0b71acf` to detailed routing, `7cc76a3` for the ECO, `0d1ff9c` for the
+Vt swap); [runs/README.rst](runs/README.rst) gives each run's commits.
 
-The bank partition is routed on the outline of 220.008 x 78.18 um,
-streamed and gives **SIGNOFF PASS** in a whole `signoff` run (runs
-`pag_bank-10` to `pag_bank-13`). Its routed utilization, 52.45 %, is over
-the 52 % that sizes it. The outline with three more rows (78.99 um tall,
-`11702ff`), built on the current flow as run `pag_bank-14`, did not get
-there: its cells grew about 10 % (53.62 % of the taller core), mostly
-hold buffers from a global route that estimated its parasitics before
-the clocks were defined (fixed in `c45f44e`, not yet built again), and
-its
-sign-off failed on one register's port skew (63.2 ps against 47.05) and
-on the cell area against the record; see
-[runs/pag_bank-14-rows.rst](runs/pag_bank-14-rows.rst). The top's runs
-use run `pag_bank-10`'s bank.
+The bank partition, built on the current flow as run `pag_bank-15`
+(`77ee454`, outline 220.008 x 78.99 um), is routed, streamed and gives
+**SIGNOFF PASS** in a whole `signoff` run (26 checks; in a second checkout,
+where the locked limits were not beside it to compare). Its routed
+utilization is **51.50 %** against the 52 % that sizes it. Global route
+now defines the clocks before it estimates, and the hold buffers that had
+pushed run `pag_bank-14` to 53.62 % are gone; see
+[runs/pag_bank-15-routed.rst](runs/pag_bank-15-routed.rst). The top's
+runs so far use the older bank of run `pag_bank-10` (220.008 x 78.18 um,
+SIGNOFF PASS in run `pag_bank-13`, 52.45 %).
 
-The top's best layout is run `pag-12`: run `pag-11`'s routed database
-(RTL of `0f94e1d`, flow of `afb1784`) taken through the ECO, the Vt swap,
-fill and stream with the flow of `098ae39`, on the banks of run
-`pag_bank-10`. Its whole `signoff` run gave SIGNOFF FAIL with 24 checks
-passed: **slack is met** at every corner in both modes (setup +1.9 ps at
-SS, hold +9.1 ps at FF; run `pag-11` missed setup by 58.4 ps), and the
-slack check failed only on its pending row, which no longer matched a
-miss. Still open: two pins over the slew limit (408.7 and 330.7 ps
-against 320), the clock tree (one clock pin at 104 ps of slew at TT
-against 60, port registers spread 88.6 ps against 47.05), VSS drop 2.05 %
-against 2 % at the west banks, and one M6 short beside bank 1 that the
-router leaves (the deck's DRC and LVS pass). See
-[runs/pag-12-eco.rst](runs/pag-12-eco.rst).
+The top's latest layout is run `pag-13`: built with the clock tree
+balanced between gated and ungated registers, the north banks and the
+delay-line memories aimed ahead, and the M7 and M9 supply pairs centred on
+every bank ([runs/pag-13-clock.rst](runs/pag-13-clock.rst)), then taken
+through its ECO, the Vt swap, fill and stream
+([runs/pag-13-eco.rst](runs/pag-13-eco.rst)). Its whole `signoff` run
+gave SIGNOFF FAIL: **clocks, drop and routing pass** (they failed only on
+their stale pending rows), and so do LVS, the deck's DRC, the gate-level
+runs, coverage and mutants. Open: **setup misses by 20.2 ps at SS** on
+three clock-gate enables of the lanes' skid buffers (TNS -48 ps; hold met
+everywhere), and **three pins are over the slew limit** at SS (345.1 ps
+against 320). The ECO's repair read +5.0 ps on placement estimates and
+the routed result -72.5 ps; the Vt swap won back the rest. Placement
+estimates read the long nets' wire capacitance 30 % below the
+extraction, which is where the next run starts.
 
-Run `pag-13` rebuilt the top with the clock tree balanced between gated
-and ungated registers, the north banks aimed ahead of the south ones, the
-delay-line memories aimed 120 ps ahead of the registers, and the M7 and M9
-supply pairs centred on every bank; see
-[runs/pag-13-clock.rst](runs/pag-13-clock.rst). Judged before its ECO
-without the function checks, its **clocks, drop and routing pass** and
-the deck's DRC passes (port-register skew 46.2 ps at SS, clock-pin slew 48.5 ps
-at TT, VDD 1.74 % and VSS 1.70 %, no router violation), while setup
-misses by 99.3 ps and hold by 10.2 ps at SS and 41 pins are over the slew
-limit before the repair. Its ECO (estimate +5.0 ps of setup and
-+15.1 ps of hold at SS, slow nets into the banks buffered too) was
-killed for want of memory in its first routing round, with the bank's
-own ECO, a CI run and a sign-off beside it, and has to run again.
+Run `pag-12` (run `pag-11`'s route through the ECO of `098ae39`) is the
+one layout that met setup and hold (+1.9 ps at SS, +9.1 ps at FF), and it
+missed slew, the clock checks, VSS drop and one M6 short
+([runs/pag-12-eco.rst](runs/pag-12-eco.rst)).
 
 | Item | State |
 |---|---|
@@ -73,106 +67,83 @@ own ECO, a CI run and a sign-off beside it, and has to run again.
 | RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; frozen at `0f94e1d` (see below) |
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
-| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks pass, run `pag_bank-13`); utilization 52.45 % against 52 %; the taller outline on the current flow failed (run `pag_bank-14`) |
-| Top to GDS | routed, repaired, filled and streamed; slack met; `signoff` open on electrical, clocks, drop and routing (run `pag-12`) |
-| Own checks (`make signoff-own`) | reset X (RTL and netlist), scan shift of both levels and the round trip pass; targets (bank utilization, the south banks' response budget at FF, bank 2's clock at FF) and flat timing (hold at SS on the south banks' responses) fail (run `pag-12`) |
+| Bank to GDS | routed and streamed, SIGNOFF PASS (26 checks, run `pag_bank-15`), utilization 51.50 % |
+| Top to GDS | routed, repaired, filled and streamed on run `pag_bank-10`'s bank; `signoff` open on slack (-20.2 ps at SS, 3 endpoints) and electrical (3 slew pins) (run `pag-13`) |
+| Own checks (`make signoff-own`) | reset X (RTL and netlist), scan shift of both levels and the round trip pass; targets (the top's bank at 52.45 %, the south banks' response budget at FF) and flat timing (setup at SS as sign-off, hold at SS on bank 0's responses) fail (run `pag-13`) |
 
 ## Targets and results
 
-Bench figures are from the top's sign-off run of `pag-12` (RTL of commit
-`0f94e1d`); the bank's run `pag_bank-13` read the same.
-Routed figures of the bank are from `signoff` on run `pag_bank-10`
-(extracted parasitics, propagated clocks, flow of commit `19cd938`; runs
-`pag_bank-11` to `pag_bank-13` judged the same layout again with equal
-figures, `pag_bank-13` after it was built again with the flow of
-`d428d0b`).
-Routed figures of the top are from the whole `signoff` run of `pag-12`
-(RTL of `0f94e1d`, flow of `afb1784` up to detailed routing and of
-`098ae39` from the ECO on) and the own checks on the same layout (scripts
-of `3edb1d0`).
+Bench figures are from the top's sign-off run of `pag-13` (RTL of commit
+`0f94e1d`); the bank's run `pag_bank-15` read the same.
+Routed figures of the bank are from the whole `signoff` run of
+`pag_bank-15` (flow of `77ee454`).
+Routed figures of the top are from the whole `signoff` run of `pag-13`
+after its ECO (RTL of `0f94e1d`, flow of `0b71acf` up to detailed
+routing, `7cc76a3` for the ECO and `0d1ff9c` for the Vt swap) and the own
+checks on the same layout (scripts of `4f594e2`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, uniform random keys | at least 1.5 records per cycle | 1.669 | bench `test=workload` |
 | Rate at the minimum interval, with full drains | (for the record) | 1.572 | bench `test=workload` |
-| Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-12` |
-| Routed setup WNS, bank, both modes | at least 0 | +15.0 ps at SS, +201 ps at FF | run `pag_bank-10` |
-| Routed hold WNS, bank, both modes | at least 0 | +23.6 ps at SS, +13.2 ps at FF | run `pag_bank-10` |
-| Clock-pin slew at TT, bank | at most 60 ps | 50.5 ps | run `pag_bank-10` |
-| Clock skew and insertion, bank | (for the record) | 39 ps skew, 255 ps insertion at SS (sign-off's figures) | run `pag_bank-10` |
-| Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-10` |
-| Static IR drop, bank | at most 1.0 % per rail | 0.74 % (worst rail) | run `pag_bank-10` |
-| Routed setup WNS, top | at least 0 | +1.9 ps at SS, +132.6 ps at TT, +203.2 ps at FF in func (TNS 0); scan_shift +6.28 ns at SS | run `pag-12` |
-| Routed hold WNS, top | at least 0 | +20.3 ps at SS, +20.2 ps at TT, +9.1 ps at FF, both modes | run `pag-12` |
-| Slew, top | at most 320 ps | 408.7 ps at SS on 2 pins, 383.8 ps at TT and 370.9 ps at FF on 1 (listed as a miss) | run `pag-12` |
-| Flat timing across both levels | at least 0 | func setup +1.9 ps at SS; func hold -13.6 ps at SS (16 endpoints, the south banks' responses into the hub) and +1.7 ps at FF; scan_shift hold -4.6 ps at FF (1 endpoint) | run `pag-12`, `scripts/flat_timing.tcl` |
-| Clock-pin slew at TT, top | at most 60 ps | 104.0 ps on 1 of 7,796 pins | run `pag-12` |
-| Port-register skew, top | within 47.05 ps of the mean | 88.6 ps at SS (4 of 724), 68.8 at TT, 57.8 at FF | run `pag-12` |
-| Global route overflow, top | 0 | 0 at a 15 % track derate | run `pag-11` (the layout of `pag-12`) |
-| Router DRC, top; DRC deck | 0; clean | 1 (an M6 short beside bank 1); the deck passes (212 of 1,058 windows, sign-off's draw) | run `pag-12` |
-| LVS, top | clean | passes | run `pag-12` |
-| Static IR drop, top | at most 2.0 % per rail | VDD 1.81 %, VSS 2.05 %, both at the banks' nodes | run `pag-12` |
-| Clock balance, banks against hub | within 40 ps | SS -5.0 to +29.4 ps; FF +9.6 to +48.7 ps (listed as a miss) | run `pag-12`, own targets check |
-| Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-12`, `scripts/scan_shift_sim.sh` |
-| Cells, bank | at most 40,000 | 14,768 synthesized, 20,864 placed with fill and taps | run `pag_bank-10` |
-| Cells, top | at most 34,000 synthesized | 29,132 synthesized, 41,272 routed | run `pag-12` |
-| SLVT share | at most 35 % of cells | bank 7.8 %, top 2.8 %, routed | own count on runs `pag_bank-10`, `pag-12` |
-| Bank utilization | 52 % after routing | 52.45 % (listed as a miss) | run `pag_bank-10` |
-| Channels between partitions | at most 12 um | 11.976 and 12.0 um | floorplan check on run `pag-12` |
+| Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-13` |
+| Routed setup WNS, bank, both modes | at least 0 | +18.2 ps at SS, +268.0 ps at FF | run `pag_bank-15` |
+| Routed hold WNS, bank, both modes | at least 0 | +16.5 ps at SS, +12.8 ps at FF | run `pag_bank-15` |
+| Clock-pin slew at TT, bank | at most 60 ps | 47.7 ps | run `pag_bank-15` |
+| Port-register skew, bank | within 47.05 ps of the mean | 38.2 ps at SS | run `pag_bank-15` |
+| Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-15` |
+| Static IR drop, bank | at most 1.0 % per rail | VDD 0.74 %, VSS 0.71 % | run `pag_bank-15` |
+| Routed setup WNS, top | at least 0 | -20.2 ps at SS in func on 3 endpoints (TNS -48 ps, listed as a miss), +140.2 ps at TT, +206.9 ps at FF; scan_shift +6.24 ns at SS | run `pag-13` |
+| Routed hold WNS, top | at least 0 | +3.4 ps at SS, +21.2 ps at TT, +10.6 ps at FF, both modes | run `pag-13` |
+| Slew, top | at most 320 ps | 345.1 ps at SS on 3 pins (listed as a miss); 308.4 ps at TT and 293.6 ps at FF | run `pag-13` |
+| Flat timing across both levels | at least 0 | func at SS setup -20.2 ps (3 endpoints) and hold -13.1 ps (31 endpoints, bank 0's responses into the hub); func at FF hold +2.6 ps; scan_shift met | run `pag-13`, `scripts/flat_timing.tcl` |
+| Clock-pin slew at TT, top | at most 60 ps | 50.0 ps | run `pag-13` |
+| Port-register skew, top | within 47.05 ps of the mean | 45.1 ps at SS, 35.3 at TT, 30.6 at FF | run `pag-13` |
+| Global route overflow, top | 0 | 0 at a 15 % track derate | run `pag-13` |
+| Router DRC, top; DRC deck | 0; clean | 0; the deck passes | run `pag-13` |
+| LVS, top | clean | passes | run `pag-13` |
+| Static IR drop, top | at most 2.0 % per rail | VDD 1.74 %, VSS 1.70 %, at banks 2 and 3 | run `pag-13` |
+| Clock balance, banks against hub | within 40 ps | SS +0.1 to +11.1 ps; FF +19.3 to +35.9 ps | run `pag-13`, own targets check |
+| Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-13`, `scripts/scan_shift_sim.sh` |
+| Cells, bank | at most 40,000 | 14,768 synthesized, 22,950 routed before fill | run `pag_bank-15` |
+| Cells, top | at most 34,000 synthesized | 29,132 synthesized, 42,097 routed | run `pag-13` |
+| SLVT share | at most 35 % of cells | top 2.9 %, routed; bank 7.8 % (run `pag_bank-10`, the top's bank) | own targets check on run `pag-13` |
+| Bank utilization | 52 % after routing | 51.50 % (run `pag_bank-15`); 52.45 % in the top's bank of run `pag_bank-10` (listed as a miss) | own count on `pag_bank-15`, own targets check on `pag-13` |
+| Channels between partitions | at most 12 um | 11.976 and 12.0 um | own targets check on run `pag-13` |
 | Block aspect and die | 2:1 | 453.72 x 226.86 um, 102,931 um2 | run `pag-04` |
-| Power, top | (for the record) | 474.9 mW at TT | run `pag-12` |
-| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-12`, `pag_bank-13` |
-| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-12`, `pag_bank-13` |
-| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-12`, `pag_bank-13` |
+| Power | (for the record) | top 476.6 mW at TT; bank 98.9 mW | runs `pag-13`, `pag_bank-15` |
+| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-13`, `pag_bank-15` |
+| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-13`, `pag_bank-15` |
+| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-13`, `pag_bank-15` |
 
 ## Open items
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure;
-[runs/pag-12-eco.rst](runs/pag-12-eco.rst) and
-[runs/pag-13-clock.rst](runs/pag-13-clock.rst) give the causes read so
+[runs/pag-13-eco.rst](runs/pag-13-eco.rst) and
+[runs/pag-14-trial.rst](runs/pag-14-trial.rst) give the causes read so
 far.
 
-- Slew at the top: two pins over 320 ps in run `pag-12`. The ECO's slew
-  buffering put a BUFx4f at the driver of a net that crosses bank 0, and
-  skipped every bank pin in its list; it now uses a BUFx12f and finds the
-  banks' pins (`7a3e222`, not yet run on a layout that sign-off judged).
-- The top's clock tree in run `pag-12` (run `pag-11`'s): one clock pin at
-  104 ps of slew at TT, port registers spread 88.6 ps against 47.05, the
-  ungated registers about 50 ps after the gated ones. Run `pag-13`
-  balances them and passed the clocks check before its ECO (46.2 ps at
-  SS, 0.9 ps inside the limit, and 48.5 ps of clock-pin slew).
-- Static drop: VSS 2.05 % against 2 % at the west banks' nodes on run
-  `pag-11`'s grid. The re-aimed grid read 1.74 % and 1.70 % in a trial
-  on that layout and again in run `pag-13`, before its ECO.
-- Routing: one M6 short beside bank 1's west edge (net6641), the same in
-  runs `pag-11` and `pag-12`; LVS and the deck's DRC pass. Run `pag-13`
-  routed without it, before M6 was reserved 0.2 um past the banks' edges
-  (`3c20a11`, not yet run).
-- Run `pag-13` has no ECO'd layout: its ECO was killed for want of memory
-  and has to run again, and its layout has not been judged whole (the
-  function checks were left out before the ECO; the RTL is that of run
-  `pag-12`, where they pass). Its
-  delay-line memories lead the registers by about 200 ps, and their read
-  data into the insert registers missed hold by 10.2 ps before the ECO.
-- Flat timing: func hold -13.6 ps at SS on the south banks' responses
-  into the hub, and -4.6 ps at FF on one scan_shift path; the south banks'
-  minimum response budget at FF is -2.5 and -2.4 ps, and bank 2 trails the
-  hub by 48.7 ps at FF. Run `pag-13` aims the north banks 30 and 20 ps
-  ahead of the south ones, which moves the south banks later.
-- Every stage after the tree read the SDC before its parasitics until
-  `3edb1d0`, so the port delays of runs up to `pag-12` counted, inside the
-  flow and the own checks, from a register chosen on bare wires; sign-off
-  was not affected. `3edb1d0` then estimated global route's parasitics
-  before the clocks were defined, which `c45f44e` mends; run `pag-13`'s
-  global route ran in that order.
-- The bank's routed utilization is 52.45 % against 52 % (run
-  `pag_bank-10`). Three more rows (`11702ff`) on the current flow gave
-  53.62 % in run `pag_bank-14`, whose sign-off failed on one register's
-  port skew (63.2 ps) and on the cell area against the record. Its global
-  route estimated the parasitics before any clock was defined (since
-  `3edb1d0`), timed the clock nets as signal nets, and put in 5,462 hold
-  buffers; with the clocks defined first (`c45f44e`), the same stage on
-  the same tree put in 817. The bank has not been built again with it.
+- Setup at the top: -20.2 ps at SS in run `pag-13`, on three clock-gate
+  enables. The ECO and global route both repair on placement estimates of
+  the nets that they change, and those read long nets' wire capacitance
+  30 % below the extraction: run `pag-13`'s ECO estimated +5.0 ps and
+  routed at -72.5 ps. Scaling that estimate by 1.25 in a trial brought
+  global route's reading within 12.6 ps of its routed one, but the repair
+  then could not mend what was left (run `pag-14`, trial). The paths end
+  at clock gates, whose clock pins stand about 170 ps ahead of their
+  launching registers.
+- Slew at the top: three pins over 320 ps at SS, on nets that the ECO
+  repaired on the same light estimates.
+- Flat timing: func hold -13.1 ps at SS on bank 0's drain-key responses
+  into the hub, where sign-off, reading the bank's timing view, meets
+  hold; the south banks' minimum response budget at FF is -2.5 and -2.4 ps.
+- The top has not been built on run `pag_bank-15`'s bank. Until it is,
+  the top's bank is run `pag_bank-10`'s at 52.45 %.
+- The exact table's write and hold gates (about 100 registers each) clock
+  about 40 ps after the ungated registers on the bank's extracted wires,
+  though the tree balanced them on its estimates; the bank's port skew
+  passes by 8.9 ps (run `pag_bank-15`) and failed by 16.2 ps on another
+  route (run `pag_bank-14`).
 - The top's own cells (29,132) exceed the planned 17,000, inside the locked
   ceiling of 34,000.
 - Three mutants survive at the top and five in the bank's own draw; no
@@ -182,19 +153,21 @@ far.
   a short top-level run. The bank's unit bench (`tests/pag_bank_tb.sv`)
   covers it with preloaded words, and the forwarding run raises one count
   past 2^34.
+- A detailed route of the top takes 20 to 25 GB, and the router check of
+  the bank's fill stage 25 GB: two of them do not fit side by side on a
+  47 GB machine.
 
 RTL freeze is declared at commit `0f94e1d`, whose last change registers
 the delay line's write port (run `pag-10`'s 104 ps setup miss on the
-memories' write data). Run `pag-12` met setup and hold with that RTL, and
-what remains at the top is physical: slew, the clock tree, drop and one
-router short call for no RTL change.
+memories' write data). Run `pag-12` met setup and hold with that RTL.
+Run `pag-13`'s three setup misses are clock-gate enable paths that
+estimates misjudged; no RTL change has been made for them.
 
-The partition outline is not final. Run `pag_bank-10`'s outline, 220.008
-x 78.18 um (core 16,846 um2), routed at 52.45 %; three more rows (78.99
-um, core 17,023 um2) would give 51.9 % on that run's cells, but run
-`pag_bank-14` on the current flow grew its cells to 53.62 % of the
-taller core. The die, 453.72 x 226.86 um (102,931 um2), stays as it is
-either way: the hub strip below the south banks gets lower.
+The partition outline is 220.008 x 78.99 um (core 17,023 um2), chosen
+from run `pag_bank-15`'s cells: 51.50 % there, and 52.04 % on the same
+cells three rows shorter, so the outline stays. The die, 453.72 x 226.86
+um (102,931 um2), stays as it is: the hub strip below the south banks
+gets lower by the three rows.
 
 ## Running it
 
