@@ -175,5 +175,6 @@ Records:
   estimates read long nets' wires 30 % light. With ``pag-13-eco.png`` and
   the sign-off excerpt ``pag-13-signoff-eco.txt``.
 - ``pag-14-trial.rst``: the top to global route on run ``pag_bank-15``'s
-  bank, with the memories aimed 80 and 120 ps ahead, and the long nets'
-  estimate scaled.
+  bank, with the memories aimed 80 and 120 ps ahead, the long nets'
+  estimate scaled, and the large clock gates split by location; what the
+  repair leaves is mostly clock-gate enables.

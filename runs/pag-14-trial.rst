@@ -20,6 +20,8 @@ memories aimed 80 ps ahead      3,628       -53.7 ps     -101.9 ps    +5.4 ps
 memories aimed 120 ps ahead     3,789       +7.5 ps      -87.5 ps     +1.0 ps
 120 ps, long-net estimate       3,789       -69.3 ps     -81.9 ps     +1.3 ps
 x 1.25
+120 ps, gates split at 24       4,227       -2.7 ps      -202.6 ps    -13.0 ps
+registers
 =============================== =========== ============ ============ ===========
 
 "Legalized" is the repair's own reading, with the nets that it changed
@@ -69,11 +71,27 @@ What is left
    the head record's data through about 650 ps of logic, and the gate's
    clock pin stands well ahead of the launching registers.
 
+Clock gates split
+   To give the gates' clock pins a later arrival, a last variant split
+   every gate with more than 24 registers, before the tree, into gates of
+   its own for groups of up to 24 nearby registers (halves across the
+   longer side until each group fits), each on the original gate's
+   enable. 50 gates became 352. The tree put 1,187 delay buffers ahead of
+   the gates (357 unsplit) and 4,227 hold buffers (3,789), and met setup
+   after its repair (+12.0 ps at SS). Global route read -56.3 ps at SS
+   before its repair (-65.6 unsplit) and -2.7 ps legalized, but
+   -202.6 ps once the repair's nets were routed (68 endpoints, TNS
+   -4.26 ns), and -13.0 ps of hold at FF. All 22 failing classes end at a
+   gate's enable, the insert gates' split copies worst: each enable now
+   runs to up to eight gates spread over the gated registers' area. The
+   split is not in the flow.
+
 Next
    - The scale is a trial and not in the flow; take it with a measured
      factor per net length, or repair the changed nets on the routes' own
      estimates.
    - The skid buffers' gate enables need either a later clock at the
-     gates (a gate nearer its registers, one per group) or an enable
-     decoded a cycle earlier, which is an RTL change after the freeze and
-     needs its reason from these reports.
+     gate or an enable decoded a cycle earlier, which is an RTL change
+     after the freeze and needs its reason from these reports. Splitting
+     the gates by location, as tried here, lengthened the enables more
+     than it delayed the gates' clocks.

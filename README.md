@@ -131,7 +131,11 @@ far.
   global route's reading within 12.6 ps of its routed one, but the repair
   then could not mend what was left (run `pag-14`, trial). The paths end
   at clock gates, whose clock pins stand about 170 ps ahead of their
-  launching registers.
+  launching registers; nine of the twelve left at that global route are
+  the skid buffers' gate enables. Splitting the large gates by location
+  made the enables longer and global route worse (-202.6 ps), so the
+  remedy is open: a later gate clock, or an enable decoded a cycle
+  earlier, which would be an RTL change after the freeze.
 - Slew at the top: three pins over 320 ps at SS, on nets that the ECO
   repaired on the same light estimates.
 - Flat timing: func hold -13.1 ps at SS on bank 0's drain-key responses
