@@ -18,6 +18,20 @@ proc faster_master {inst} {
   return $twin
 }
 
+# Return the cells on a list of timing paths, each once, in path order
+proc path_cells {paths} {
+  set cells [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {$cell ne ""} {
+        dict set cells [get_full_name $cell] $cell
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
 # Swap the logic cells of each setup path under the margin at SS to a
 # faster Vt, a round at a time. Flops, clock gates and every cell on a
 # clock net keep their masters, and no wire moves.
@@ -30,33 +44,25 @@ for {set round 1} {$round <= $cfg(vt_swap_rounds)} {incr round} {
     break
   }
   set changed 0
-  set seen [dict create]
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {$cell eq "" || [dict exists $seen [get_full_name $cell]]} {
-        continue
-      }
-      dict set seen [get_full_name $cell] 1
-      set inst [sta::sta_to_db_inst $cell]
-      set master_name [[$inst getMaster] getName]
-      if {[string match SDF* $master_name] || [string match ICG* $master_name] || [$inst isBlock]} {
-        continue
-      }
-      set on_clock 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-          set on_clock 1
-        }
-      }
-      set twin [faster_master $inst]
-      if {$on_clock || $twin eq ""} {
-        continue
-      }
-      dict set originals [get_full_name $cell] [list [$inst getName] $master_name]
-      replace_cell [$inst getName] [$twin getName]
-      incr changed
+  foreach cell [path_cells $paths] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master_name [[$inst getMaster] getName]
+    if {[string match SDF* $master_name] || [string match ICG* $master_name] || [$inst isBlock]} {
+      continue
     }
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    set twin [faster_master $inst]
+    if {$on_clock || $twin eq ""} {
+      continue
+    }
+    dict set originals [get_full_name $cell] [list [$inst getName] $master_name]
+    replace_cell [$inst getName] [$twin getName]
+    incr changed
   }
   puts "Round $round: [llength $paths] paths under $cfg(vt_swap_margin) ps, $changed cells swapped"
   incr swapped $changed
@@ -74,19 +80,14 @@ report_corner_slack "swapped"
 for {set round 1} {$round <= $cfg(vt_swap_rounds)} {incr round} {
   set reverted 0
   foreach corner $::flow_corners {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
-        -group_path_count 200 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {$cell eq ""} {
-          continue
-        }
-        set name [get_full_name $cell]
-        if {[dict exists $originals $name]} {
-          replace_cell {*}[dict get $originals $name]
-          dict unset originals $name
-          incr reverted
-        }
+    set paths [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+      -group_path_count 200 -endpoint_path_count 1]
+    foreach cell [path_cells $paths] {
+      set name [get_full_name $cell]
+      if {[dict exists $originals $name]} {
+        replace_cell {*}[dict get $originals $name]
+        dict unset originals $name
+        incr reverted
       }
     }
   }
