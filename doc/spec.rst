@@ -17,9 +17,11 @@ This document is the specification that the RTL, the reference model in
 The port and register tables are in the interface description, which also
 gives the outcome wherever two requests meet on one resource.
 
-The RTL is frozen at commit ``0f94e1d``. Its last change registers the
-delay line's write port (see Pipeline and latency); the top's remaining
-timing misses after routing are left to the physical flow.
+The RTL was frozen at commit ``0f94e1d``, whose last change registers the
+delay line's write port (see Pipeline and latency). One change followed
+it: the skid FIFOs' clock gates no longer take their enables from the pop
+(see Scan and clock gating), since run ``pag-13`` missed setup there
+after its ECO and trial ``pag-14`` after its repair at global route.
 
 Levels and names
 ----------------
@@ -606,6 +608,16 @@ further than that register.
 Enabled from ``inL_valid``, the gate had the pin's 533 ps less its own
 63 ps setup and its clock's lead on the registers behind it, and it missed
 setup by 123 ps after the top's clock tree.
+The skid FIFOs follow the same rule.
+A lane's pop is decoded from its head record by the dispatch compare,
+late in the cycle, so no gate's enable waits for it: each push writes the
+spare entry at the write pointer whether or not the record goes straight
+to the head (the entry is then free and the pointer stays), and the head
+register's gate is open whenever the FIFO holds a head or takes a record,
+with the load as a select on the head's data.
+Enabled from the pop, the spare entries' and the head's gates missed setup
+by up to 20.2 ps at sign-off in run ``pag-13`` and by 81.9 ps at global
+route in trial ``pag-14``.
 The scan ports stand in the RTL with outputs tied low until the chains
 are stitched.
 

@@ -32,6 +32,7 @@ module pag_hub_skid_fifo #(
   logic                    head_from_push;
   logic                    spare_push;
   logic                    spare_pop;
+  logic                    head_enable;
   logic                    head_clk;
 
   // Keep the head in its own register, so the lane compare starts at a flop
@@ -43,15 +44,23 @@ module pag_hub_skid_fifo #(
   assign spare_pop = pop & ~spare_empty;
   assign spare_push = push & ~(spare_empty & (pop | ~head_valid));
 
+  // The pop is decoded from the head record itself, late in the cycle, so it
+  // selects the head's data rather than enabling its clock gate. The gate
+  // opens whenever a head is held or a record arrives, and the head keeps
+  // its value on the open edges without a load.
+  assign head_enable = head_valid | push;
+
   pag_clock_gate u_gate_head (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_enable),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= head_from_push ? push_data : spare[read_pointer];
+    if (head_load) begin
+      head_data <= head_from_push ? push_data : spare[read_pointer];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -62,14 +71,17 @@ module pag_hub_skid_fifo #(
     end
   end
 
-  // Write the spare entries in a ring
+  // Write the spare entries in a ring. Each push writes the entry at the
+  // write pointer, so that no gate's enable waits for the pop. A push that
+  // goes straight to the head writes it too, but then every entry is free
+  // and the pointer stays, so the value is never read.
   for (genvar i = 0; i < SPARE; i++) begin : g_spare
     logic             spare_clk;
     logic [WIDTH-1:0] value;
 
     pag_clock_gate u_gate (
       .clk         (clk),
-      .enable      (spare_push & (write_pointer == POINTER_BITS'(i))),
+      .enable      (push & (write_pointer == POINTER_BITS'(i))),
       .test_enable (scan_en),
       .gated_clk   (spare_clk)
     );
