@@ -57,6 +57,16 @@ proc read_sdc_strict {file} {
 proc timing_setup {{derate 1}} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
+  # A level may scale the signal wires' estimate per micron, where its
+  # extraction read the long nets heavier than their placement estimate
+  if {[info exists ::cfg(signal_wire_scale)]} {
+    set scale $::cfg(signal_wire_scale)
+    set corner [sta::cmd_scene]
+    set r [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $corner] * 1e-6 * $scale}]]
+    set c [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $corner] * 1e-6 * $scale}]]
+    set_wire_rc -signal -resistance $r -capacitance $c
+    puts [format "Signal wires estimated at %.5g and %.5g per um (x %s)" $r $c $scale]
+  }
   if {!$derate} {
     return
   }

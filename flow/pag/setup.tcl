@@ -40,6 +40,14 @@ set cfg(vts) {LVT RVT SLVT}
 set cfg(synth_keep_rom_registers) 1
 set cfg(flop_vt) LVT
 
+# Placement estimates of the signal wires, scaled. Run pag-13's ECO read
+# the extracted capacitance of nets of 10 to 30 fF 30 % above their
+# placement estimate (under 1 fF: 3 % below), and its repair read +5.0 ps
+# where the routed result was -72.5 ps. Scaled by 1.25, trial pag-14's
+# repair came within 12.6 ps of its global route. The routes' own
+# estimates and the extraction rules are not scaled.
+set cfg(signal_wire_scale) 1.25
+
 # Flops without a scan twin are barred, as in the banks
 set cfg(dont_use) {
   *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
