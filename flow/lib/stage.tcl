@@ -79,6 +79,17 @@ proc timing_setup {{derate 1}} {
     set_timing_derate -early -cell_delay 0.90 $cells
     set_timing_derate -late -cell_delay 1.10 $cells
   }
+  # A hardened block's view has one arc a pin, from its late paths; a level
+  # may scale the early delays of its blocks' arcs for the flow's repair
+  if {[info exists ::cfg(block_early_derate)]} {
+    foreach block $::cfg(blocks) {
+      set cells [get_lib_cells */$block]
+      if {[llength $cells] == 0} {
+        error "no timing view of block $block"
+      }
+      set_timing_derate -early -cell_delay $::cfg(block_early_derate) $cells
+    }
+  }
 }
 
 proc set_flow_dont_use {} {

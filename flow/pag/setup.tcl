@@ -10,6 +10,16 @@ set cfg(clock_period) 941
 # (load_libraries and load_corners have one), else SS.
 set cfg(blocks) {pag_bank}
 set cfg(block_views) build/pag_bank/views
+
+# The view's one arc from clk to each rsp_ pin comes from the bank's late
+# paths. On run pag-13's layout at SS, the arcs to u_bank0's rsp_dr_key[39],
+# [35] and [0] read 354.9, 345.0 and 367.2 ps, which the SDC's early derate
+# of 0.95 shortens by 5 %, where flat timing of the same bank read
+# 307.3 ps for [39] (0.866 of its arc). Flat timing missed hold by 13.1 ps
+# on bank 0's drain-key responses while sign-off on the views read hold
+# met. The flow's repair reads the blocks' early arcs at 0.85 of the
+# view; sign-off reads the SDC's 0.95, and flat timing the bank itself.
+set cfg(block_early_derate) 0.85
 if {[info commands kit_macro_lefs] eq ""} {
   rename macro_lefs kit_macro_lefs
   rename macro_libs kit_macro_libs
