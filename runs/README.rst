@@ -96,6 +96,10 @@ pag-14 (top, trial)    2026-12-26 0d1ff9c on run           global   -101.9   -12
                                   memories aimed 80, then           80),     80)                                         buffers at
                                   120 ps ahead                      -87.5                                                the tree
                                                                     (120)
+pag-15 (top, ECO)      2026-12-26 375d00a RTL, f012f50     routed   +9.8     0      +7.5   0 (15 %  1     n/a            30,169,
+                                  flow to detailed route,                           (FF)   derate)                       44,812 routed,
+                                  d6b486b for the ECO; on                                                                4.4 %
+                                  run pag_bank-15's bank
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -178,3 +182,9 @@ Records:
   bank, with the memories aimed 80 and 120 ps ahead, the long nets'
   estimate scaled, and the large clock gates split by location; what the
   repair leaves is mostly clock-gate enables.
+- ``pag-15-eco.rst``: the top from synthesis to GDS on run
+  ``pag_bank-15``'s bank, with the skid FIFO's gate enables off the pop,
+  the long-net estimate scaled by 1.25 and the banks' early arcs read at
+  0.85 by the repair: setup and hold pass at sign-off and in flat timing;
+  one slew pin, one clock leaf net and one M6 spacing miss stay open. With
+  ``pag-15-eco.png`` and the sign-off excerpt ``pag-15-signoff-eco.txt``.
