@@ -28,7 +28,7 @@ Results
    checkout has no locked limits beside it, and ``--record`` wrote the
    figures in place of comparing them):
 
-   - Setup +18.2 ps at SS and +268.0 ps at FF, hold +16.5 ps at SS and
+   - Setup +18.2 ps at SS and +239.8 ps at FF, hold +16.5 ps at SS and
      +12.8 ps at FF; outputs +117 ps of setup at SS.
    - Clocks: port-register skew 38.2 ps at SS against 47.05
      (``u_exact.write_key[49]`` at 291.2 ps, mean 253.0 ps), clock-pin
@@ -65,3 +65,9 @@ Next
      The next top run takes this one.
    - Balance the clock gates on extracted wires, not only on the tree's
      estimates, so that the write gate's lag does not rest on the route.
+
+Correction
+   This record first gave +268.0 ps of setup at FF. The run's own
+   report reads +239.8 ps, as does the bank's whole sign-off in the main
+   checkout at ``d6b486b`` (SIGNOFF PASS, 27 checks, the locked limits
+   compared; hold +16.5 ps at SS, +11.9 ps at TT and +12.8 ps at FF).
