@@ -43,11 +43,10 @@ ECO
    - 79 nets still over the slew limit got a BUFx12f at their driver,
      most of them the north banks' req_ex0_key pins; repair_design added
      12 buffers on 35 nets.
-   - Setup: the two classes left from trial ``pag-14`` that are not skid
-     gates, ``u_track.drain_lane_stage`` to
-     ``g_lane[*].u_writer.line_write_data`` and the egress's
-     ``spare_valid``, worst -27.7 ps; the repair resized 9 cells (7 to a
-     faster Vt) and read +8.4 ps.
+   - Setup: the worst endpoint was
+     ``g_lane[1].u_writer.line_write_data[128]`` at -27.7 ps, where trial
+     ``pag-14`` also left a path from ``u_track.drain_lane_stage``; the
+     repair resized 9 cells (7 to a faster Vt) and read +8.4 ps.
    - Hold: 671 endpoints under the 15 ps margin, worst +1.6 ps at the
      banks' request pins; 727 hold buffers.
    - The repair's own reading, with the changed nets estimated at the
@@ -95,7 +94,7 @@ Sign-off
    - drc: the deck's 258 rules pass on the merged GDS, the banks' own
      shapes included, so the routing miss stands against the bank's
      abstract. LVS passes.
-   - clocks: port-register skew 38.5 ps at SS, 31.4 at TT and 33.5 at FF
+   - Figures: port-register skew 38.5 ps at SS, 31.4 at TT and 33.5 at FF
      against 47.05. Drop 1.70 % on VDD and 1.73 % on VSS. Power 476.7 mW
      at TT. Coverage 99.6 / 98.6 %, mutants 28 of 30 and 19 of 20.
 

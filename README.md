@@ -26,7 +26,8 @@ The RTL, testbench, model, constraints and flow are complete at full size.
 The figures below come from the runs that they name: the bank's from run
 `pag_bank-15` (flow of `77ee454`, judged again in the main checkout at
 `d6b486b`), the top's from run `pag-15` (RTL of `375d00a`, flow of
-`f012f50` to detailed routing and `d6b486b` for the ECO and after it);
+`f012f50` to detailed routing and `d6b486b` for the ECO and the stages
+after it);
 [runs/README.rst](runs/README.rst) gives each run's commits.
 
 The bank partition, run `pag_bank-15` (outline 220.008 x 78.99 um), is
