@@ -125,6 +125,17 @@ Next
      ``net19959`` routed away from ``u_bank0``'s edge. An ECO that keeps
      every other wire would serve, where the stage now routes every net
      again (76 minutes).
+   - A trial script (not committed) made those three edits on the swapped
+     database: the buffer at the pin, the leaf buffer moved 49 um to its
+     registers' centre (legalization then moved cells at most 1.5 um),
+     25 nets unrouted. Its detailed route with the other wires kept, at
+     eight threads, took 28.7 minutes for its first round over the whole
+     die (peak 22.8 GB) and listed 836 violations, 644 of them M1 and M2
+     spacing, where sign-off's routing check found one on the layout
+     before the edits. The trial was stopped in its second round to leave
+     time for this record, so its result was not judged. Whether the
+     router's markers are those that the fill stage's own check lists on
+     untouched wires (740 here) was not read.
    - The clock balance at FF: the top's tree aims the banks by their SS
      insertion, and on run ``pag_bank-15``'s bank two of them land over
      the 40 ps at FF (run ``pag-13``, on run ``pag_bank-10``'s bank:
