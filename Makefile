@@ -164,6 +164,18 @@ $(2)/swapped.odb: $(2)/stamps/swap
 	$$(call run_stage,$(1),$(2),swap_extract,$$(call openroad,$(1),$(2),vt_swap,$(3),ECO_STEP=extract))
 	$$(call run_stage,$(1),$(2),swap,$$(call openroad,$(1),$(2),vt_swap,$(3),ECO_STEP=swap))
 
+# Local patch of the swapped level for the misses that the ECO's full
+# route left, with every other wire kept. A level takes it when
+# FILL_FROM_level is patched.
+$(2)/stamps/patch: $(2)/swapped.odb $(3) FORCE
+	$$(call stamp,$$@,$(2)/swapped.odb $(2)/reports/eco_drc.rpt $(3) $(BACKEND) flow/$(1)/clock.tcl flow/lib/patch.tcl $(4))
+
+$(2)/patched.odb: $(2)/stamps/patch
+	$$(call run_stage,$(1),$(2),patch_extract,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=extract PATCH_FROM=swapped))
+	$$(call run_stage,$(1),$(2),patch_measure_ss,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=measure CORNER=ss PATCH_FROM=swapped))
+	$$(call run_stage,$(1),$(2),patch_measure_tt,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=measure CORNER=tt PATCH_FROM=swapped))
+	$$(call run_stage,$(1),$(2),patch,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=patch PATCH_FROM=swapped))
+
 # A level may repair the routed database in a stage of its own first
 # (FILL_FROM_level names its database)
 $(2)/stamps/fill: $(2)/$(or $(FILL_FROM_$(1)),routed).odb FORCE

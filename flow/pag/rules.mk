@@ -85,12 +85,13 @@ TOP_BANK_FINAL = build/pag_bank/views/pag_bank_ss.insertion \
   build/pag_bank/views/pag_bank_ff.lib build/pag_bank/views/pag_bank_tt.lib
 GDS_INPUTS_pag = build/pag_bank/final.gds
 # Fill the database of the repair and Vt swap on extracted wires, as in
-# the banks
-FILL_FROM_pag := swapped
+# the banks, after a local patch of the nets that the repair's full route
+# left over a limit
+FILL_FROM_pag := patched
 
 $(eval $(call back_flow,pag,$(TOP_DIR),$(TOP_SDC),$(TOP_SETTINGS) $(TOP_BANK_FINAL)))
 
-.PHONY: stitch-top cts-top clock-report-top global-route-top route-top eco-top swap-top fill-top gds-top final-views-top
+.PHONY: stitch-top cts-top clock-report-top global-route-top route-top eco-top swap-top patch-top fill-top gds-top final-views-top
 
 stitch-top: $(TOP_DIR)/scan_stitch.odb
 cts-top: $(TOP_DIR)/cts.odb
@@ -99,6 +100,7 @@ global-route-top: $(TOP_DIR)/global_route.odb
 route-top: $(TOP_DIR)/routed.odb
 eco-top: $(TOP_DIR)/eco.odb
 swap-top: $(TOP_DIR)/swapped.odb
+patch-top: $(TOP_DIR)/patched.odb
 fill-top: $(TOP_DIR)/final.odb
 gds-top: $(TOP_DIR)/final.gds
 final-views-top: $(addprefix $(TOP_DIR)/stamps/final_view_,lef netlist ss ff tt)

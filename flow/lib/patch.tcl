@@ -1,0 +1,416 @@
+# Local patch of a repaired level: the nets that the ECO's full route left
+# over a limit get new cells and new wires, and every other wire stays.
+#
+# The ECO stage routes every net again. In run pag-15 that route left one
+# miss each of slew, clock-pin slew and routing, each on one net, and a
+# second full route (76 minutes) can leave others of the same kind. Here
+# the stage measures the misses on the level's own extracted wires, makes
+# one edit for each, and routes again only the nets of the changed cells,
+# their neighbours' and the nets near a routing miss.
+#
+# ECO_STEP=extract  writes the extracted wires of $PATCH_FROM
+# ECO_STEP=measure  lists the misses at CORNER (ss: slew, tt: clock pins)
+# ECO_STEP=patch    makes the edits, routes and saves the patched stage
+
+source flow/lib/backend.tcl
+
+set from $::env(PATCH_FROM)
+set spef $out/${from}_patch.spef
+set block_list $out/reports/patch_misses_
+
+# The kit's slew limit holds at SS, and sign-off's clock-pin slew limit of
+# 60 ps at TT. The flow's extraction reads the wires a little differently
+# from sign-off's, so the stage acts from 95 % of each limit.
+set slew_limit 320.0
+set clock_slew_limit 60.0
+set act_from 0.95
+
+# A slow net gets a strong buffer at its driver; in run pag-12 a BUFx4f at
+# the driver of a long net left its far load at 409 ps.
+set patch_buffer BUFx12f_ASAP7_75t_L
+
+switch $::env(ECO_STEP) {
+  extract {
+    load_libraries ss
+    load_stage $from
+    write_extracted_spef $spef
+    exit
+  }
+  measure {
+    set corner $::env(CORNER)
+    load_libraries $corner
+    load_stage $from
+    timing_setup
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc_strict $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    set misses [open $block_list$corner.txt.tmp w]
+    set block [ord::get_db_block]
+    if {$corner eq "ss"} {
+      # Signal pins over the limit, by the report of the checks, as the ECO
+      # stage reads them
+      set_max_transition [expr {$act_from * $slew_limit}] [current_design]
+      tee -variable report {report_check_types -max_slew -violators}
+      foreach line [split $report "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+          set pin [get_pins -quiet $name]
+          if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+          }
+          if {$pin eq ""} {
+            puts "Port $name left as it is"
+            continue
+          }
+          set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+          if {[$net getSigType] eq "CLOCK"} {
+            puts "Clock pin $name left to the clock-pin check"
+            continue
+          }
+          puts "Slew $slew ps at $name"
+          puts $misses "slew [$net getName]"
+        }
+      }
+    } else {
+      # Clock pins of registers, clock gates and macros over the limit at
+      # this corner; the tree's own buffers and its dummy loads are left out
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match BUF* [$master getName]]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+            continue
+          }
+          if {![$master isBlock] && ![string match ICG* [$master getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+          }
+          set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+          set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+          if {$slew > $act_from * $clock_slew_limit} {
+            puts [format "Clock-pin slew %.1f ps at %s" $slew [get_full_name $pin]]
+            puts $misses "clock [$net getName]"
+          }
+        }
+      }
+    }
+    close $misses
+    file rename -force $block_list$corner.txt.tmp $block_list$corner.txt
+    exit
+  }
+  patch {
+  }
+  default {
+    error "ECO_STEP must be extract, measure or patch"
+  }
+}
+
+load_libraries ss
+load_stage $from
+set block [ord::get_db_block]
+set_flow_dont_use
+
+set slow_nets {}
+set clock_nets {}
+foreach corner {ss tt} {
+  set file [open $block_list$corner.txt]
+  foreach line [split [read $file] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(slew|clock) (\S+)$} $line -> kind name]} {
+      error "unread line in $block_list$corner.txt: $line"
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name"
+    }
+    if {$kind eq "slew"} {
+      lappend slow_nets $net
+    } else {
+      lappend clock_nets $net
+    }
+  }
+  close $file
+}
+set slow_nets [lsort -unique $slow_nets]
+set clock_nets [lsort -unique $clock_nets]
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+set masters [cell_masters]
+set_routing_layers -signal $cfg(route_layers) -clock $cfg(clock_route_layers)
+global_route -start_incremental
+
+# 1. A slow net gets a strong buffer at its driver. A block's pin gets it
+# 1 um outside the block's nearest edge, where the legalizer finds a row.
+foreach net $slow_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    puts "Net [$net getName] has no driving cell pin, left as it is"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+      [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+    switch $side {
+      west { set x [expr {[$box xMin] - [dbu 1.0]}] }
+      east { set x [expr {[$box xMax] + [dbu 1.0]}] }
+      south { set y [expr {[$box yMin] - [dbu 1.0]}] }
+      north { set y [expr {[$box yMax] + [dbu 1.0]}] }
+    }
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set sta_net [get_nets -quiet [$net getName]]
+  if {[llength $sta_net] != 1} {
+    error "no timing net for [$net getName]"
+  }
+  insert_buffer -buffer_cell $patch_buffer -net $sta_net -buffer_name patch_slew \
+    -net_name patch_slew_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "Buffered [$net getName] at [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+# 2. A slow clock net's buffer moves to the middle of its sinks, and the
+# tree's dummy loads on that net go with it. In run pag-15 the tree put a
+# gate's leaf buffer beside its own dummy load, 48 um from the 8 registers
+# that it drove over M2 to M4 (93.5 ps at TT against 60).
+foreach net $clock_nets {
+  set driver ""
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {$driver eq "" || [llength $xs] == 0} {
+    puts "Clock net [$net getName] has no driving cell or no sinks, left as it is"
+    continue
+  }
+  set cx [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+  set cy [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+  puts "Moving [$driver getName] from [$driver getLocation] to $cx $cy, with [llength $dummies] dummy loads"
+  $driver setLocation $cx $cy
+  dict unset masters [$driver getName]
+  set offset 0
+  foreach dummy $dummies {
+    incr offset [dbu 2.0]
+    $dummy setLocation [expr {$cx - $offset}] $cy
+    dict unset masters [$dummy getName]
+  }
+}
+
+legalize_changed $masters
+check_placement -verbose
+
+# Nets to route again: those of new, moved and resized cells, and of the
+# cells within 0.5 um of them in their row and the rows above and below,
+# whose pins' access can change with a new neighbour
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || ![dict exists $masters $name] ||
+      [dict get $before $name] ne [$inst getLocation] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isCore]} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set neighbours {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    if {![dict exists $rows $row]} {
+      continue
+    }
+    foreach other [dict get $rows $row] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] >= [$box xMin] - [dbu 0.5] && [$other_box xMin] <= [$box xMax] + [dbu 0.5]} {
+        lappend neighbours $other
+      }
+    }
+  }
+}
+set touched [dict create]
+foreach inst [concat $changed $neighbours] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "[llength $changed] cells changed, [llength [lsort -unique $neighbours]] cells beside them"
+
+# 3. A net that the ECO's route left against an obstruction is routed again
+# with a keepout along that side of the obstruction, 0.4 um wide, for as
+# long as this route runs; so is every other net with a guide on that layer
+# in the keepout. The router keeps 32 nm from an obstruction and its check
+# asks 72 nm, the spacing of a wide shape. In run pag-15 a repeater's net
+# reached its M7 track in the channel beside u_bank0 by an M6 jog 37 nm
+# from the M6 reserved past the bank's edge, and the ECO's 60 rounds left
+# that miss; a trial keepout 12 um long moved it to just past its end.
+set tech [ord::get_db_tech]
+set keepouts {}
+set file [open $out/reports/eco_drc.rpt]
+set report [read $file]
+close $file
+foreach {all sources x1 y1 x2 y2 layer_name} [regexp -all -inline \
+  {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
+  if {![string match *obstruction* $sources]} {
+    continue
+  }
+  set layer [$tech findLayer $layer_name]
+  set mx1 [dbu $x1]
+  set my1 [dbu $y1]
+  set mx2 [dbu $x2]
+  set my2 [dbu $y2]
+  set near [dbu 0.1]
+  set width [dbu 0.4]
+  set box ""
+  foreach obstruction [$block getObstructions] {
+    set o [$obstruction getBBox]
+    if {[$o getTechLayer] ne $layer} {
+      continue
+    }
+    if {abs($mx1 - [$o xMax]) <= $near && $my2 >= [$o yMin] && $my1 <= [$o yMax]} {
+      set box [list [$o xMax] [$o yMin] [expr {[$o xMax] + $width}] [$o yMax]]
+    } elseif {abs($mx2 - [$o xMin]) <= $near && $my2 >= [$o yMin] && $my1 <= [$o yMax]} {
+      set box [list [expr {[$o xMin] - $width}] [$o yMin] [$o xMin] [$o yMax]]
+    } elseif {abs($my1 - [$o yMax]) <= $near && $mx2 >= [$o xMin] && $mx1 <= [$o xMax]} {
+      set box [list [$o xMin] [$o yMax] [$o xMax] [expr {[$o yMax] + $width}]]
+    } elseif {abs($my2 - [$o yMin]) <= $near && $mx2 >= [$o xMin] && $mx1 <= [$o xMax]} {
+      set box [list [$o xMin] [expr {[$o yMin] - $width}] [$o xMax] [$o yMin]]
+    }
+  }
+  if {$box eq ""} {
+    error "no obstruction on $layer_name beside the marker at $x1 $y1"
+  }
+  lappend keepouts [odb::dbObstruction_create $block $layer {*}$box]
+  puts "Keepout on $layer_name at $box for: $sources"
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      set guide_box [$guide getBox]
+      if {[$guide getLayer] eq $layer && [$guide_box xMax] >= [lindex $box 0] && [$guide_box xMin] <= [lindex $box 2] &&
+          [$guide_box yMax] >= [lindex $box 1] && [$guide_box yMin] <= [lindex $box 3]} {
+        dict set touched [$net getName] $net
+        break
+      }
+    }
+  }
+}
+puts "Routing [dict size $touched] nets again"
+global_route -end_incremental
+
+# Each touched net's guides, as the area to check after the route
+set areas [dict create]
+dict for {name net} $touched {
+  set area {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {$area eq ""} {
+      set area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $area x1 y1 x2 y2
+      set area [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    }
+  }
+  if {$area ne ""} {
+    dict set areas $name $area
+  }
+}
+
+# Route in detail. Only the touched nets keep guides: the router keeps the
+# wires of a net that has none. On run pag-15's layout the first two
+# rounds took 15 and 18 minutes at 12 threads and later ones under two,
+# and after five rounds one of the router's six markers stood on a check
+# grid of any offset (an M4 spacing miss to VSS in the hub); the rounds
+# after the fifth work on such stubborn markers alone.
+set route_rounds 12
+set rules [dict create]
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  } else {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    # The router reads a kept clock wire against its rule's double spacing
+    # and lists it beside the supply rails on M1 and M2 (164 and 478
+    # markers in the trial), though its route had met that rule: the kept
+    # nets lose their rules for this route and get them back after it.
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set rules [$net getName] $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+puts "[dict size $rules] kept nets without their rules for the route"
+detailed_route -droute_end_iter $route_rounds -output_drc $out/reports/patch_drc.rpt -verbose 1
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+if {![design_is_routed]} {
+  error "nets are left unrouted"
+}
+save_stage patched
+
+# The router's check around each net that was routed again, on a grid of
+# 2 um, for the log (sign-off's routing check judges the layout). In the
+# first trial one of these checks stopped the session after the save.
+set grid [$block getGCellGrid]
+set die [$block getDieArea]
+set pitch [dbu 2.0]
+$grid resetGrid
+$grid addGridPatternX [$die xMin] [expr {[$die dx] / $pitch}] $pitch
+$grid addGridPatternY [$die yMin] [expr {[$die dy] / $pitch}] $pitch
+set count 0
+set unchecked 0
+dict for {name area} $areas {
+  lassign $area x1 y1 x2 y2
+  incr count
+  if {[catch {
+    drt::check_drc -box [list [expr {$x1 - [dbu 1.0]}] [expr {$y1 - [dbu 1.0]}] [expr {$x2 + [dbu 1.0]}] [expr {$y2 + [dbu 1.0]}]] \
+      -output_file $out/reports/patch_check_$count.rpt -marker_name patch_check_$count
+    set markers [[$block findMarkerCategory patch_check_$count] getMarkerCount]
+  } message]} {
+    puts "Router check around $name not run: $message"
+    incr unchecked
+    continue
+  }
+  puts "Router check around $name: $markers markers"
+}
+puts "Router check: $unchecked of $count areas not checked"
