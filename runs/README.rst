@@ -100,6 +100,9 @@ pag-15 (top, ECO)      2026-12-26 375d00a RTL, f012f50     routed   +9.8     0  
                                   flow to detailed route,                           (FF)   derate)                       44,812 routed,
                                   d6b486b for the ECO; on                                                                4.4 %
                                   run pag_bank-15's bank
+pag-16 (top, patch)    2026-12-27 pag-15's layout; local   routed   +10.6    0      +5.7   not read 0     n/a            30,169,
+                                  patch of 96cee03,                                 (FF)                                 44,819 routed,
+                                  SIGNOFF PASS                                                                           4.4 %
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -188,3 +191,9 @@ Records:
   0.85 by the repair: setup and hold pass at sign-off and in flat timing;
   one slew pin, one clock leaf net and one M6 spacing miss stay open. With
   ``pag-15-eco.png`` and the sign-off excerpt ``pag-15-signoff-eco.txt``.
+- ``pag-16-patch.rst``: run ``pag-15``'s layout through the local patch
+  stage, which buffered 7 slow nets, moved one clock leaf buffer to its
+  registers and routed 115 nets again with every other wire kept:
+  **SIGNOFF PASS** (29 checks); the own targets still miss the south
+  banks' response minimum and the clock balance at FF. With
+  ``pag-16-patch.png`` and the sign-off excerpt ``pag-16-signoff.txt``.
