@@ -13,11 +13,12 @@ It ran on run ``pag-15``'s swapped database in a scratch folder, at 12
 threads, and its database, reports and logs were then copied into the
 main checkout's ``build/pag/`` with the stage's stamp written by make.
 Fill, stream and the views followed there with ``-o`` holding every
-earlier stage. The script that ran differs from the committed one only
-in the logged router check after the save, which the committed one wraps
-so that a failed check cannot stop the stage, and in comments; in both
-runs of the trial one of those logged checks stopped the session after
-the database was saved.
+earlier stage. The script that ran differs from the committed one in the
+logged router check after the save, which the committed one wraps so
+that a failed check cannot stop the stage (in both runs of the trial one
+of those checks stopped the session after the database was saved), in a
+branch that saves the database unchanged when no net is touched, and in
+comments.
 
 Measured before the patch
    On the extracted wires of ``swapped.odb``:

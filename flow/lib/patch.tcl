@@ -327,6 +327,14 @@ foreach {all sources x1 y1 x2 y2 layer_name} [regexp -all -inline \
 }
 puts "Routing [dict size $touched] nets again"
 global_route -end_incremental
+if {[dict size $touched] == 0} {
+  # Nothing to patch: the stage passes the database on as it is
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+  save_stage patched
+  exit
+}
 
 # Each touched net's guides, as the area to check after the route
 set areas [dict create]
