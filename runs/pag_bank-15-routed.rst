@@ -71,3 +71,7 @@ Correction
    report reads +239.8 ps, as does the bank's whole sign-off in the main
    checkout at ``d6b486b`` (SIGNOFF PASS, 27 checks, the locked limits
    compared; hold +16.5 ps at SS, +11.9 ps at TT and +12.8 ps at FF).
+   Both figures stand in that sign-off's report: +268.0 ps is its setup
+   item at FF, between registers, and +239.8 ps its output setup item at
+   FF (``u_exact.write_key[58]`` to ``scan_out[1]``), the worst setup
+   path at FF. At TT the two items read +210.0 and +199.6 ps.

@@ -78,7 +78,7 @@ same layout.
 | Sustained rate, uniform random keys | at least 1.5 records per cycle | 1.669 | bench `test=workload` |
 | Rate at the minimum interval, with full drains | (for the record) | 1.572 | bench `test=workload` |
 | Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-16` |
-| Routed setup WNS, bank, both modes | at least 0 | +18.2 ps at SS, +239.8 ps at FF | run `pag_bank-15`, sign-off in the main checkout |
+| Routed setup WNS, bank, both modes | at least 0 | +18.2 ps at SS, +199.6 ps at TT, +239.8 ps at FF (TT and FF to the outputs; between registers +210.0 and +268.0 ps) | run `pag_bank-15`, sign-off in the main checkout |
 | Routed hold WNS, bank, both modes | at least 0 | +16.5 ps at SS, +11.9 ps at TT, +12.8 ps at FF | run `pag_bank-15`, sign-off in the main checkout |
 | Clock-pin slew at TT, bank | at most 60 ps | 47.7 ps | run `pag_bank-15` |
 | Port-register skew, bank | within 47.05 ps of the mean | 38.2 ps at SS | run `pag_bank-15` |
