@@ -17,8 +17,11 @@ earlier stage. The script that ran differs from the committed one in the
 logged router check after the save, which the committed one wraps so
 that a failed check cannot stop the stage (in both runs of the trial one
 of those checks stopped the session after the database was saved), in a
-branch that saves the database unchanged when no net is touched, and in
-comments.
+branch that saves the database unchanged when no net is touched, in
+comments, and in three procedures that it now shares with the ECO stage
+from ``backend.tcl`` (the slew report's pins, the cells beside a change
+and their nets); on the same swapped database the shared procedures gave
+the same slew list and the same 46 cells beside the 9 changed ones.
 
 Measured before the patch
    On the extracted wires of ``swapped.odb``:

@@ -102,3 +102,69 @@ proc legalize_changed {masters} {
   }
   puts "Legalized with [llength $locked] unchanged cells locked"
 }
+
+# Cells within reach of each changed cell in its row and in the rows above
+# and below, whose pins' access can change with a new neighbour
+proc cells_beside {changed reach} {
+  set rows [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isCore]} {
+      dict lappend rows [[$inst getBBox] yMin] $inst
+    }
+  }
+  set neighbours {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+      if {![dict exists $rows $row]} {
+        continue
+      }
+      foreach other [dict get $rows $row] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+          lappend neighbours $other
+        }
+      }
+    }
+  }
+  return $neighbours
+}
+
+# The signal nets on some cells, as a dict by name
+proc signal_nets_of {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# The pins over the slew limit, as {pin slew} pairs, from the report of
+# the checks. A bank's bus pin is found by its name as printed, a
+# register's pin by its name with the brackets of the register's name
+# escaped: in run pag-12 the escaped name alone missed all 166 bank pins
+# in the list. A port is left out.
+proc slew_violators {} {
+  tee -variable report {report_check_types -max_slew -violators}
+  set violators {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      }
+      if {$pin eq ""} {
+        puts "Port $name left as it is"
+        continue
+      }
+      lappend violators [list $pin $slew]
+    }
+  }
+  return $violators
+}

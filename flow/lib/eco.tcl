@@ -31,24 +31,10 @@ repair_design -slew_margin 10 -cap_margin $cfg(cap_margin)
 # In run 08, repair_design left such a net as it was (an AOI21x1 with one
 # load at 387 ps), and it stayed over the limit after routing.
 set_max_transition [expr {0.9 * $slew_limit}] [current_design]
-tee -variable slew_report {report_check_types -max_slew -violators}
 set slow_nets [dict create]
-foreach line [split $slew_report "\n"] {
-  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-    # A bank's bus pin is found by its name as printed, a register's pin
-    # by its name with the brackets of the register's name escaped. In run
-    # pag-12 the escaped name alone missed all 166 bank pins in the list.
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$pin eq ""} {
-      puts "Port $name left as it is"
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    dict set slow_nets [get_full_name $net] $net
-  }
+foreach violator [slew_violators] {
+  set net [get_nets -of_objects [lindex $violator 0]]
+  dict set slow_nets [get_full_name $net] $net
 }
 dict for {name net} $slow_nets {
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -104,38 +90,9 @@ foreach inst [$block getInsts] {
 }
 set neighbours {}
 if {[info exists cfg(eco_keep_wires)] && $cfg(eco_keep_wires)} {
-  set reach [dbu 0.5]
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isCore]} {
-      dict lappend rows [[$inst getBBox] yMin] $inst
-    }
-  }
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-      if {![dict exists $rows $row]} {
-        continue
-      }
-      foreach other [dict get $rows $row] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
-          lappend neighbours $other
-        }
-      }
-    }
-  }
+  set neighbours [cells_beside $changed [dbu 0.5]]
 }
-set touched [dict create]
-foreach inst [concat $changed $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set touched [signal_nets_of [concat $changed $neighbours]]
 puts "[llength $changed] cells changed, [llength [lsort -unique $neighbours]] cells beside them"
 puts "Rerouting [dict size $touched] nets globally"
 global_route -end_incremental

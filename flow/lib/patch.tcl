@@ -51,25 +51,16 @@ switch $::env(ECO_STEP) {
       # Signal pins over the limit, by the report of the checks, as the ECO
       # stage reads them
       set_max_transition [expr {$act_from * $slew_limit}] [current_design]
-      tee -variable report {report_check_types -max_slew -violators}
-      foreach line [split $report "\n"] {
-        if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]} {
-          set pin [get_pins -quiet $name]
-          if {$pin eq ""} {
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-          }
-          if {$pin eq ""} {
-            puts "Port $name left as it is"
-            continue
-          }
-          set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-          if {[$net getSigType] eq "CLOCK"} {
-            puts "Clock pin $name left to the clock-pin check"
-            continue
-          }
-          puts "Slew $slew ps at $name"
-          puts $misses "slew [$net getName]"
+      foreach violator [slew_violators] {
+        lassign $violator pin slew
+        set name [get_full_name $pin]
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] eq "CLOCK"} {
+          puts "Clock pin $name left to the clock-pin check"
+          continue
         }
+        puts "Slew $slew ps at $name"
+        puts $misses "slew [$net getName]"
       }
     } else {
       # Clock pins of registers, clock gates and macros over the limit at
@@ -235,37 +226,8 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore]} {
-    dict lappend rows [[$inst getBBox] yMin] $inst
-  }
-}
-set neighbours {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-    if {![dict exists $rows $row]} {
-      continue
-    }
-    foreach other [dict get $rows $row] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] >= [$box xMin] - [dbu 0.5] && [$other_box xMin] <= [$box xMax] + [dbu 0.5]} {
-        lappend neighbours $other
-      }
-    }
-  }
-}
-set touched [dict create]
-foreach inst [concat $changed $neighbours] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set neighbours [cells_beside $changed [dbu 0.5]]
+set touched [signal_nets_of [concat $changed $neighbours]]
 puts "[llength $changed] cells changed, [llength [lsort -unique $neighbours]] cells beside them"
 
 # 3. A net that the ECO's route left against an obstruction is routed again
