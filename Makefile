@@ -8,6 +8,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 YOSYS ?= yosys
 OPENROAD ?= openroad
+TIME ?= /usr/bin/time
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 MAX_SLVT_PCT ?= 35
 
@@ -30,19 +31,21 @@ define stamp
 @if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
 endef
 
-# Run one stage into its log and note how long it took
+# Run one stage into its log and note how long it took and its peak
+# resident memory
 # $(call run_stage,level,folder,stage,command)
 define run_stage
 @mkdir -p $2/logs $2/reports
 @echo "$1: $3 started"
 @start=$$(date +%s); \
-if ! $4 > $2/logs/$3.log 2>&1; then \
+if ! $(TIME) -f '%M' -o $2/logs/$3.peak_kb $4 > $2/logs/$3.log 2>&1; then \
   grep -v STA-1212 $2/logs/$3.log | tail -n 25; \
   echo "$1: $3 failed, see $2/logs/$3.log"; exit 1; \
 fi; \
 seconds=$$(( $$(date +%s) - start )); \
-echo "$$(date -u +%FT%TZ) $3 $$seconds s" >> $2/logs/times.txt; \
-echo "$1: $3 took $$seconds s"
+peak=$$(( $$(tail -n 1 $2/logs/$3.peak_kb) / 1024 )); \
+echo "$$(date -u +%FT%TZ) $3 $$seconds s $$peak MB" >> $2/logs/times.txt; \
+echo "$1: $3 took $$seconds s, peak $$peak MB"
 endef
 
 # OpenROAD session for one stage of one level
@@ -203,6 +206,11 @@ $(2)/stamps/final_views: $(2)/final.odb $(3) FORCE
 $(2)/stamps/final_view_%: $(2)/stamps/final_views
 	$$(call run_stage,$(1),$(2),final_views_$$*,$$(call openroad,$(1),$(2),final_views,$(3),VIEW=$$*))
 	touch $$@
+
+# Clock arrivals of the routed level on its extracted wires, one corner a
+# session, from the parasitics that its timing view was written with
+$(2)/reports/clock_final_%.txt: $(2)/stamps/final_view_%
+	$$(call run_stage,$(1),$(2),clock_report_final_$$*,$$(call openroad,$(1),$(2),clock_report,$(3),CORNER=$$* STAGE=final SPEF=$(2)/final_$$*.spef))
 endef
 
 include $(wildcard flow/*/rules.mk)

@@ -38,6 +38,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $data_inputs
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk s_axi_aclk}]
 set_load 10 [all_outputs]
 
+# The banks' timing views give their pins no slew limit, while the cells
+# behind those pins take the kit's 320 ps: hold every pin to it, so that
+# repair and sign-off see the banks' pins as the banks' own Liberty would
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival clk_axi]

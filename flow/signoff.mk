@@ -7,9 +7,9 @@ HANDOFF_DIR ?= build/handoff
 .PHONY: signoff signoff-bank signoff-top build-bank build-top handoff
 
 # Build the bank to GDS with its views, then the top on them
-build-bank: $(BANK_DIR)/final.gds final-views-bank clock-report-bank
+build-bank: $(BANK_DIR)/final.gds final-views-bank clock-report-bank clock-report-final-bank
 build-top: build-bank
-	+$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_DIR)/final.gds final-views-top clock-report-top
+	+$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_DIR)/final.gds final-views-top clock-report-top clock-report-final-top
 
 # Run sign-off on each level into a folder of its own, keeping its record
 signoff-bank: build-bank
@@ -19,13 +19,15 @@ signoff-top: build-top
 	signoff run signoff/pag.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pag --record
 
 # Every level and every own check, each run even when an earlier one fails,
-# then one verdict
+# then one verdict. The bank's sign-off runs beside the top's build, and the
+# own checks beside the top's sign-off: each pair fits in memory (a top's
+# detailed route peaks at about 29 GB).
 signoff:
 	+@failed=""; \
-	for target in signoff-bank signoff-top signoff-own; do \
-	  if ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$target; then failed="$$failed $$target"; fi; \
+	for phase in "build-bank" "signoff-bank build-top" "signoff-top signoff-own"; do \
+	  if ! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) -j 2 -k $$phase; then failed="$$failed ($$phase)"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed in:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
 # Hand-off views of the block and the partition

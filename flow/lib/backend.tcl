@@ -30,6 +30,111 @@ proc read_flow_sdc {} {
   foreach port $::cfg(repair_free_ports) {
     unset_case_analysis [get_ports $port]
   }
+  apply_hold_margins
+}
+
+# Give the repair extra hold margin only where its reason holds, on top of
+# the SDC's uncertainty, and none elsewhere. Sign-off reads the SDC alone.
+#  cfg(macro_hold_margin): at the memories' clock pins, since their views
+#    are typical only and their write pins want 50 ps of hold
+#  cfg(block_hold_margin): at hardened blocks' clock pins, the checks at
+#    the blocks' input pins
+#  cfg(port_hold_margin): at the level's own data ports, on the hold
+#    budgets of cfg(port_budgets), since a block placed in its parent
+#    reads hold across its boundary a little worse than alone
+proc apply_hold_margins {} {
+  global cfg
+  set margins [dict create]
+  foreach name {macro_hold_margin block_hold_margin port_hold_margin} {
+    dict set margins $name [expr {[info exists cfg($name)] ? $cfg($name) : 0}]
+  }
+  set uncertainty [sdc_hold_uncertainty $::env(SDC_FILE)]
+  set blocks [expr {[info exists cfg(blocks)] ? $cfg(blocks) : {}}]
+  set counts [dict create macro 0 block 0 port 0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set kind [expr {[$master getName] in $blocks ? "block" : "macro"}]
+    set margin [dict get $margins ${kind}_hold_margin]
+    if {$margin == 0} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+      if {[get_property $pin direction] eq "input" && ([get_property $pin is_clock] || [get_property $pin is_register_clock])} {
+        set_clock_uncertainty -hold [expr {$uncertainty + $margin}] $pin
+        dict incr counts $kind
+      }
+    }
+  }
+  set margin [dict get $margins port_hold_margin]
+  if {$margin != 0} {
+    set budgets [read_port_budgets $cfg(port_budgets)]
+    set reference [at_mean_arrival [get_full_name [lindex [all_clocks] 0]]]
+    foreach port [get_ports *] {
+      set name [regsub {\[\d+\]$} [get_full_name $port] ""]
+      if {![dict exists $budgets $name]} {
+        continue
+      }
+      lassign [dict get $budgets $name] direction budget
+      if {$direction eq "input"} {
+        set_input_delay {*}$reference -min [expr {$budget - $margin}] $port
+      } else {
+        set_output_delay {*}$reference -min [expr {$budget - $margin}] $port
+      }
+      dict incr counts port
+    }
+  }
+  puts "Hold margins for repair: [dict get $counts macro] macro clock pins at\
+    [dict get $margins macro_hold_margin] ps, [dict get $counts block] block clock pins at\
+    [dict get $margins block_hold_margin] ps, [dict get $counts port] ports at\
+    [dict get $margins port_hold_margin] ps"
+}
+
+# The hold uncertainty of the SDC's clocks, which must all agree
+proc sdc_hold_uncertainty {file} {
+  set sdc [open $file]
+  set text [read $sdc]
+  close $sdc
+  set values [lsort -unique [lmap {match value} \
+    [regexp -all -inline {set_clock_uncertainty\s+-hold\s+([\d.]+)} $text] {set value}]]
+  if {[llength $values] != 1} {
+    error "expected one hold uncertainty in $file, found [llength $values]: $values"
+  }
+  return [lindex $values 0]
+}
+
+# Port, direction and func hold budget of each data port in a budgets file
+proc read_port_budgets {file} {
+  set budgets [dict create]
+  set csv [open $file]
+  set header ""
+  foreach line [split [read $csv] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    set fields [split $line ","]
+    if {$header eq ""} {
+      set header $fields
+      set port_column [lsearch -exact $header port]
+      set direction_column [lsearch -exact $header direction]
+      set min_column [lsearch -exact $header func_min_ps]
+      if {$port_column < 0 || $direction_column < 0 || $min_column < 0} {
+        error "no port, direction or func_min_ps column in $file"
+      }
+      continue
+    }
+    set budget [lindex $fields $min_column]
+    if {$budget ne ""} {
+      dict set budgets [lindex $fields $port_column] [list [lindex $fields $direction_column] $budget]
+    }
+  }
+  close $csv
+  if {[dict size $budgets] == 0} {
+    error "no hold budgets in $file"
+  }
+  return $budgets
 }
 
 proc worst_slack_at {corner delay} {
@@ -167,4 +272,115 @@ proc slew_violators {} {
     }
   }
   return $violators
+}
+
+# The point a distance (um) outside a block's edge nearest to one of its
+# pins, in database units, where the legalizer finds a row for a buffer
+proc outside_block_point {iterm distance} {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+  switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
+    west { set x [expr {[$box xMin] - [dbu $distance]}] }
+    east { set x [expr {[$box xMax] + [dbu $distance]}] }
+    south { set y [expr {[$box yMin] - [dbu $distance]}] }
+    north { set y [expr {[$box yMax] + [dbu $distance]}] }
+  }
+  return [list $x $y]
+}
+
+# Guard strips around the wide obstructions on a layer, for the detailed
+# route only. The router keeps a wire the minimum spacing (32 nm on M6)
+# from an obstruction, while its check, and sign-off's, ask the spacing of
+# a wide shape (72 nm): full routes of runs pag-13 and pag-15 left an M6
+# jog 37 nm from the M6 reserved past a bank's edge. A strip of minimum
+# width, 40 nm outside each edge, leaves no room for a wire in between and
+# keeps every wire 104 nm from the obstruction. The strips stop short of
+# the supply shapes on the layer by the minimum spacing, and the caller
+# removes them after the route.
+proc add_obstruction_guards {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [$layer getWidth]
+  set space [$layer getSpacing]
+  set gap [expr {$width + 8}]
+  # Supply shapes on the layer, as boxes
+  set supplies {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set on_layer 0
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          set on_layer [expr {$via ne "NULL" && $layer_name in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]}]
+        } else {
+          set on_layer [expr {[[$sbox getTechLayer] getName] eq $layer_name}]
+        }
+        if {$on_layer} {
+          lappend supplies [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+  set wide {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer && min([$box getDX], [$box getDY]) > 2 * $width} {
+      lappend wide [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set guards {}
+  foreach box $wide {
+    lassign $box x1 y1 x2 y2
+    set outer [expr {$gap + $width}]
+    # West and east strips run along y, south and north strips along x
+    set strips [list \
+      [list y [expr {$x1 - $outer}] [expr {$x1 - $gap}] [expr {$y1 - $outer}] [expr {$y2 + $outer}]] \
+      [list y [expr {$x2 + $gap}] [expr {$x2 + $outer}] [expr {$y1 - $outer}] [expr {$y2 + $outer}]] \
+      [list x [expr {$y1 - $outer}] [expr {$y1 - $gap}] [expr {$x1 - $outer}] [expr {$x2 + $outer}]] \
+      [list x [expr {$y2 + $gap}] [expr {$y2 + $outer}] [expr {$x1 - $outer}] [expr {$x2 + $outer}]]]
+    foreach strip $strips {
+      lassign $strip along low high start end
+      # Cut the strip around each supply shape that comes within spacing
+      set cuts {}
+      foreach supply $supplies {
+        lassign $supply sx1 sy1 sx2 sy2
+        if {$along eq "y"} {
+          set across [list $sx1 $sx2]
+          set span [list $sy1 $sy2]
+        } else {
+          set across [list $sy1 $sy2]
+          set span [list $sx1 $sx2]
+        }
+        if {[lindex $across 1] + $space > $low && [lindex $across 0] - $space < $high &&
+            [lindex $span 1] + $space > $start && [lindex $span 0] - $space < $end} {
+          lappend cuts [list [expr {[lindex $span 0] - $space}] [expr {[lindex $span 1] + $space}]]
+        }
+      }
+      set position $start
+      foreach cut [concat [lsort -integer -index 0 $cuts] [list [list $end $end]]] {
+        lassign $cut cut_start cut_end
+        if {$cut_start - $position >= $width} {
+          if {$along eq "y"} {
+            lappend guards [odb::dbObstruction_create $block $layer $low $position $high $cut_start]
+          } else {
+            lappend guards [odb::dbObstruction_create $block $layer $position $low $cut_start $high]
+          }
+        }
+        set position [expr {max($position, $cut_end)}]
+      }
+    }
+  }
+  puts "Guarded [llength $wide] wide $layer_name obstructions with [llength $guards] strips"
+  return $guards
+}
+
+proc remove_obstruction_guards {guards} {
+  foreach guard $guards {
+    odb::dbObstruction_destroy $guard
+  }
 }

@@ -1,4 +1,5 @@
-# Clock insertion delay, skew and pin slew at one corner
+# Clock insertion delay, skew and pin slew at one corner, on placement
+# estimates, or on extracted wires where SPEF names a parasitics file
 
 source flow/lib/stage.tcl
 
@@ -9,13 +10,23 @@ timing_setup
 set ::clock_tree_built 1
 read_sdc_strict $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+set extracted [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
+if {$extracted} {
+  read_spef $::env(SPEF)
+  set wires "extracted parasitics"
+  set report_name clock_$::env(STAGE)_$corner.txt
+} else {
+  estimate_parasitics -placement
+  set wires "placement parasitics"
+  set report_name clock_$corner.txt
+}
 
 # Sort the clock pins into free and gated registers, clock gates and macros
 set block [ord::get_db_block]
 set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
 set clock_net [[$block findBTerm $clock_port] getNet]
 set groups [dict create]
+set gates [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -39,18 +50,23 @@ foreach inst [$block getInsts] {
       set group "free registers"
     } else {
       set group "gated registers"
+      foreach gate_pin [[source_net $net] getITerms] {
+        if {[$gate_pin isOutputSignal]} {
+          dict lappend gates [[$gate_pin getInst] getName] [get_pins "[$inst getName]/CLK"]
+        }
+      }
     }
     dict lappend groups $group [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
   }
 }
 
 # Write one line for each group and one for all registers
-set report [open $out/reports/clock_$corner.txt w]
+set report [open $out/reports/$report_name w]
 proc note {text} {
   puts $::report $text
   puts $text
 }
-note "level $cfg(top), stage $::env(STAGE), corner $corner, clock $clock_port, placement parasitics"
+note "level $cfg(top), stage $::env(STAGE), corner $corner, clock $clock_port, $wires"
 note [format "%-24s %6s %9s %9s %9s %9s %9s" group pins "min ps" "mean ps" "max ps" "skew ps" "slew ps"]
 set registers {}
 proc summary {name pins} {
@@ -74,4 +90,18 @@ foreach group {"free registers" "gated registers"} {
   }
 }
 summary registers $registers
+
+# One line for each clock gate of at least cfg(clock_report_gate_size)
+# registers, latest first
+set size [expr {[info exists cfg(clock_report_gate_size)] ? $cfg(clock_report_gate_size) : 20}]
+set rows {}
+dict for {gate pins} $gates {
+  if {[llength $pins] >= $size} {
+    set times [lmap pin $pins {get_property $pin arrival_max_rise}]
+    lappend rows [list $gate [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+}
+foreach row [lsort -real -decreasing -index 1 $rows] {
+  summary "gate [lindex $row 0]" [dict get $gates [lindex $row 0]]
+}
 close $report

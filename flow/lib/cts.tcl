@@ -467,13 +467,18 @@ if {[llength $block_clock_pins] > 0} {
   # branch is slower on its routed wires than on these estimates.
   set bias [expr {[info exists cfg(block_clock_bias)] ? $cfg(block_clock_bias) : 0}]
   set root_driver [[$block findInst clkbuf_block_root] findITerm A]
+  set tolerance [expr {[info exists cfg(block_register_tolerance)] ? $cfg(block_register_tolerance) : $cfg(block_clock_tolerance)}]
+  set rounds 0
   while {1} {
     estimate_parasitics -placement
     set difference [expr {[mean_arrival $block_pins] + $insertion - [mean_arrival $register_pins]}]
     puts [format "The blocks' registers trail the top's by %.1f ps, aimed at %.1f" $difference [expr {-$bias}]]
     set difference [expr {$difference + $bias}]
-    if {abs($difference) <= $cfg(block_clock_tolerance)} {
+    if {abs($difference) <= $tolerance} {
       break
+    }
+    if {[incr rounds] > 40} {
+      error "the blocks' registers did not come within $tolerance ps of their aim in 40 rounds"
     }
     if {$difference > 0} {
       delay_root $clock_net [pins_except $clock_net clkbuf_block_root]
@@ -518,6 +523,103 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $cfg(cts_setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $cfg(hold_margin) -setup_margin $cfg(cts_setup_margin) \
   -max_buffer_percent $cfg(hold_buffer_percent)
+
+# Meet each block's port hold budgets in its placed context. The budgets
+# count both ends from the clock edge at the registers, as with ideal
+# clocks, while the repair above sees the built tree, where the blocks'
+# registers trail the top's. In run pag-16 the hub's capture of the south
+# banks' rsp_ outputs then came 2.4 and 2.5 ps short of the budget at FF.
+# Each short pin's net gets a buffer 1 um outside the block, at the pin's
+# side: an input pin's own branch, or all of an output pin's loads. The
+# shortfall is measured on one corner's paths at a time.
+proc block_budget_shortfalls {budgets floor uncertainty corners {only {}}} {
+  global cfg
+  unset_propagated_clock [all_clocks]
+  set short [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $cfg(blocks)} {
+      continue
+    }
+    foreach iterm [expr {[llength $only] > 0 ? [lmap i $only {expr {[$i getInst] eq $inst ? $i : [continue]}}] : [$inst getITerms]}] {
+      set port [[$iterm getMTerm] getName]
+      set name [regsub {\[\d+\]$} $port ""]
+      if {![dict exists $budgets $name]} {
+        continue
+      }
+      lassign [dict get $budgets $name] direction budget
+      set pin [get_pins "[$inst getName]/$port"]
+      foreach corner $corners {
+        set to [expr {$direction eq "input" ? "-to" : "-through"}]
+        set path_end [lindex [find_timing_paths $to $pin -path_delay min -scenes $corner -group_path_count 1] 0]
+        if {$path_end eq ""} {
+          continue
+        }
+        set arrival ""
+        foreach point [get_property $path_end points] {
+          if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} {
+            set arrival [get_property $point arrival]
+          }
+        }
+        if {$arrival eq ""} {
+          error "the hold path at [get_full_name $pin] does not list the pin"
+        }
+        # An input's outside time is its arrival from the hub's register;
+        # an output's is the time from the pin to the hub's register, less
+        # that register's hold time
+        if {$direction eq "input"} {
+          set outside $arrival
+        } else {
+          set outside [expr {[get_property $path_end slack] + $uncertainty - $arrival}]
+        }
+        set missing [expr {$budget + $floor - $outside}]
+        if {$missing > 0 && (![dict exists $short $iterm] || $missing > [dict get $short $iterm])} {
+          dict set short $iterm $missing
+        }
+      }
+    }
+  }
+  set_propagated_clock [all_clocks]
+  return $short
+}
+if {[info exists cfg(block_budget_floor)]} {
+  set budgets [read_port_budgets $cfg(block_budgets)]
+  set uncertainty [sdc_hold_uncertainty $::env(SDC_FILE)]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  # Later rounds measure again only the pins that were short, since only
+  # their nets change
+  set only {}
+  for {set round 0} {$round < $cfg(block_budget_rounds)} {incr round} {
+    estimate_parasitics -placement
+    set short [block_budget_shortfalls $budgets $cfg(block_budget_floor) $uncertainty $cfg(block_budget_corners) $only]
+    set only [dict keys $short]
+    set worst 0.0
+    dict for {iterm missing} $short {
+      set worst [expr {max($worst, $missing)}]
+    }
+    puts [format "Block port budgets, round %d: %d pins short of their hold budget plus %.1f ps, by up to %.1f ps" \
+      $round [dict size $short] $cfg(block_budget_floor) $worst]
+    if {[dict size $short] == 0} {
+      break
+    }
+    dict for {iterm missing} $short {
+      set net [get_nets -of_objects [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      lassign [outside_block_point $iterm 1.0] x y
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      if {[$iterm isInputSignal]} {
+        insert_buffer -buffer_cell $cfg(block_budget_buffer) -net $net \
+          -load_pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+          -buffer_name budget_hold -net_name budget_hold_net -location $location
+      } else {
+        insert_buffer -buffer_cell $cfg(block_budget_buffer) -net $net \
+          -buffer_name budget_hold -net_name budget_hold_net -location $location
+      }
+    }
+  }
+  if {[dict size $short] > 0} {
+    puts "Block port budgets: [dict size $short] pins still short after $cfg(block_budget_rounds) rounds"
+  }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -111,6 +111,7 @@ proc destroy_wires {nets} {
     }
   }
 }
+set guards [add_obstruction_guards M6]
 if {[info exists cfg(eco_keep_wires)] && $cfg(eco_keep_wires)} {
   destroy_wires [dict values $touched]
   set attempts 0
@@ -146,6 +147,7 @@ if {[info exists cfg(eco_keep_wires)] && $cfg(eco_keep_wires)} {
   destroy_wires [$block getNets]
   detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
 }
+remove_obstruction_guards $guards
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }

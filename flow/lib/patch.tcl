@@ -151,18 +151,8 @@ foreach net $slow_nets {
     continue
   }
   lassign [$driver getAvgXY] found x y
-  set inst [$driver getInst]
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
-      [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
-    set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
-    switch $side {
-      west { set x [expr {[$box xMin] - [dbu 1.0]}] }
-      east { set x [expr {[$box xMax] + [dbu 1.0]}] }
-      south { set y [expr {[$box yMin] - [dbu 1.0]}] }
-      north { set y [expr {[$box yMax] + [dbu 1.0]}] }
-    }
+  if {[[[$driver getInst] getMaster] isBlock]} {
+    lassign [outside_block_point $driver 1.0] x y
   }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set sta_net [get_nets -quiet [$net getName]]
@@ -288,7 +278,8 @@ foreach {all sources x1 y1 x2 y2 layer_name} [regexp -all -inline \
   }
 }
 puts "Routing [dict size $touched] nets again"
-global_route -end_incremental
+file delete $out/reports/patch_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/patch_congestion.rpt
 if {[dict size $touched] == 0} {
   # Nothing to patch: the stage passes the database on as it is
   foreach keepout $keepouts {
@@ -346,7 +337,31 @@ foreach net [$block getNets] {
   }
 }
 puts "[dict size $rules] kept nets without their rules for the route"
+set guards [add_obstruction_guards M6]
 detailed_route -droute_end_iter $route_rounds -output_drc $out/reports/patch_drc.rpt -verbose 1
+remove_obstruction_guards $guards
+
+# Read the incremental route as any route: the global route's overflow,
+# as its congestion report lists it, and the detailed route's markers
+proc count_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set report [open $file]
+  set count [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  return $count
+}
+set overflow [count_markers $out/reports/patch_congestion.rpt]
+set markers [count_markers $out/reports/patch_drc.rpt]
+set summary [open $out/reports/patch_route.txt w]
+puts $summary "incremental global route: $overflow congested grid cells"
+puts $summary "detailed route: $markers router markers"
+close $summary
+puts "Patch route: $overflow congested grid cells, $markers router markers"
+if {$overflow > 0} {
+  error "the incremental global route left $overflow congested grid cells"
+}
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }

@@ -14,6 +14,7 @@ COLOURS = {
     "M4": 0xfd8d3c,
     "M5": 0xde2d26,
     "M6": 0x756bb1,
+    "M7": 0x636363,
 }
 
 
@@ -22,7 +23,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=800)
-    parser.add_argument("--layers", default="M2,M3,M4,M5,M6")
+    parser.add_argument("--layers", default="M2,M3,M4,M5,M6,M7")
     args = parser.parse_args()
 
     # Read the DEF with the kit's and the macros' LEFs: signal wires and

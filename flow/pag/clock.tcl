@@ -48,7 +48,16 @@ set cfg(block_clock_tolerance) 15
 # The banks' registers are aimed this far ahead of the hub's on placement
 # estimates. In run pag-10, balanced to agree there, they trailed the hub's
 # by 41 and 43 ps (south) and 65 and 82 ps (north) on extracted wires.
-set cfg(block_clock_bias) 45
+# Aimed 45 ps ahead, and balanced to -47.4 ps on the estimates, they
+# trailed by +4.5 to +37.0 ps at SS and +36.7 to +47.8 ps at FF in run
+# pag-16 (the specification allows 40). The lead is made of delay
+# buffers at the hub's root, which are about 0.6 times as fast at FF as at
+# SS, so a further 25 ps of lead at SS gives about 15 ps at FF: aimed
+# 70 ps ahead, the banks would trail by -20 to +12 ps at SS and +21 to
+# +33 ps at FF on that run's wires. One delay buffer there is about
+# 17.5 ps at SS, so the aim is held within 9 ps.
+set cfg(block_clock_bias) 70
+set cfg(block_register_tolerance) 9
 # The north banks' clock pins are aimed ahead of the south banks'. In run
 # pag-11, with the four pins balanced on placement estimates, the north
 # banks' pins came 35 and 22 ps after the south banks' on extracted wires;
@@ -60,9 +69,26 @@ set cfg(block_clock_lead) {u_bank2 30 u_bank3 20}
 # Corners that repair sees: setup at SS, hold at SS and FF, clock slew at TT
 set cfg(repair_corners) {ss ff tt}
 
-# A bank placed in the top reads hold about 5 ps worse than alone, which
-# the banks keep as margin, and the delay-line memories want about 50 ps
-set cfg(hold_margin) 15
+# Hold repair works to the SDC's 8 ps uncertainty alone, with extra margin
+# only where its reason holds (see apply_hold_margins): 15 ps at the
+# delay-line memories' clock pins, whose views are typical only and whose
+# write pins want 50 ps of hold, and 5 ps at the banks' clock pins, for
+# the checks at the banks' input pins, since a bank placed in the top
+# reads hold across its boundary about 5 ps worse than alone. Run pag-16,
+# with 15 ps at every endpoint, took 3,360 hold buffers at the tree and
+# 727 at the ECO.
+set cfg(hold_margin) 0
+set cfg(macro_hold_margin) 15
+set cfg(block_hold_margin) 5
+
+# The banks' port hold budgets, met in each bank's placed context with
+# ideal clocks after the hold repair (see the clock tree stage), with 3 ps
+# for the difference between placement estimates and extracted wires
+set cfg(block_budgets) constraints/pag_bank_budgets.csv
+set cfg(block_budget_floor) 3
+set cfg(block_budget_corners) {ff ss}
+set cfg(block_budget_rounds) 4
+set cfg(block_budget_buffer) BUFx2_ASAP7_75t_R
 
 # The hub's 7,400 flops and shift paths took 7,480 hold buffers at the
 # tree in a trial before the chains were ordered by clock gate, over the

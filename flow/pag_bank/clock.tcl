@@ -5,6 +5,19 @@ set cfg(cts_buffers) {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cfg(cts_root_buffer) BUFx16f_ASAP7_75t_L
 set cfg(cts_cluster_size) 20
 set cfg(cts_cluster_diameter) 40
+# Leaf nets whose pins spread wider than this (width plus height, um) are
+# split into groups with a buffer each (see the clock tree stage). In run
+# pag_bank-15 one leaf net fed four clock gates 70 um apart; routed, it
+# reached the exact table's write and hold gates through 130 um of wire,
+# at 127 ps of slew at SS, and their 104 and 97 registers came 42 ps after
+# the ungated ones on extracted wires, against 5 ps on the tree's
+# estimates.
+set cfg(clock_leaf_span) 60
+# Clock gates' registers that lead the ungated ones are delayed, a buffer
+# at a time, as at the top
+set cfg(gated_clock_tolerance) 10
+set cfg(gated_clock_rounds) 8
+set cfg(clock_delay_buffer) BUFx4f_ASAP7_75t_L
 
 # Macros hang on trunks above the register tree's leaves, moved up until
 # they lead the registers. The lead helps the read paths and the write
@@ -19,9 +32,17 @@ set cfg(macro_clock_lead) 60
 # Corners that repair sees: setup at SS, hold at SS and FF, clock slew at TT
 set cfg(repair_corners) {ss ff tt}
 
-# The memories' pins need about 50 ps of hold, and a bank placed in the top
-# reads about 5 ps worse than alone
-set cfg(hold_margin) 15
+# Hold repair works to the SDC's 8 ps uncertainty alone, with extra margin
+# only where its reason holds (see apply_hold_margins). The memories'
+# views are typical only and their write pins want 50 ps of hold: 15 ps
+# at their clock pins. A bank placed in the top reads hold across its
+# boundary about 5 ps worse than alone: 5 ps on the ports' hold budgets.
+# Run pag_bank-15, with 15 ps at every endpoint, took 3,989 hold buffers
+# among 22,950 routed cells.
+set cfg(hold_margin) 0
+set cfg(macro_hold_margin) 15
+set cfg(port_hold_margin) 5
+set cfg(port_budgets) constraints/pag_bank_budgets.csv
 set cfg(hold_buffer_percent) 20
 set cfg(cts_setup_margin) 10
 set cfg(route_setup_margin) 5

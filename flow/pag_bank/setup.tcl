@@ -58,6 +58,9 @@ set cfg(pdn_m6_pitch) 5.4
 # Scan
 set cfg(scan_enable_port) scan_en
 set cfg(repair_free_ports) {scan_en}
+# Order the chains by clock gate, as at the top, so that consecutive flops
+# share a gated clock and fewer shift paths cross between subtrees
+set cfg(scan_order_by_gate) 1
 
 # Placement
 set cfg(place_density) 0.60
