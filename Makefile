@@ -211,6 +211,14 @@ $(2)/stamps/final_view_%: $(2)/stamps/final_views
 # session, from the parasitics that its timing view was written with
 $(2)/reports/clock_final_%.txt: $(2)/stamps/final_view_%
 	$$(call run_stage,$(1),$(2),clock_report_final_$$*,$$(call openroad,$(1),$(2),clock_report,$(3),CORNER=$$* STAGE=final SPEF=$(2)/final_$$*.spef))
+
+# Hold buffers by mode and path class, after the tree on its estimates and
+# on the routed level's extracted wires, at SS
+$(2)/reports/hold_buffers_cts.txt: $(2)/cts.odb
+	$$(call run_stage,$(1),$(2),hold_report_cts,$$(call openroad,$(1),$(2),hold_report,$(3),CORNER=ss STAGE=cts))
+
+$(2)/reports/hold_buffers_final.txt: $(2)/final.odb $(2)/stamps/final_view_ss
+	$$(call run_stage,$(1),$(2),hold_report_final,$$(call openroad,$(1),$(2),hold_report,$(3),CORNER=ss STAGE=final SPEF=$(2)/final_ss.spef))
 endef
 
 include $(wildcard flow/*/rules.mk)

@@ -7,9 +7,9 @@ HANDOFF_DIR ?= build/handoff
 .PHONY: signoff signoff-bank signoff-top build-bank build-top handoff
 
 # Build the bank to GDS with its views, then the top on them
-build-bank: $(BANK_DIR)/final.gds final-views-bank clock-report-bank clock-report-final-bank
+build-bank: $(BANK_DIR)/final.gds final-views-bank clock-report-bank clock-report-final-bank hold-report-bank
 build-top: build-bank
-	+$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_DIR)/final.gds final-views-top clock-report-top clock-report-final-top
+	+$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(TOP_DIR)/final.gds final-views-top clock-report-top clock-report-final-top hold-report-top
 
 # Run sign-off on each level into a folder of its own, keeping its record
 signoff-bank: build-bank

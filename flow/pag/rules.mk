@@ -91,12 +91,13 @@ FILL_FROM_pag := patched
 
 $(eval $(call back_flow,pag,$(TOP_DIR),$(TOP_SDC),$(TOP_SETTINGS) $(TOP_BANK_FINAL) constraints/pag_bank_budgets.csv))
 
-.PHONY: stitch-top cts-top clock-report-top clock-report-final-top global-route-top route-top eco-top swap-top patch-top fill-top gds-top final-views-top
+.PHONY: stitch-top cts-top clock-report-top clock-report-final-top hold-report-top global-route-top route-top eco-top swap-top patch-top fill-top gds-top final-views-top
 
 stitch-top: $(TOP_DIR)/scan_stitch.odb
 cts-top: $(TOP_DIR)/cts.odb
 clock-report-top: $(TOP_DIR)/reports/clock_ss.txt $(TOP_DIR)/reports/clock_ff.txt $(TOP_DIR)/reports/clock_tt.txt
 clock-report-final-top: $(TOP_DIR)/reports/clock_final_ss.txt $(TOP_DIR)/reports/clock_final_ff.txt $(TOP_DIR)/reports/clock_final_tt.txt
+hold-report-top: $(TOP_DIR)/reports/hold_buffers_cts.txt $(TOP_DIR)/reports/hold_buffers_final.txt
 global-route-top: $(TOP_DIR)/global_route.odb
 route-top: $(TOP_DIR)/routed.odb
 eco-top: $(TOP_DIR)/eco.odb

@@ -29,13 +29,14 @@ ci-bank: $(BANK_DIR)/global_place.odb
 	$(call run_stage,pag_bank,$(BANK_DIR),ci_check,$(call openroad,pag_bank,$(BANK_DIR),ci_check,$(BANK_SDC),STAGE=global_place))
 
 
-.PHONY: stitch-bank cts-bank clock-report-bank clock-report-final-bank global-route-bank route-bank eco-bank swap-bank fill-bank gds-bank
+.PHONY: stitch-bank cts-bank clock-report-bank clock-report-final-bank hold-report-bank global-route-bank route-bank eco-bank swap-bank fill-bank gds-bank
 .PHONY: final-views-bank final-image-bank
 
 stitch-bank: $(BANK_DIR)/scan_stitch.odb
 cts-bank: $(BANK_DIR)/cts.odb
 clock-report-bank: $(BANK_DIR)/reports/clock_ss.txt $(BANK_DIR)/reports/clock_ff.txt $(BANK_DIR)/reports/clock_tt.txt
 clock-report-final-bank: $(BANK_DIR)/reports/clock_final_ss.txt $(BANK_DIR)/reports/clock_final_ff.txt $(BANK_DIR)/reports/clock_final_tt.txt
+hold-report-bank: $(BANK_DIR)/reports/hold_buffers_cts.txt $(BANK_DIR)/reports/hold_buffers_final.txt
 global-route-bank: $(BANK_DIR)/global_route.odb
 route-bank: $(BANK_DIR)/routed.odb
 eco-bank: $(BANK_DIR)/eco.odb
