@@ -13,7 +13,7 @@ CI_CHECKS = lock,design,bench,coverage$(if $(filter yes,$(CI_MUTANTS)),$(comma)m
 CI_BANK_PLACED ?= build/pag_bank/global_place.odb
 CI_TOP_SYNTH ?= build/pag/synth.v
 
-CI_STEPS = function-pag function-bank cases unit-bank pin-order budgets bank-place synth-top \
+CI_STEPS = function-pag function-bank cases unit-bank pin-order budgets cells-by-unit bank-place synth-top \
   early-bank early-top floorplan-bank floorplan-selftest
 
 # Commands of the steps
@@ -22,6 +22,7 @@ ci_function-bank = signoff run signoff/pag_bank.toml --only $(CI_CHECKS) -j $(CI
 ci_cases = python3 model/make_cases.py --check && python3 tests/test_model.py
 ci_pin-order = python3 scripts/pin_order.py rtl/pag.sv $(CI_OUT)/pin_order.csv && cmp flow/pag/pin_order.csv $(CI_OUT)/pin_order.csv
 ci_budgets = python3 scripts/budgets.py --check
+ci_cells-by-unit = python3 tests/test_cells_by_unit.py
 ci_bank-place = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) ci-bank stitch-bank && \
   $(MAKE) -f $(firstword $(MAKEFILE_LIST)) views-bank build/pag_bank/views/pag_bank_tt.lib VIEW_FROM=scan_stitch
 ci_synth-top = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth-top

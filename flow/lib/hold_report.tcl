@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr tally cells
-  if {[string match {hold[0-9]*} [$inst getName]]} {
+  if {[regexp {^(budget_)?hold[0-9]+$} [$inst getName]]} {
     lappend hold_buffers $inst
     dict incr hold_masters $master_name
   }
@@ -73,7 +73,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # only: the load pins of other cells, and output ports
 set fed [dict create]
 proc is_hold_buffer {inst} {
-  return [string match {hold[0-9]*} [$inst getName]]
+  return [regexp {^(budget_)?hold[0-9]+$} [$inst getName]]
 }
 proc fed_pins {inst} {
   global fed
@@ -405,7 +405,8 @@ if {[info exists cfg(repair_free_ports)] && [llength $cfg(repair_free_ports)] > 
   append sdc_note " with the case analysis on [join $cfg(repair_free_ports) {, }] lifted"
 }
 note "level $cfg(top), stage $stage, corner $corner, SDC $sdc_note, $parasitics"
-note "Hold buffers are the instances named hold and a number. Each is followed through"
+note "Hold buffers are the instances named hold and a number, and budget_hold and a"
+note "number at the top (the partitions' port budgets). Each is followed through"
 note "hold buffers only, to the endpoints that it feeds: the pins of other cells, and"
 note "ports. Port: an output port or a partition pin, or a hold path that starts at an"
 note "input port or a partition pin. An endpoint other than a port, a partition pin or"

@@ -194,6 +194,28 @@ and the project's own checks ([doc/checks.rst](doc/checks.rst)),
 `signoff run signoff/pag_bank.toml` judges the routed bank.
 `build/` holds every generated file; nothing in it is committed.
 
+### A clean build
+
+A signed-off result comes from one `make signoff` in a fresh clone of one
+commit, with `build/` a link to a new, empty folder outside the clone:
+
+```
+git clone <repository> pag && cd pag
+mkdir -p /var/cache/pag-clean/build && ln -s /var/cache/pag-clean/build build
+make signoff
+```
+
+It builds the bank to GDS with its views, then runs the bank's sign-off
+beside the top's build, then the top's sign-off beside the own checks.
+The Makefile pins the thread count (`THREADS` and `TOP_THREADS`, 8 each),
+so a stage repeats exactly. Each stage is stamped with the content of its
+inputs: when a session ends in the middle, the same command in a new
+checkout of the same commit, with the same `build/` folder linked, goes on
+from the first stage whose inputs differ, and starts again from the
+beginning where `build/` is lost. No stage is held with `make -o` and no
+database is copied in. Each stage's wall time and peak memory go to
+`build/<level>/logs/times.txt`.
+
 ## Tools
 
 The flow reads the ASAP7 platform of OpenROAD-flow-scripts in place
