@@ -741,6 +741,12 @@ sets its height (run ``pag-04``).
 The partitions route only up to M6, so the buses of the north banks cross
 the south banks on M7 and drop to the north banks' pins in the horizontal
 channel.
+In run ``pag-16``, 72,907 um of the top's 89,147 um of M7 signal wiring
+lay over the south banks (35,861 um over ``u_bank0`` and 37,046 um over
+``u_bank1``), none over the north banks and 16,239 um elsewhere, as
+``scripts/wire_over_blocks.py`` measures it on the routed DEF. That run's
+route picture drew M2 to M6 only, so it showed none of this; the pictures
+now draw M7 as well.
 Their repeaters stand only in the channels and the hub.
 Their wires are about 100 um longer than those of the south banks.
 
