@@ -144,7 +144,7 @@ The interval length is counted in cycles of ``clk``, and any value below
 Pins and floorplan
 ------------------
 
-The block is a 440 x 220 um rectangle.
+The block is a 453.72 x 226.86 um rectangle (102,931 um2, the outline at RTL freeze), as its LEF gives it.
 Every pin of the lanes is on the long south edge, on M5, spread evenly
 at about 0.64 um, in this order from west to east:
 

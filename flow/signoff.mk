@@ -4,7 +4,7 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
 HANDOFF_DIR ?= build/handoff
 
-.PHONY: signoff signoff-bank signoff-top build-bank build-top handoff
+.PHONY: signoff signoff-bank signoff-top build-bank build-top handoff check-handoff
 
 # Build the bank to GDS with its views, then the top on them
 build-bank: $(BANK_DIR)/final.gds final-views-bank clock-report-bank clock-report-final-bank hold-report-bank
@@ -30,15 +30,19 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed in:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
-# Hand-off views of the block and the partition
+# Hand-off views of the block and the partition, one folder a level, with
+# MANIFEST.txt. The recipe only copies the built levels' views and derives
+# from them: the block's GDS with the partition merged in where the stream
+# lacks it, each Liberty file's note on the figures that rest on the SRAM
+# models (one OpenSTA session a level and corner), and the manifest. It
+# runs no flow stage. HANDOFF_THREADS threads in each session.
+HANDOFF_THREADS ?= 4
+
 handoff: build-top
-	@rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR)/pag $(HANDOFF_DIR)/pag_bank
-	cp $(TOP_DIR)/final.gds $(TOP_DIR)/final.v $(TOP_DIR)/final_ss.spef $(TOP_DIR)/final_ff.spef $(TOP_DIR)/final_tt.spef \
-	  $(TOP_DIR)/views/pag.lef $(TOP_DIR)/views/pag_ss.lib $(TOP_DIR)/views/pag_ff.lib $(TOP_DIR)/views/pag_tt.lib \
-	  constraints/pag_func.sdc constraints/pag_scan_shift.sdc flow/pag/pin_order.csv $(HANDOFF_DIR)/pag/
-	cp $(BANK_DIR)/final.gds $(BANK_DIR)/final.v $(BANK_DIR)/final_ss.spef $(BANK_DIR)/final_ff.spef $(BANK_DIR)/final_tt.spef \
-	  $(BANK_DIR)/views/pag_bank.lef $(BANK_DIR)/views/pag_bank_ss.lib $(BANK_DIR)/views/pag_bank_ff.lib \
-	  $(BANK_DIR)/views/pag_bank_tt.lib constraints/pag_bank_func.sdc constraints/pag_bank_scan_shift.sdc \
-	  constraints/pag_bank_budgets.csv $(HANDOFF_DIR)/pag_bank/
-	@ls -l $(HANDOFF_DIR)/pag $(HANDOFF_DIR)/pag_bank
+	$(PYTHON) scripts/handoff.py --top-dir $(TOP_DIR) --bank-dir $(BANK_DIR) --out $(HANDOFF_DIR) \
+	  --threads $(HANDOFF_THREADS)
+
+# Open each hand-off view once, as a user of the hand-off would, from the
+# hand-off folder and the kit only
+check-handoff:
+	HANDOFF_THREADS=$(HANDOFF_THREADS) PYTHON=$(PYTHON) scripts/check_handoff.sh $(HANDOFF_DIR)
