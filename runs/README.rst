@@ -103,6 +103,12 @@ pag-15 (top, ECO)      2026-12-26 375d00a RTL, f012f50     routed   +9.8     0  
 pag-16 (top, patch)    2026-12-27 pag-15's layout; local   routed   +10.6    0      +5.7   not read 0     n/a            30,169,
                                   patch of 96cee03,                                 (FF)                                 44,819 routed,
                                   SIGNOFF PASS                                                                           4.4 %
+pag_bank-16 (clean)    2026-12-27 stamps of 272e256 (clone routed   +10.9    0      +4.6   0        0     50.5 % of      14,768, 20,577
+                                  of 15bd9e3, ECO on from                           (FF)                  17,023 um2     before fill,
+                                  272e256), SIGNOFF PASS                                                                 1,537 hold
+pag-17 (top, clean)    2026-12-27 272e256, same clone, on  global   +10.3    0      -12.1  0        n/a   n/a            2,217 hold
+                                  pag_bank-16's bank;      route    (GRT)           (GRT,                                buffers at
+                                  detailed route running                            FF)                                  the tree
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -197,3 +203,14 @@ Records:
   **SIGNOFF PASS** (29 checks); the own targets still miss the south
   banks' response minimum and the clock balance at FF. With
   ``pag-16-patch.png`` and the sign-off excerpt ``pag-16-signoff.txt``.
+- ``pag_bank-16-clean.rst``: the bank from ``make signoff`` in a fresh
+  clone, with hold margin only at the memories and the ports, chains
+  ordered by clock gate and wide leaf nets split: **SIGNOFF PASS**
+  (27 checks), 1,537 hold buffers against 3,989, port-register skew
+  23.6 ps; the exact table's hold gate's registers still clock 57.6 ps
+  after the ungated ones at SS. With ``pag_bank-16-routed.png``.
+- Run ``pag-17`` is the top of the same clean build, on run
+  ``pag_bank-16``'s bank. At the landing of ``7aa1eb8``'s successors it
+  had passed global route (overflow 0; setup +10.3 ps at SS after
+  repair, 59 hold misses at FF to -12.1 ps left to the ECO on extracted
+  wires) and its detailed route was running. It has no record yet.

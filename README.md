@@ -21,36 +21,27 @@ notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in whole `signoff` runs: the bank
-partition in run `pag_bank-15`, the top in run `pag-16`. The project's own
-checks pass but for two target items, listed under Open items.
-The RTL, testbench, model, constraints and flow are complete at full size.
-The figures below come from the runs that they name: the bank's from run
-`pag_bank-15` (flow of `77ee454`, judged again in the main checkout at
-`d6b486b`), the top's from run `pag-16`, which is run `pag-15`'s layout
-(RTL of `375d00a`, flow of `f012f50` to detailed routing and `d6b486b`
-for the ECO and the Vt swap) with the local patch stage of `96cee03`;
+The block is **not signed off from one clean build yet**. A clean
+`make signoff` (a fresh clone, `build/` a new empty link, the Makefile's
+8 threads, no stage held or copied) is under way at commit `272e256`:
+
+- The bank, run `pag_bank-16`, is built to GDS with its views and gives
+  **SIGNOFF PASS** in that build's whole `signoff` run (27 checks); see
+  [runs/pag_bank-16-clean.rst](runs/pag_bank-16-clean.rst). Hold buffers
+  fell from 3,989 to 1,537 and the routed cells from 22,950 to 20,577
+  (taps included), with hold margin kept only at the memories and the
+  ports and the scan chains ordered by clock gate.
+- The top, run `pag-17`, on that bank, had passed global route (overflow
+  0, setup +10.3 ps at SS) and was in detailed routing at this landing.
+  Its ECO, Vt swap, patch, fill, views, sign-off and the own checks are
+  still to run; the same command goes on from the stamps in `build/`.
+
+The last top that gave SIGNOFF PASS is run `pag-16`
+([runs/pag-16-patch.rst](runs/pag-16-patch.rst)), built on run
+`pag_bank-15`'s bank from stages held with `-o` and a patch database
+copied in from its trial; its figures below are kept for reference
+until run `pag-17` replaces them. The figures name their runs, and
 [runs/README.rst](runs/README.rst) gives each run's commits.
-
-The bank partition, run `pag_bank-15` (outline 220.008 x 78.99 um), is
-routed, streamed and gives **SIGNOFF PASS** in a whole `signoff` run in
-the main checkout (27 checks, the locked limits compared). Its routed
-utilization is **51.50 %** against the 52 % that sizes it; see
-[runs/pag_bank-15-routed.rst](runs/pag_bank-15-routed.rst).
-
-The top, run `pag-16` ([runs/pag-16-patch.rst](runs/pag-16-patch.rst)),
-gives **SIGNOFF PASS** in a whole `signoff` run in the main checkout
-(29 checks, the locked limits compared). Run `pag-15`
-([runs/pag-15-eco.rst](runs/pag-15-eco.rst)) built it from synthesis to
-GDS on run `pag_bank-15`'s bank and met setup and hold, but its ECO's
-full route left three misses, each on one net: a slew pin, one clock
-leaf net's clock-pin slew, and one M6 spacing marker against the M6
-reserved past a bank's edge. The patch stage (`flow/lib/patch.tcl`)
-measured them on the layout's own extracted wires, put in 7 strong
-buffers and moved one leaf buffer to its registers, and routed only the
-115 nets that those edits and a keepout along the bank's edge touched,
-keeping every other wire (40 minutes, against 76 for the ECO's full
-route).
 
 | Item | State |
 |---|---|
@@ -59,8 +50,8 @@ route).
 | RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; frozen at `0f94e1d` but for the skid FIFO's gates (`375d00a`, see below) |
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
-| Bank to GDS | routed and streamed, SIGNOFF PASS (27 checks, run `pag_bank-15`), utilization 51.50 % |
-| Top to GDS | routed, repaired, patched, filled and streamed on run `pag_bank-15`'s bank, SIGNOFF PASS (29 checks, run `pag-16`) |
+| Bank to GDS | routed and streamed in the clean build, SIGNOFF PASS (27 checks, run `pag_bank-16`), utilization 50.51 % |
+| Top to GDS | clean build (run `pag-17`) in detailed routing; last SIGNOFF PASS run `pag-16` (29 checks), on run `pag_bank-15`'s bank |
 | Own checks (`make signoff-own`) | reset X (RTL and netlist), scan shift of both levels, flat timing and the round trip pass; targets fail on the south banks' response budget at FF and the banks' clock balance at FF (run `pag-16`) |
 
 ## Targets and results
@@ -68,7 +59,7 @@ route).
 Bench figures are from the top's sign-off run of `pag-16` (RTL of commit
 `375d00a`); the bank's run read the same.
 Routed figures of the bank are from the whole `signoff` run of
-`pag_bank-15` in the main checkout.
+`pag_bank-16` in the clean build.
 Routed figures of the top are from the whole `signoff` run of `pag-16`
 (run `pag-15`'s layout after the local patch) and the own checks on the
 same layout.
@@ -78,12 +69,12 @@ same layout.
 | Sustained rate, uniform random keys | at least 1.5 records per cycle | 1.669 | bench `test=workload` |
 | Rate at the minimum interval, with full drains | (for the record) | 1.572 | bench `test=workload` |
 | Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-16` |
-| Routed setup WNS, bank, both modes | at least 0 | +18.2 ps at SS, +199.6 ps at TT, +239.8 ps at FF (TT and FF to the outputs; between registers +210.0 and +268.0 ps) | run `pag_bank-15`, sign-off in the main checkout |
-| Routed hold WNS, bank, both modes | at least 0 | +16.5 ps at SS, +11.9 ps at TT, +12.8 ps at FF | run `pag_bank-15`, sign-off in the main checkout |
-| Clock-pin slew at TT, bank | at most 60 ps | 47.7 ps | run `pag_bank-15` |
-| Port-register skew, bank | within 47.05 ps of the mean | 38.2 ps at SS | run `pag_bank-15` |
-| Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-15` |
-| Static IR drop, bank | at most 1.0 % per rail | VDD 0.74 %, VSS 0.71 % | run `pag_bank-15` |
+| Routed setup WNS, bank, both modes | at least 0 | +10.9 ps at SS, +199.7 ps at TT, +246.4 ps at FF (FF to the outputs; between registers +274.5 ps); scan_shift +6.71 ns at SS | run `pag_bank-16` |
+| Routed hold WNS, bank, both modes | at least 0 | +10.9 ps at SS, +11.1 ps at TT, +4.6 ps at FF | run `pag_bank-16` |
+| Clock-pin slew at TT, bank | at most 60 ps | 37.0 ps | run `pag_bank-16` |
+| Port-register skew, bank | within 47.05 ps of the mean | 23.6 ps at SS, 18.8 at TT, 16.5 at FF | run `pag_bank-16` |
+| Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-16` |
+| Static IR drop, bank | at most 1.0 % per rail | VDD 0.70 %, VSS 0.68 % | run `pag_bank-16` |
 | Routed setup WNS, top | at least 0 | +10.6 ps at SS, +161.1 ps at TT, +241.3 ps at FF in func; scan_shift +6.43 ns at SS | run `pag-16` |
 | Routed hold WNS, top | at least 0 | +14.4 ps at SS, +13.6 ps at TT, +5.7 ps at FF, both modes | run `pag-16` |
 | Slew, top | at most 320 ps | 293.5 ps at SS, 280.2 ps at TT, 279.8 ps at FF | run `pag-16` |
@@ -96,50 +87,57 @@ same layout.
 | Static IR drop, top | at most 2.0 % per rail | VDD 1.70 % at bank 0, VSS 1.73 % at bank 3 | run `pag-16` |
 | Clock balance, banks against hub | within 40 ps | SS +4.5 to +37.0 ps; FF +36.7 to +47.8 ps (two banks over, listed as a miss) | run `pag-16`, own targets check |
 | Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-16`, `scripts/scan_shift_sim.sh` |
-| Cells, bank | at most 40,000 | 14,768 synthesized, 22,950 routed before fill | run `pag_bank-15` |
+| Cells, bank | at most 40,000 | 14,768 synthesized, 20,577 routed before fill (2,830 taps included), 1,537 of them hold buffers (run `pag_bank-15`: 22,950 and 3,989) | run `pag_bank-16` |
 | Cells, top | at most 34,000 synthesized | 30,169 synthesized, 44,819 routed | run `pag-16` |
 | SLVT share | at most 35 % of cells | top 4.4 %, bank 8.1 %, routed | own targets check on run `pag-16` |
-| Bank utilization | 52 % after routing | 51.50 % | run `pag_bank-15`, own targets check on `pag-16` |
+| Bank utilization | 52 % after routing | 50.51 % | run `pag_bank-16` |
 | Channels between partitions | at most 12 um | 11.976 and 12.0 um | own targets check on run `pag-16` |
 | Block aspect and die | 2:1 | 453.72 x 226.86 um, 102,931 um2 | run `pag-04` |
-| Power | (for the record) | top 476.7 mW at TT; bank 98.9 mW | runs `pag-16`, `pag_bank-15` |
-| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-16`, `pag_bank-15` |
-| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-16`, `pag_bank-15` |
-| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-16`, `pag_bank-15` |
+| Power | (for the record) | top 476.7 mW at TT (run `pag-16`); bank 98.9 mW (run `pag_bank-16`) | sign-off |
+| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-16`, `pag_bank-16` |
+| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-16`, `pag_bank-16` |
+| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-16`, `pag_bank-16` |
 
 ## Open items
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure;
 the run records give what was read of each. Sign-off has no open row at
-either level; the pending file holds the two own-target misses below.
+either level; the pending file holds the two own-target misses below,
+measured on run `pag-16` and not yet on the clean build.
 
-- The patched top's hold is thinner than run `pag-15`'s at TT and FF
-  (+13.6 and +5.7 ps, against +21.5 and +7.5), on the path from
-  `u_insert.g_bank[2]`'s set registers, whose leaf buffer the patch moved
-  to them.
-- The patch stage's database in the main checkout is its trial's, copied
-  in with the stage's stamp written by make; a clean `make` runs the stage
-  at the Makefile's thread count, and its route can differ. The patch's
-  incremental global route was not read for overflow.
-- In run `pag-15`, sign-off listed one slew pin, where the patch stage
-  found four bank input pins over 95 % of the limit as well (up to
-  334.4 ps); they are buffered now, but sign-off's limit on a bank's input
-  pins was not read.
-- The router keeps 32 nm from a top-level obstruction and its check asks
-  72 nm, the spacing of a wide shape. In run `pag-15` the route and the
-  ECO's full route each left one such marker at `u_bank0`'s reserved M6
-  edge; a later full route can leave one again, which the patch stage
-  then routes away from.
-- Own targets: the south banks' minimum response budget at FF is -2.4
-  and -2.5 ps with ideal clocks (as in runs `pag-12` and `pag-13`), and at
-  FF two banks' mean register arrival lies +41.9 and +47.8 ps after the
-  hub's, against 40. Sign-off's hold and flat timing pass on the same
-  paths with the built clocks.
-- The exact table's write and hold gates (about 100 registers each) clock
-  about 40 ps after the ungated registers on the bank's extracted wires,
-  though the tree balanced them on its estimates; the bank's port skew
-  passes by 8.9 ps (run `pag_bank-15`) and failed by 16.2 ps on another
-  route (run `pag_bank-14`).
+- The clean build's top (run `pag-17`) is not finished: ECO, Vt swap,
+  patch, fill, views, the top's sign-off and the own checks are still to
+  run on it. Until they have, every top figure above is run `pag-16`'s,
+  on the previous bank.
+- Changes of this build that only run `pag-17` can judge: the hold margin
+  only at the delay-line memories (15 ps) and the banks' clock pins
+  (5 ps); the banks' port hold budgets met with ideal clocks after the
+  tree's hold repair (98 bank pins buffered at the tree, one round); the
+  banks aimed 70 ps ahead of the hub within 9 ps, for the clock balance at
+  SS and FF; every pin held to 320 ps of slew in the SDC, so that repair
+  and sign-off see the banks' input pins; minimum-width guard strips
+  40 nm outside the M6 reserves during detailed routes, so that no wire
+  comes within the 72 nm that the router's check asks of a wide shape;
+  and the patch stage's reading of its incremental route's overflow and
+  markers (`reports/patch_route.txt`).
+- Own targets (run `pag-16`, still in the pending file): the south
+  banks' minimum response budget at FF is -2.4 and -2.5 ps with ideal
+  clocks, and at FF two banks' mean register arrival lies +41.9 and
+  +47.8 ps after the hub's, against 40.
+- In the bank, the exact table's write and hold gates' registers clock
+  +29.5 and +57.6 ps after the ungated ones at SS on the extracted wires
+  of run `pag_bank-16` (+41.7 and +41.4 in run `pag_bank-15`). Splitting
+  the leaf net that fed both gates was not enough: the hold gate's own
+  root net reaches its southern leaf buffers, 11 um away, through 138 um
+  of routed wire. Port-register skew passes with 23.4 ps to spare, since
+  those registers are not on port paths.
+- The top's GDS carries the bank's GDS, whose standard and via cells are
+  also read from the kit when the top is streamed: 162 of the 170 cells
+  under `pag_bank` hold every shape twice (found by the hand-off check).
+  Sign-off's DRC and LVS passed on it (run `pag-16`); the stream should
+  read each cell once.
+- The SRAM macros have no layout in the kit: they are empty cells in both
+  GDS files, as sign-off's LVS notes.
 - The top's own cells (30,169) exceed the planned 17,000, inside the locked
   ceiling of 34,000.
 - Three mutants survive at the top and five in the bank's own draw; no
@@ -151,7 +149,9 @@ either level; the pending file holds the two own-target misses below.
   past 2^34.
 - A detailed route of the top takes 20 to 29 GB (the patch stage's route
   peaked at 28.7 GB), and the router check of the bank's fill stage
-  25 GB: two of them do not fit side by side on a 47 GB machine.
+  25 GB (run `pag_bank-16`: 25.1 GB): two of them do not fit side by side
+  on a 47 GB machine. `make signoff` runs the bank's sign-off beside the
+  top's build, after the bank's fill.
 
 RTL freeze was declared at commit `0f94e1d`, whose last change registers
 the delay line's write port (run `pag-10`'s 104 ps setup miss on the
@@ -165,7 +165,10 @@ both levels carry the RTL of `375d00a`; no RTL change has followed it.
 
 The partition outline is 220.008 x 78.99 um (core 17,023 um2), chosen
 from run `pag_bank-15`'s cells: 51.50 % there, and 52.04 % on the same
-cells three rows shorter, so the outline stays. The die, 453.72 x 226.86
+cells three rows shorter, so the outline stays. Run `pag_bank-16` fills
+it to 50.51 %; it was not shrunk, since the top's die and channels are
+sized on it and the locked die-area goals (17,379 and 102,931 um2) are
+met as it stands. The die, 453.72 x 226.86
 um (102,931 um2), stays as it is: the hub strip below the south banks
 gets lower by the three rows.
 
