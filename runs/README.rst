@@ -209,8 +209,9 @@ Records:
   (27 checks), 1,537 hold buffers against 3,989, port-register skew
   23.6 ps; the exact table's hold gate's registers still clock 57.6 ps
   after the ungated ones at SS. With ``pag_bank-16-routed.png``.
-- Run ``pag-17`` is the top of the same clean build, on run
-  ``pag_bank-16``'s bank. At the landing of ``7aa1eb8``'s successors it
-  had passed global route (overflow 0; setup +10.3 ps at SS after
-  repair, 59 hold misses at FF to -12.1 ps left to the ECO on extracted
-  wires) and its detailed route was running. It has no record yet.
+- ``pag-17-clean.rst``: the top of the same clean build, on run
+  ``pag_bank-16``'s bank, in progress: past global route (overflow 0;
+  setup +10.3 ps at SS after repair, 59 hold misses at FF to -12.1 ps
+  left to the ECO on extracted wires), with 2,315 hold and budget buffers
+  at the tree against 4,794; the record says which stage it had reached
+  at its landing, and the trial before it.

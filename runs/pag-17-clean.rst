@@ -1,0 +1,80 @@
+Run pag-17: the top in the clean build (in progress)
+====================================================
+
+The top of the same ``make signoff`` as run ``pag_bank-16``: the same
+fresh clone, at ``272e256``, on that run's bank views, 8 threads. This
+record gives what had run at the landing of the commit that carries it;
+the run goes on from the stamps in ``build/``.
+
+What changed against runs pag-15 and pag-16
+-------------------------------------------
+
+- Hold repair works to the SDC's 8 ps uncertainty alone, with 15 ps more
+  at the delay-line memories' clock pins and 5 ps at the banks' clock
+  pins (the checks at the banks' input pins). The ECO keeps 5 ps over
+  that, since it routes every net again after its repair.
+- After the tree's hold repair, the banks' port hold budgets are measured
+  with ideal clocks, one corner's paths at a time (FF and SS), and each
+  pin short of its budget plus 3 ps gets a BUFx2 1 um outside the bank:
+  an input pin's own branch, or all of an output pin's loads.
+- The banks' registers are aimed 70 ps ahead of the hub's on placement
+  estimates (45 before), within 9 ps (15 before). The lead is made of
+  delay buffers at the hub's root, which are about 0.6 times as fast at
+  FF as at SS: on run pag-16's wires the banks would then trail by -20 to
+  +12 ps at SS and +21 to +33 ps at FF, inside the specification's 40.
+- Every pin is held to 320 ps of slew in the SDC. The banks' timing views
+  give their pins no limit, while the kit's cells behind them take
+  320 ps (``max_transition`` of the INVBUF library's input pins, and its
+  ``default_max_transition``): sign-off applies the Liberty's and the
+  SDC's limits, so before this it applied none at a bank's pins, and the
+  flow's repair saw none there either. In run pag-15 the patch stage
+  found four bank input pins at 310 to 334 ps at SS that sign-off had not
+  listed.
+- Detailed routes add minimum-width guard strips on M6, 40 nm outside
+  each wide M6 obstruction (the reserves over the banks), and remove them
+  after the route. The router keeps a wire 32 nm from an obstruction
+  while its check asks 72 nm of a wide shape; with the strips every wire
+  keeps 104 nm. The router's check on run pag-15's routed database with
+  the strips added, in three areas (around that run's marker at
+  ``u_bank0``'s east edge, south of ``u_bank0`` and in the vertical
+  channel), marked the strips only where that run's wire lay within
+  them. Setting a design-rule width or a minimum spacing on the
+  obstruction itself (odb's ``setEffectiveWidth`` and ``setMinSpacing``)
+  changed nothing in the router's check.
+- The patch stage reads its incremental route: the global route's
+  congested cells and the router's markers go to
+  ``reports/patch_route.txt``, and overflow stops the stage.
+
+Trial before it
+---------------
+
+A trial of ``b60c49d`` on run pag_bank-15's views (not a clean build),
+to global route and then into detailed routing:
+
+- The tree's hold repair put in 1,107 buffers (3,360 in run pag-16); the
+  budget step then found 94 bank pins short of budget plus 3 ps, by
+  2.2 ps at most, and one round left none.
+- Global route: overflow 0; after repair setup +13.3 ps at SS, hold
+  -3.2 ps at SS with 31 misses left to the ECO.
+- Its detailed route, at 7 threads beside the clean bank, came to 13
+  markers after six rounds when it was stopped, so that the clean
+  build's route had the memory.
+
+The clean build so far
+----------------------
+
+- Clock tree (868 s, 2.0 GB): the banks' registers came to -68.9 ps
+  against the aim of -70 on the estimates, after six delay buffers.
+  The hold repair inserted 2,217 buffers and the budget step 98 (98 pins
+  short by 2.1 ps at most; none left after one round): 2,315 in
+  ``reports/hold_buffers_cts.txt``, of 39,694 cells. By class: 1,348 on
+  the top's ports, 398 at the banks' pins, 162 between clock-gate
+  domains, 360 in front of logic, 44 on shift paths (pag-16's tree:
+  1,851, 18, 414, 1,003 and 1,470 of 4,794, those of the scan stage's
+  repair included). After the step, setup read -39.9 ps at SS on the
+  estimates with 6 endpoints.
+- Global route (442 s, 3.4 GB): overflow 0 on M2 to M7; 135 slew buffers
+  and 400 hold buffers; after repair setup +10.3 ps at SS, hold -3.2 ps
+  at SS and -12.1 ps at FF with 59 misses, left to the ECO on extracted
+  wires.
+- Detailed route: started at 06:36.
