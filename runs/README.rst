@@ -106,9 +106,9 @@ pag-16 (top, patch)    2026-12-27 pag-15's layout; local   routed   +10.6    0  
 pag_bank-16 (clean)    2026-12-27 stamps of 272e256 (clone routed   +10.9    0      +4.6   0        0     50.5 % of      14,768, 20,577
                                   of 15bd9e3, ECO on from                           (FF)                  17,023 um2     before fill,
                                   272e256), SIGNOFF PASS                                                                 1,537 hold
-pag-17 (top, clean)    2026-12-27 272e256, same clone, on  global   +10.3    0      -12.1  0        n/a   n/a            2,217 hold
-                                  pag_bank-16's bank;      route    (GRT)           (GRT,                                buffers at
-                                  detailed route running                            FF)                                  the tree
+pag-17 (top, clean)    2026-12-27 272e256, same clone, on  routed,  -16.2    -64    -15.7  0        0     n/a            2,217 hold
+                                  pag_bank-16's bank; ECO  before   (SS)            (FF)                                 buffers at
+                                  to run again             ECO                                                           the tree
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -210,8 +210,8 @@ Records:
   23.6 ps; the exact table's hold gate's registers still clock 57.6 ps
   after the ungated ones at SS. With ``pag_bank-16-routed.png``.
 - ``pag-17-clean.rst``: the top of the same clean build, on run
-  ``pag_bank-16``'s bank, in progress: past global route (overflow 0;
-  setup +10.3 ps at SS after repair, 59 hold misses at FF to -12.1 ps
-  left to the ECO on extracted wires), with 2,315 hold and budget buffers
-  at the tree against 4,794; the record says which stage it had reached
-  at its landing, and the trial before it.
+  ``pag_bank-16``'s bank, in progress: routed with 0 markers and no
+  overflow, 2,315 hold and budget buffers at the tree against 4,794; on
+  the routed wires setup -16.2 ps and hold -15.7 ps before its ECO, and
+  the banks lead the hub by up to 58.1 ps at SS (40 allowed). The record
+  gives the trial before it and the stage reached at its landing.

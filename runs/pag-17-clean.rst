@@ -77,4 +77,26 @@ The clean build so far
   and 400 hold buffers; after repair setup +10.3 ps at SS, hold -3.2 ps
   at SS and -12.1 ps at FF with 59 misses, left to the ECO on extracted
   wires.
-- Detailed route: started at 06:36.
+- Detailed route (6,936 s, 21.3 GB): 22,830 markers after the first round,
+  4,452 after the second, 109 after the fourth, 0 at the end. The route
+  report lists none; the guard strips were in place around the four M6
+  reserves (16 strips).
+- On the routed wires, extracted (the ECO's first measurement): setup
+  -16.2 ps at SS on 9 endpoints, hold -15.5 ps at SS and -15.7 ps at FF
+  on 458 endpoints; the ECO repairs both.
+- Clock balance on those routed wires (``scripts/check_targets.tcl``'s
+  clock task on ``routed.odb`` with ``routed.spef``, and the bank's
+  insertion of 262.8 ps at SS and 155.9 ps at FF from run pag_bank-16's
+  sign-off): the banks' mean register arrival minus the hub's is
+  -40.5, -28.6, -58.1 and -28.3 ps at SS (``u_bank0`` to ``u_bank3``)
+  and -9.9, +0.6, -5.4 and +20.8 ps at FF, against 40 either way. The
+  aim of 70 ps overshoots at SS, where run pag-16's aim of 45 ps fell
+  short at FF. The four banks spread over about 30 ps at each corner, and
+  the corners differ by about 40 ps, so one aim on the estimates can only
+  just meet both; the ECO does not change the tree, so this run will
+  miss at SS on ``u_bank2`` and likely on ``u_bank0``. A balance measured
+  on the routed wires at both corners, before the ECO's route, is the
+  next step.
+- ECO: started at 08:32; it was running when this record landed, and
+  its work is lost with the session: the next ``make signoff`` starts
+  the ECO again from the routed database.

@@ -31,10 +31,13 @@ The block is **not signed off from one clean build yet**. A clean
   fell from 3,989 to 1,537 and the routed cells from 22,950 to 20,577
   (taps included), with hold margin kept only at the memories and the
   ports and the scan chains ordered by clock gate.
-- The top, run `pag-17`, on that bank, had passed global route (overflow
-  0, setup +10.3 ps at SS) and was in detailed routing at this landing.
-  Its ECO, Vt swap, patch, fill, views, sign-off and the own checks are
-  still to run; the same command goes on from the stamps in `build/`.
+- The top, run `pag-17`, on that bank, is routed: global route overflow
+  0, detailed route 0 markers in 116 minutes at 21.3 GB; on the routed,
+  extracted wires setup -16.2 ps at SS and hold -15.7 ps at FF, which its
+  ECO repairs. The ECO was running at this landing and is lost with the
+  session; the Vt swap, patch, fill, views, sign-off and the own checks
+  are still to run. The same command goes on from the stamps in
+  `build/`, at the ECO.
 
 The last top that gave SIGNOFF PASS is run `pag-16`
 ([runs/pag-16-patch.rst](runs/pag-16-patch.rst)), built on run
@@ -51,7 +54,7 @@ until run `pag-17` replaces them. The figures name their runs, and
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
 | Bank to GDS | routed and streamed in the clean build, SIGNOFF PASS (27 checks, run `pag_bank-16`), utilization 50.51 % |
-| Top to GDS | clean build (run `pag-17`) in detailed routing; last SIGNOFF PASS run `pag-16` (29 checks), on run `pag_bank-15`'s bank |
+| Top to GDS | clean build (run `pag-17`) routed, its ECO to run again; last SIGNOFF PASS run `pag-16` (29 checks), on run `pag_bank-15`'s bank |
 | Own checks (`make signoff-own`) | reset X (RTL and netlist), scan shift of both levels, flat timing and the round trip pass; targets fail on the south banks' response budget at FF and the banks' clock balance at FF (run `pag-16`) |
 
 ## Targets and results
@@ -120,6 +123,14 @@ measured on run `pag-16` and not yet on the clean build.
   comes within the 72 nm that the router's check asks of a wide shape;
   and the patch stage's reading of its incremental route's overflow and
   markers (`reports/patch_route.txt`).
+- Clock balance, banks against hub: run `pag-17`'s routed wires give
+  -40.5, -28.6, -58.1 and -28.3 ps at SS and -9.9 to +20.8 ps at FF
+  against 40 either way. Aimed 70 ps ahead on the estimates, the banks
+  now lead too far at SS, where run `pag-16`'s aim of 45 ps left them
+  trailing too far at FF. The banks spread over about 30 ps at each
+  corner and the corners differ by about 40 ps; the next step is a
+  balance measured on the routed wires at both corners, before the ECO's
+  route.
 - Own targets (run `pag-16`, still in the pending file): the south
   banks' minimum response budget at FF is -2.4 and -2.5 ps with ideal
   clocks, and at FF two banks' mean register arrival lies +41.9 and
