@@ -97,6 +97,13 @@ The clean build so far
   miss at SS on ``u_bank2`` and likely on ``u_bank0``. A balance measured
   on the routed wires at both corners, before the ECO's route, is the
   next step.
+- Port budgets on those routed wires with ideal clocks, at FF
+  (``scripts/check_targets.tcl``'s ports task on ``routed.odb`` with
+  ``routed.spef``): the south banks' ``rsp_`` minimum is +0.9 and +0.6 ps
+  against 0 (run pag-16: -2.4 and -2.5), the north banks' +25.7 and
+  +25.4; the ``req_`` minimum is 36.5, 37.0, 61.0 and 59.6 ps against 35.
+  The 3 ps asked on the estimates came to well under 1 ps on the routed
+  wires at the south banks.
 - ECO: started at 08:32; it was running when this record landed, and
   its work is lost with the session: the next ``make signoff`` starts
   the ECO again from the routed database.
