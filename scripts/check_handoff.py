@@ -511,6 +511,9 @@ def check_gds(args, state):
     if compared["differing"]:
         faults.append(f"{len(compared['differing'])} cells of {PARTITION} differ from {bank_path.name}: "
                       + ", ".join(compared["differing"][:5]))
+    if compared["doubled"]:
+        faults.append(f"{len(compared['doubled'])} cells of {PARTITION} hold every shape twice: "
+                      + ", ".join(compared["doubled"][:5]))
     empty = [macro for macro in wanted if block.has_cell(macro) and block.cell(macro).is_empty()]
     record(not faults, "gds/pag", f"KLayout: top cell {top.name}, {direct[PARTITION]} {PARTITION}, "
            f"{total} SRAM macros (" + ", ".join(f"{counts[macro]} {macro}" for macro in wanted) + "); "

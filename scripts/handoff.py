@@ -4,8 +4,9 @@
 Copies each level's GDS, LEF, Liberty, routed netlist, SPEF and SDC, with
 the pin order (block) and the port budgets (partition), into one folder a
 level. It runs no flow stage. It derives three things:
-  - the block's GDS is checked to carry the partition's layout, and merged
-    here when it does not;
+  - the block's GDS is checked to carry the partition's layout, as
+    flow/lib/stream_gds.py merges it in, with no cell drawn twice; it is
+    copied as sign-off judged it, never merged here;
   - each Liberty file gets a comment block at its top that marks the
     figures resting on the SRAM macros' typical-only models, found with
     OpenSTA on the level's routed netlist and SPEF, and is read back;
@@ -90,7 +91,7 @@ def copy(source, target):
     temporary.rename(target)
 
 
-# The block's GDS must carry the partition: check it, or merge it here
+# The block's GDS must carry the partition, as the stream merged it in
 def block_gds(work, level_dirs, record):
     block_path = level_dirs["pag"] / "final.gds"
     partition_path = level_dirs[PARTITION] / "final.gds"
@@ -99,27 +100,24 @@ def block_gds(work, level_dirs, record):
     if not block.has_cell(PARTITION):
         raise HandoffError(f"{shown(block_path)} has no cell {PARTITION}")
     if handoff_gds.is_empty(block.cell(PARTITION)):
-        say(f"{shown(block_path)} holds {PARTITION} as an empty cell: merging {shown(partition_path)} into it")
-        del block
-        handoff_gds.merge_partition(block_path, partition_path, PARTITION, target)
-        merged_by = "scripts/handoff.py"
-        block = handoff_gds.read(target)
-    else:
-        copy(block_path, target)
-        merged_by = "flow/lib/stream_gds.py"
+        raise HandoffError(f"{shown(block_path)} holds {PARTITION} as an empty cell: stream the block again")
+    copy(block_path, target)
     partition = handoff_gds.read(partition_path)
     compared = handoff_gds.compare_subtree(block, partition, PARTITION)
     if compared["differing"]:
         raise HandoffError(f"{PARTITION} in {shown(target)} differs from {shown(partition_path)} in "
                            f"{len(compared['differing'])} cells ({', '.join(compared['differing'][:5])}): "
                            f"the block was streamed with another partition GDS")
+    if compared["doubled"]:
+        raise HandoffError(f"{len(compared['doubled'])} cells of {PARTITION} in {shown(target)} hold every shape "
+                           f"twice ({', '.join(compared['doubled'][:5])}): stream the block again")
     counts = handoff_gds.placed_counts(block, handoff_gds.top_cell(block, target))
     macros = {name: counts[name] for name in MACROS["pag"] + MACROS[PARTITION]}
     empty = sorted(name for name in macros if block.has_cell(name) and handoff_gds.is_empty(block.cell(name)))
-    record["gds"] = {"merged_by": merged_by, "partition_cells": compared["cells"],
+    record["gds"] = {"partition_cells": compared["cells"],
                      "doubled_cells": len(compared["doubled"]), "partitions": counts[PARTITION],
                      "macros": macros, "empty_macro_cells": empty}
-    say(f"pag/final.gds: {counts[PARTITION]} {PARTITION} instances, merged by {merged_by}; "
+    say(f"pag/final.gds: {counts[PARTITION]} {PARTITION} instances, merged by flow/lib/stream_gds.py; "
         f"{compared['cells']} cells of {PARTITION} match {shown(partition_path)}, "
         f"{len(compared['doubled'])} of them with every shape twice; macros {macros}")
 

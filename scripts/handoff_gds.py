@@ -115,18 +115,3 @@ def compare_subtree(merged, partition, name):
             else:
                 differing.append(cell_name)
     return {"cells": len(cells_a | {name}), "doubled": doubled, "differing": differing}
-
-
-def merge_partition(block_path, partition_path, name, out_path):
-    """Write the block's GDS with the partition's layout in its empty cell name.
-
-    The partition's cells replace the block's cells of the same name, so
-    that a cell read from both files is not doubled.
-    """
-    layout = read(block_path)
-    if not layout.has_cell(name):
-        raise GdsError(f"no cell {name} in {block_path}")
-    options = pya.LoadLayoutOptions()
-    options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
-    layout.read(str(partition_path), options)
-    layout.write(str(out_path))

@@ -94,10 +94,7 @@ def describe(name, entry, record):
     finished = record["stage_times"].get(entry["level"], {}).get(stage, "not in its times.txt")
     writer = f"{writer}, stage {stage} of {level_dir} (finished {finished}; file of {entry['source_modified']})"
     if role == "gds" and entry["level"] == "pag":
-        gds = record["gds"]
-        purpose = "layout of the block pag, with the partition pag_bank's layout merged in"
-        if gds["merged_by"] != "flow/lib/stream_gds.py":
-            writer += f"; pag_bank merged in by {gds['merged_by']}"
+        purpose = "layout of the block pag, with the partition pag_bank's layout merged in by its stream"
     return purpose, writer
 
 

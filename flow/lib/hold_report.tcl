@@ -14,6 +14,11 @@ load_stage $stage
 set block [ord::get_db_block]
 set blocks [expr {[info exists cfg(blocks)] ? $cfg(blocks) : {}}]
 
+# Hold buffers: the repair's hold<N>, and budget_hold<N> at the top
+proc is_hold_buffer {inst} {
+  return [regexp {^(budget_)?hold[0-9]+$} [$inst getName]]
+}
+
 # Count the cells by kind. Fill, decap and tap cells are physical only
 # and are left out.
 set physical_types {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
@@ -28,7 +33,7 @@ foreach inst [$block getInsts] {
     continue
   }
   dict incr tally cells
-  if {[regexp {^(budget_)?hold[0-9]+$} [$inst getName]]} {
+  if {[is_hold_buffer $inst]} {
     lappend hold_buffers $inst
     dict incr hold_masters $master_name
   }
@@ -72,9 +77,6 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 # Return the endpoints that a hold buffer feeds, through hold buffers
 # only: the load pins of other cells, and output ports
 set fed [dict create]
-proc is_hold_buffer {inst} {
-  return [regexp {^(budget_)?hold[0-9]+$} [$inst getName]]
-}
 proc fed_pins {inst} {
   global fed
   if {[dict exists $fed $inst]} {
