@@ -62,10 +62,15 @@ until run `pag-17` replaces them. The figures name their runs, and
 Bench figures are from the top's sign-off run of `pag-16` (RTL of commit
 `375d00a`); the bank's run read the same.
 Routed figures of the bank are from the whole `signoff` run of
-`pag_bank-16` in the clean build.
+`pag_bank-16` in the clean build, whose stages' stamps match commit
+`272e256` (RTL of `375d00a`).
 Routed figures of the top are from the whole `signoff` run of `pag-16`
-(run `pag-15`'s layout after the local patch) and the own checks on the
-same layout.
+(run `pag-15`'s layout after the local patch: flow of `f012f50` to
+detailed routing, `d6b486b` for the ECO and the Vt swap, `96cee03` for
+the patch; on run `pag_bank-15`'s bank) and the own checks on the same
+layout. They are not yet replaced by the clean build's top (run
+`pag-17`, `272e256`), which is routed but has not reached sign-off; the
+Open items below give its figures so far.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
