@@ -5,7 +5,7 @@ SHELL := /bin/bash
 .SUFFIXES:
 .PHONY: FORCE ci help
 
-THREADS ?= 8
+THREADS ?= 12
 YOSYS ?= yosys
 OPENROAD ?= openroad
 TIME ?= /usr/bin/time

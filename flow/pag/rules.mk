@@ -5,7 +5,7 @@ TOP_RTL ?= rtl/pag_pkg.sv rtl/pag_clock_gate.sv \
   $(filter-out rtl/pag_pkg.sv rtl/pag_clock_gate.sv rtl/pag_bank%.sv rtl/pag_ram_128x64.sv rtl/pag_ram_64x256.sv, \
   $(sort $(wildcard rtl/*.sv)))
 TOP_SDC ?= constraints/pag_func.sdc
-TOP_THREADS ?= 8
+TOP_THREADS ?= 12
 
 # The banks' views are read as they stand: make views-bank first. They are
 # hashed with the settings, so that new views restart the top.

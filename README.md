@@ -226,8 +226,10 @@ make signoff
 
 It builds the bank to GDS with its views, then runs the bank's sign-off
 beside the top's build, then the top's sign-off beside the own checks.
-The Makefile pins the thread count (`THREADS` and `TOP_THREADS`, 8 each),
-so a stage repeats exactly. Each stage is stamped with the content of its
+The Makefile pins the thread count (`THREADS` and `TOP_THREADS`, 12 each:
+the clean build's stages run one at a time but for the bank's sign-off
+beside the top's first stages, and the top's detailed route took 116
+minutes at 8 threads in run pag-17), so a stage repeats exactly. Each stage is stamped with the content of its
 inputs: when a session ends in the middle, the same command in a new
 checkout of the same commit, with the same `build/` folder linked, goes on
 from the first stage whose inputs differ, and starts again from the
