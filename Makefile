@@ -150,8 +150,9 @@ $(2)/routed.odb: $(2)/stamps/route
 
 # Slew, setup and hold repair on the routed level's extracted wires, then
 # every net routed again. A level takes it when FILL_FROM_level is eco.
-$(2)/stamps/eco: $(2)/routed.odb $(3) FORCE
-	$$(call stamp,$$@,$(2)/routed.odb $(3) $(BACKEND) flow/$(1)/clock.tcl flow/lib/eco.tcl $(4))
+# ECO_INPUTS_level lists the level's own further inputs of the stage.
+$(2)/stamps/eco: $(2)/routed.odb $(3) $(ECO_INPUTS_$(1)) FORCE
+	$$(call stamp,$$@,$(2)/routed.odb $(3) $(BACKEND) flow/$(1)/clock.tcl flow/lib/eco.tcl $(4) $(ECO_INPUTS_$(1)))
 
 $(2)/eco.odb: $(2)/stamps/eco
 	$$(call run_stage,$(1),$(2),eco_extract,$$(call openroad,$(1),$(2),eco,$(3),ECO_STEP=extract))

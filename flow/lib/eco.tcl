@@ -1,6 +1,251 @@
 # Repair on extracted parasitics
 
 source flow/lib/backend.tcl
+if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
+  source flow/$::env(LEVEL)/eco.tcl
+}
+
+# Trace a block's clock pin back through its branch: return the branch's
+# delay buffers (cfg(clock_delay_buffer) named clkbuf_delay_*), nearest the
+# root first, and the pin of the first cell of the branch, on the net of
+# the blocks' root buffer
+proc block_branch {iterm} {
+  global cfg
+  set delays {}
+  set head $iterm
+  while {1} {
+    set driver ""
+    foreach other [[$head getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "no driver on the clock branch of [[$iterm getInst] getName]"
+    }
+    if {[$driver getName] eq "clkbuf_block_root"} {
+      return [list $delays $head]
+    }
+    if {[string match clkbuf_delay_* [$driver getName]]} {
+      set delays [linsert $delays 0 $driver]
+    } elseif {![string match clkbuf_block_* [$driver getName]] && ![string match clkbuf_balance_* [$driver getName]]} {
+      error "the clock branch of [[$iterm getInst] getName] passes [$driver getName], not a branch buffer"
+    }
+    set head [$driver findITerm A]
+  }
+}
+
+# The blocks' clock pins, by instance name
+proc block_clock_iterms {} {
+  set iterms [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $::cfg(blocks)} {
+      dict set iterms [$inst getName] [$inst findITerm clk]
+    }
+  }
+  return $iterms
+}
+
+# One corner's delay of each delay buffer on the blocks' clock branches,
+# on the routed wires (ECO_STEP=delay, CORNER). The timing is read as the
+# own clock check reads it.
+if {$::env(ECO_STEP) eq "delay"} {
+  load_libraries $::env(CORNER)
+  load_stage routed
+  timing_setup
+  read_spef $out/routed.spef
+  set ::clock_tree_built 1
+  read_sdc_strict $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max -digits 1
+  dict for {name iterm} [block_clock_iterms] {
+    foreach buffer [lindex [block_branch $iterm] 0] {
+      set buffer_name [$buffer getName]
+      set delay [expr {[get_property [get_pins $buffer_name/Y] arrival_max_rise] - [get_property [get_pins $buffer_name/A] arrival_max_rise]}]
+      puts [format "DELAY block=%s buffer=%s master=%s ps=%.2f" $name $buffer_name [[$buffer getMaster] getName] $delay]
+    }
+  }
+  exit
+}
+
+# Read the TARGET lines of a measurement log: a list of name and fields
+proc target_lines {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set found {}
+  foreach line [split $text "\n"] {
+    if {![string match "TARGET *" $line]} {
+      continue
+    }
+    set fields [dict create]
+    foreach pair [lrange [split [string trim $line]] 2 end] {
+      if {![regexp {^(\w+)=(\S+)$} $pair -> key value]} {
+        error "unparsed line in $file: $line"
+      }
+      dict set fields $key $value
+    }
+    lappend found [lindex [split $line] 1] $fields
+  }
+  return $found
+}
+
+# Measure each block's registers against the level's at each balance
+# corner on the routed wires, in sessions of their own, and return a dict
+# of corner -> {differences {block ps ...} step ps}
+proc measure_block_balance {} {
+  global cfg out
+  lassign $cfg(eco_balance_bank) bank_design bank_spef bank_sdc
+  set openroad openroad
+  set commands {}
+  set logs [dict create]
+  foreach corner $cfg(eco_balance_corners) {
+    set log_bank $out/reports/eco_balance_bank_$corner.txt
+    set log_top $out/reports/eco_balance_top_$corner.txt
+    set log_delay $out/reports/eco_balance_delay_$corner.txt
+    dict set logs $corner [list $log_bank $log_top $log_delay]
+    lappend commands "env LEVEL=[lindex $cfg(blocks) 0] OUT_DIR=$out/reports TASK=clock CORNER=$corner DESIGN=$bank_design SPEF=[format $bank_spef $corner] SDC_FILE=$bank_sdc PROPAGATED=1 THREADS=2 $openroad -no_init -exit scripts/check_targets.tcl > $log_bank 2>&1"
+    lappend commands "env LEVEL=$::env(LEVEL) OUT_DIR=$out/reports TASK=clock CORNER=$corner DESIGN=$out/routed.odb SPEF=$out/routed.spef SDC_FILE=$::env(SDC_FILE) PROPAGATED=1 THREADS=2 $openroad -no_init -exit scripts/check_targets.tcl > $log_top 2>&1"
+    lappend commands "env LEVEL=$::env(LEVEL) OUT_DIR=$out ECO_STEP=delay CORNER=$corner SDC_FILE=$::env(SDC_FILE) THREADS=2 $openroad -no_init -exit flow/lib/eco.tcl > $log_delay 2>&1"
+  }
+  # Run the sessions side by side; each must end well
+  set script ""
+  foreach command $commands {
+    append script "( $command ) & pids=\"\$pids \$!\"\n"
+  }
+  append script "status=0; for pid in \$pids; do wait \$pid || status=1; done; exit \$status\n"
+  puts "Measuring the blocks' clock balance in [llength $commands] sessions"
+  if {[catch {exec sh -c $script} message]} {
+    error "a clock balance measurement stopped ($message): see $out/reports/eco_balance_*.txt"
+  }
+  set result [dict create]
+  dict for {corner files} $logs {
+    lassign $files log_bank log_top log_delay
+    set bank_mean ""
+    foreach {name fields} [target_lines $log_bank] {
+      if {$name eq "clock" && [dict get $fields group] eq "registers" && [dict exists $fields mean_ps]} {
+        set bank_mean [dict get $fields mean_ps]
+      }
+    }
+    set hub_mean ""
+    set pins [dict create]
+    foreach {name fields} [target_lines $log_top] {
+      if {$name eq "clock" && [dict get $fields group] eq "registers" && [dict exists $fields mean_ps]} {
+        set hub_mean [dict get $fields mean_ps]
+      } elseif {$name eq "bank_clock"} {
+        dict set pins [dict get $fields instance] [dict get $fields arrival_ps]
+      }
+    }
+    if {$bank_mean eq "" || $hub_mean eq "" || [dict size $pins] != [dict size [block_clock_iterms]]} {
+      error "the clock balance measurement at $corner is incomplete: see $log_bank and $log_top"
+    }
+    set delays {}
+    set handle [open $log_delay]
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^DELAY .* ps=(\S+)$} $line -> delay]} {
+        lappend delays $delay
+      }
+    }
+    close $handle
+    if {[llength $delays] == 0} {
+      error "no delay buffer on the blocks' clock branches to measure at $corner: see $log_delay"
+    }
+    set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    set differences [dict create]
+    dict for {name arrival} $pins {
+      dict set differences $name [expr {$arrival + $bank_mean - $hub_mean}]
+    }
+    puts [format "At %s: hub registers %.1f ps, blocks' own registers %.1f ps, delay buffer %.1f ps (mean of %d)" \
+      $corner $hub_mean $bank_mean $step [llength $delays]]
+    dict set result $corner [dict create differences $differences step $step]
+  }
+  return $result
+}
+
+# Add or remove delay buffers ahead of each block's clock buffer, so that
+# the worse corner of its measured difference comes nearest to zero
+proc balance_blocks {measured} {
+  global cfg
+  set block [ord::get_db_block]
+  set corners [dict keys $measured]
+  set report [open $::out/reports/eco_balance.txt w]
+  puts $report "# Blocks' mean register arrival minus the level's, routed and extracted (ps)"
+  dict for {name iterm} [block_clock_iterms] {
+    lassign [block_branch $iterm] delays head
+    set best 0
+    set best_cost ""
+    set costs [dict create]
+    for {set count [expr {-[llength $delays]}]} {$count <= $cfg(eco_balance_max_buffers)} {incr count} {
+      set cost 0.0
+      foreach corner $corners {
+        set value [expr {[dict get $measured $corner differences $name] + $count * [dict get $measured $corner step]}]
+        set cost [expr {max($cost, abs($value))}]
+      }
+      dict set costs $count $cost
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $count
+        set best_cost $cost
+      }
+    }
+    if {[dict get $costs 0] - $best_cost < $cfg(eco_balance_gain)} {
+      set best 0
+    }
+    set line "$name:"
+    foreach corner $corners {
+      set value [dict get $measured $corner differences $name]
+      append line [format " %s %+.1f -> %+.1f" $corner $value [expr {$value + $best * [dict get $measured $corner step]}]]
+    }
+    append line " ([format %+d $best] buffers)"
+    puts $line
+    puts $report $line
+    # A new buffer stands where the branch's first cell stands, and the
+    # legalization moves it beside that cell
+    if {$best > 0} {
+      set box [[$head getInst] getBBox]
+      set root_net [$head getNet]
+      for {set index 0} {$index < $best} {incr index} {
+        set number 0
+        while {[$block findInst clkbuf_balance_$number] ne "NULL"} {
+          incr number
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cfg(clock_delay_buffer)] clkbuf_balance_$number]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clknet_balance_$number]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $root_net
+        [$buffer findITerm Y] connect $output
+        $head disconnect
+        $head connect $output
+        puts "Put clkbuf_balance_$number ahead of $name"
+        set head [$buffer findITerm A]
+      }
+    } elseif {$best < 0} {
+      foreach buffer [lrange $delays 0 [expr {-$best - 1}]] {
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm Y] getNet]
+        set loads {}
+        foreach load [$output_net getITerms] {
+          if {[$load getInst] ne $buffer} {
+            lappend loads $load
+          }
+        }
+        puts "Removing [$buffer getName] ahead of $name"
+        odb::dbInst_destroy $buffer
+        foreach load $loads {
+          $load disconnect
+          $load connect $input_net
+        }
+        odb::dbNet_destroy $output_net
+      }
+    }
+  }
+  close $report
+}
+
+if {[info exists cfg(eco_balance_blocks)] && $cfg(eco_balance_blocks) && $::env(ECO_STEP) ne "extract"} {
+  set balance_measured [measure_block_balance]
+}
 
 load_extracted routed $out/routed.spef
 set_flow_dont_use
@@ -25,6 +270,9 @@ set masters [cell_masters]
 # wires, so a small margin serves.
 set_routing_layers -signal $cfg(route_layers) -clock $cfg(clock_route_layers)
 global_route -start_incremental
+if {[info exists balance_measured]} {
+  balance_blocks $balance_measured
+}
 repair_design -slew_margin 10 -cap_margin $cfg(cap_margin)
 
 # Buffer each net that is still slow on its extracted wires, at its driver.

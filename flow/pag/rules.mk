@@ -84,6 +84,10 @@ pin-order-top:
 TOP_BANK_FINAL = build/pag_bank/views/pag_bank_ss.insertion \
   build/pag_bank/views/pag_bank_ff.lib build/pag_bank/views/pag_bank_tt.lib
 GDS_INPUTS_pag = build/pag_bank/final.gds
+# The ECO balances the banks' clock on the routed wires, measured as the
+# own clock check measures it, on the routed bank as well
+ECO_INPUTS_pag = flow/pag/eco.tcl scripts/check_targets.tcl build/pag_bank/final.odb \
+  build/pag_bank/final_ss.spef build/pag_bank/final_ff.spef
 # Fill the database of the repair and Vt swap on extracted wires, as in
 # the banks, after a local patch of the nets that the repair's full route
 # left over a limit
