@@ -5,14 +5,22 @@ if {[file exists flow/$::env(LEVEL)/eco.tcl]} {
   source flow/$::env(LEVEL)/eco.tcl
 }
 
-# Trace a block's clock pin back through its branch: return the branch's
-# delay buffers (cfg(clock_delay_buffer) named clkbuf_delay_*), nearest the
-# root first, and the pin of the first cell of the branch, on the net of
-# the blocks' root buffer
+# The delay buffers directly ahead of a block's own clock buffer
+# (clkbuf_block_<name>, beside its clock pin), nearest the root first, and
+# the pin at which the chain starts: the first delay buffer's input, else
+# the block buffer's. Delay buffers are cfg(clock_delay_buffer) cells named
+# clkbuf_delay_* (the clock tree stage's) or clkbuf_balance_* (this
+# stage's). Repair may have put repeaters further up the branch, so the
+# chain ends at the first cell of any other kind.
 proc block_branch {iterm} {
-  global cfg
+  set block [ord::get_db_block]
+  set name [string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]
+  set buffer [$block findInst clkbuf_block_$name]
+  if {$buffer eq "NULL"} {
+    error "no clock buffer clkbuf_block_$name ahead of [[$iterm getInst] getName]"
+  }
   set delays {}
-  set head $iterm
+  set head [$buffer findITerm A]
   while {1} {
     set driver ""
     foreach other [[$head getNet] getITerms] {
@@ -20,17 +28,12 @@ proc block_branch {iterm} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq ""} {
-      error "no driver on the clock branch of [[$iterm getInst] getName]"
-    }
-    if {[$driver getName] eq "clkbuf_block_root"} {
+    if {$driver eq "" || [[$driver getMaster] getName] ne $::cfg(clock_delay_buffer) ||
+        !([string match clkbuf_delay_* [$driver getName]] || [string match clkbuf_balance_* [$driver getName]]) ||
+        [llength [[$head getNet] getITerms]] != 2} {
       return [list $delays $head]
     }
-    if {[string match clkbuf_delay_* [$driver getName]]} {
-      set delays [linsert $delays 0 $driver]
-    } elseif {![string match clkbuf_block_* [$driver getName]] && ![string match clkbuf_balance_* [$driver getName]]} {
-      error "the clock branch of [[$iterm getInst] getName] passes [$driver getName], not a branch buffer"
-    }
+    set delays [linsert $delays 0 $driver]
     set head [$driver findITerm A]
   }
 }
@@ -58,12 +61,17 @@ if {$::env(ECO_STEP) eq "delay"} {
   read_sdc_strict $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
   report_worst_slack -max -digits 1
-  dict for {name iterm} [block_clock_iterms] {
-    foreach buffer [lindex [block_branch $iterm] 0] {
-      set buffer_name [$buffer getName]
-      set delay [expr {[get_property [get_pins $buffer_name/Y] arrival_max_rise] - [get_property [get_pins $buffer_name/A] arrival_max_rise]}]
-      puts [format "DELAY block=%s buffer=%s master=%s ps=%.2f" $name $buffer_name [[$buffer getMaster] getName] $delay]
+  # Every delay buffer that drives one pin, as a buffer added ahead of a
+  # block's clock buffer does
+  foreach inst [[ord::get_db_block] getInsts] {
+    set buffer_name [$inst getName]
+    if {[[$inst getMaster] getName] ne $cfg(clock_delay_buffer) ||
+        !([string match clkbuf_delay_* $buffer_name] || [string match clkbuf_balance_* $buffer_name]) ||
+        [llength [[[$inst findITerm Y] getNet] getITerms]] != 2} {
+      continue
     }
+    set delay [expr {[get_property [get_pins $buffer_name/Y] arrival_max_rise] - [get_property [get_pins $buffer_name/A] arrival_max_rise]}]
+    puts [format "DELAY buffer=%s ps=%.2f" $buffer_name $delay]
   }
   exit
 }
@@ -148,7 +156,7 @@ proc measure_block_balance {} {
     }
     close $handle
     if {[llength $delays] == 0} {
-      error "no delay buffer on the blocks' clock branches to measure at $corner: see $log_delay"
+      error "no delay buffer driving one pin to measure at $corner: see $log_delay"
     }
     set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
     set differences [dict create]
