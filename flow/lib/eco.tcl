@@ -144,7 +144,7 @@ proc measure_block_balance {} {
         dict set pins [dict get $fields instance] [dict get $fields arrival_ps]
       }
     }
-    if {$bank_mean eq "" || $hub_mean eq "" || [dict size $pins] != [dict size [block_clock_iterms]]} {
+    if {$bank_mean eq "" || $hub_mean eq "" || [dict size $pins] == 0} {
       error "the clock balance measurement at $corner is incomplete: see $log_bank and $log_top"
     }
     set delays {}
@@ -180,6 +180,11 @@ proc balance_blocks {measured} {
   puts $report "# Blocks' mean register arrival minus the level's, routed and extracted (ps)"
   dict for {name iterm} [block_clock_iterms] {
     lassign [block_branch $iterm] delays head
+    foreach corner $corners {
+      if {![dict exists $measured $corner differences $name]} {
+        error "no clock balance measurement of $name at $corner"
+      }
+    }
     set best 0
     set best_cost ""
     set costs [dict create]
