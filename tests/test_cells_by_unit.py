@@ -128,7 +128,7 @@ NETLIST = r"""module pag_bank (clk, scan_en, req_epoch, address, rsp_swept);
   BUFx2_ASAP7_75t_R hold1 (.A(\u_counters.g_macro[0].read_data ), .Y(_6_));
   DFFHQNx1_ASAP7_75t_L \u_exact.answer[0]$_DFF_P_  (.CLK(clk), .D(_6_), .QN(_7_));
   AND2x2_ASAP7_75t_R _13_ (.A(_7_), .B(_7_), .Y(rsp_swept));
-  AND2x2_ASAP7_75t_R _14_ (.A(epoch), .B(_4_), .Y(_8_));
+  AND2x2_ASAP7_75t_R clone14 (.A(epoch), .B(_4_), .Y(_8_));
   DFFHQNx1_ASAP7_75t_L \u_exact.answer[1]$_DFF_P_  (.CLK(clk), .D(_8_), .QN(_5_));
   DFFHQNx1_ASAP7_75t_L \u_counters.done[0]$_DFF_P_  (.CLK(clk), .D(_8_), .QN(_9_));
   fakeregfile_128x64 \u_counters.g_macro[0].u_ram.u_macro  (.raddr_in(address[1:0]),
@@ -167,7 +167,7 @@ def test_attribution():
         "_12_": ("scrubber", "register output"),
         "hold1": ("exact table", "fan-out"),
         "_13_": ("exact table", "fan-in"),
-        "_14_": (cbu.UNNAMED_UNIT, "none"),
+        "clone14": (cbu.UNNAMED_UNIT, "none"),
         "u_counters.g_macro[0].u_ram.u_macro": ("count-min update units", "name"),
         "u_exact.u_hold_gate.u_icg": ("exact table", "name"),
     }
