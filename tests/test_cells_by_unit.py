@@ -193,7 +193,7 @@ def test_script_output():
 BAD = [
     ("a missing comma", ".D(_2_), .QN(_3_));", ".D(_2_) .QN(_3_));", "cannot parse the pin list"),
     ("an unknown character", "wire _9_;", "wire _9_#;", "cannot parse the character"),
-    ("an unknown cell", "AND2x2_ASAP7_75t_R _14_", "AND9x9_ASAP7_75t_R _14_", "is in no LEF file"),
+    ("an unknown cell", "AND2x2_ASAP7_75t_R clone14", "AND9x9_ASAP7_75t_R clone14", "is in no LEF file"),
     ("an unknown pin", ".A(epoch), .B(_4_), .Y(_8_)", ".A(epoch), .C(_4_), .Y(_8_)", "has no pin C"),
     ("an undeclared net", ".D(req_epoch)", ".D(req_epochs)", "is not declared"),
     ("two drivers", ".A(_7_), .B(_7_), .Y(rsp_swept)", ".A(_7_), .B(_7_), .Y(_8_)", "second driver"),
