@@ -48,7 +48,7 @@ own-scan-shift-bank  ``build/pag_bank/final.v``                every chain shift
 own-scan-shift-top   ``build/pag/final.v`` with the bank's     the same for the block's ten chains
 own-targets          both levels' databases, netlists and      every item in the targets table below passes
                      parasitics, ``flow/pag/pin_order.csv``
-own-flat-timing      both levels' final netlists and SPEF      setup and hold are met in both modes at SS and FF,
+own-flat-timing      both levels' final netlists and SPEF      setup and hold are met in both modes at SS, TT, FF,
                                                                and every bank's round trip is 12 register stages
 ==================== ========================================= =====================================================
 
@@ -167,20 +167,29 @@ Flat timing
 ``sta -no_init -no_splash -exit scripts/flat_timing.tcl`` reads the bank's
 and the block's final netlists, links ``pag``, and reads the block's SPEF
 and the bank's SPEF once for each instance (``read_spef -path u_bankN``).
-Each mode at SS and at FF runs in a session of its own.
+Each mode at SS, TT and FF runs in a session of its own.
 A session reads the parasitics first and then the mode's SDC for ``pag``
 with ``::clock_tree_built`` set, so that the port delays count from the
 register nearest the mean register arrival on those parasitics, and
 propagates the clocks.
 It also sets the 10 % derate on the banks' macros, which the block's SDC
 does not carry.
-The check passes when setup and hold slack are at least 0 ps in all four
+The check passes when setup and hold slack are at least 0 ps in all six
 sessions and every driver of a loaded net has parasitics.
 A driver is a cell's output pin or an input port; a name in the
 annotation report that is neither counts as missing.
 An input port with nothing on its net, such as the two low bits of each
 AXI address, which the word-wide registers do not read, has no
 parasitics to miss.
+
+Each session of the block also finds the worst setup and hold path of
+four classes: from the hub into a bank (through the banks' input pins),
+from a bank to the hub (through their output pins), between registers
+inside the banks, and from the AXI clock's registers to the core clock's.
+``classes.txt`` in the output folder lists them, mode by corner, with
+each path's start and end. The check fails when a session prints fewer
+than four classes, or when the first three have no path; the AXI class
+may have none. This part has not yet been seen to fail on a bad input.
 
 The same run counts each bank's round trip.
 That is the number of register stages from the registers that take

@@ -20,7 +20,7 @@ set bench_latency [setting BENCH_LATENCY 12]
 set time_limit [setting TIME_LIMIT 3600]
 set banks {u_bank0 u_bank1 u_bank2 u_bank3}
 set modes {func scan_shift}
-set corners {ss ff}
+set corners {ss tt ff}
 
 proc spef_path {pattern corner} {
   return [string map [list "{corner}" $corner "{CORNER}" [string toupper $corner]] $pattern]
@@ -118,6 +118,58 @@ if {[info exists ::env(MODE)]} {
     $setup $tns $hold [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] $missing]
   report_checks -path_delay max -format full_clock_expanded -digits 1 > $out/${mode}_${corner}_setup.rpt
   report_checks -path_delay min -format full_clock_expanded -digits 1 > $out/${mode}_${corner}_hold.rpt
+
+  # The worst setup and hold path of each class of the block: from the
+  # hub into a bank (through the banks' input pins), from a bank to the
+  # hub (through their output pins), between registers inside the banks,
+  # and from the AXI clock's registers to the core clock's. A class with
+  # no path prints none.
+  proc class_line {class args} {
+    set fields "class=$class"
+    foreach {delay label} {max setup min hold} {
+      set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] 0]
+      if {$path eq ""} {
+        append fields " ${label}_ps=none"
+        continue
+      }
+      append fields [format " %s_ps=%.1f %s_from=%s %s_to=%s" $label [get_property $path slack] \
+        $label [get_full_name [get_property $path startpoint]] $label [get_full_name [get_property $path endpoint]]]
+    }
+    puts "FLAT CLASS $fields"
+  }
+  if {$level eq "pag"} {
+    set bank_inputs {}
+    set bank_outputs {}
+    foreach bank $banks {
+      foreach pin [get_pins $bank/*] {
+        set name [get_property $pin lib_pin_name]
+        if {$name eq "clk"} {
+          continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+          lappend bank_inputs $pin
+        } else {
+          lappend bank_outputs $pin
+        }
+      }
+    }
+    set bank_registers {}
+    foreach cell [all_registers -cells] {
+      if {[string match u_bank* [get_full_name $cell]]} {
+        lappend bank_registers $cell
+      }
+    }
+    class_line hub_to_bank -through $bank_inputs
+    class_line bank_to_hub -through $bank_outputs
+    class_line inside_bank -from $bank_registers -to $bank_registers
+    set axi [get_clocks -quiet clk_axi]
+    set core [get_clocks -quiet clk]
+    if {$axi ne "" && $core ne ""} {
+      class_line axi_to_core -from $axi -to $core
+    } else {
+      puts "FLAT CLASS class=axi_to_core setup_ps=none hold_ps=none"
+    }
+  }
 
   if {$mode ne "func" || $corner ne "ss"} {
     exit 0
@@ -280,6 +332,7 @@ if {[llength $failures] > 0} {
 }
 
 set trips {}
+set class_rows {}
 foreach mode $modes {
   foreach corner $corners {
     set log $out/${mode}_$corner.log
@@ -308,7 +361,55 @@ foreach mode $modes {
     foreach {- instance stages} [regexp -all -inline {FLAT ROUNDTRIP instance=(\S+) stages=(-?\d+)} $text] {
       dict set trips $instance $stages
     }
+    # Each class's worst paths, into the class table
+    if {$level eq "pag"} {
+      set found 0
+      foreach line [split $text "\n"] {
+        if {![string match "FLAT CLASS *" $line]} {
+          continue
+        }
+        set fields [dict create]
+        foreach pair [lrange [split $line] 2 end] {
+          if {![regexp {^(\w+)=(\S+)$} $pair -> key value]} {
+            lappend failures "$mode [string toupper $corner]: unparsed class line in $log: $line"
+            continue
+          }
+          dict set fields $key $value
+        }
+        incr found
+        set class [dict get $fields class]
+        foreach label {setup hold} {
+          set slack [dict get $fields ${label}_ps]
+          if {$slack eq "none"} {
+            if {$class ne "axi_to_core"} {
+              lappend failures "$mode [string toupper $corner]: no $label path from $class"
+            }
+            lappend class_rows [list $mode $corner $class $label none - -]
+          } else {
+            lappend class_rows [list $mode $corner $class $label $slack \
+              [dict get $fields ${label}_from] [dict get $fields ${label}_to]]
+          }
+        }
+      }
+      if {$found != 4} {
+        lappend failures "$mode [string toupper $corner]: $found of 4 path classes in $log"
+      }
+    }
   }
+}
+
+# The table of path classes
+if {$level eq "pag"} {
+  set table [open $out/classes.txt w]
+  puts $table [format "%-10s %-6s %-12s %-6s %10s  %s" mode corner class check slack_ps "worst path"]
+  foreach row $class_rows {
+    lassign $row mode corner class label slack from to
+    set line [format "%-10s %-6s %-12s %-6s %10s  %s" $mode [string toupper $corner] $class $label $slack \
+      [expr {$slack eq "none" ? "no path" : "$from -> $to"}]]
+    puts $table $line
+    puts "flat_timing: $line"
+  }
+  close $table
 }
 
 # Judge the round trips: equal in every bank and to the bench's latency
@@ -335,4 +436,4 @@ if {[llength $failures] > 0} {
   puts "FLAT TIMING FAIL ($level): [join $failures {; }]"
   exit 1
 }
-puts "FLAT TIMING PASS ($level): setup and hold met in both modes at SS and FF"
+puts "FLAT TIMING PASS ($level): setup and hold met in both modes at SS, TT and FF"
