@@ -37,6 +37,26 @@ You deliver each clock to its pin and nothing more.
 The block balances its own trees from those pins, through the hub and all
 four banks.
 
+Each clock reaches the block's registers some time after its pin: this
+insertion delay is the mean arrival at the registers' clock pins, on the
+routed block's extracted wires (run ``pag-18``).
+
+================================= ============ ============ ============
+Registers                         SS           TT           FF
+================================= ============ ============ ============
+@@INSERTION@@
+================================= ============ ============ ============
+
+The port budgets under Pins and floorplan count from the clock edge at
+the block's registers, not at its pins: from the edge at the pin plus the
+insertion delay of that clock.
+Balance the chip's tree so that the registers that talk to the block's
+ports are clocked that much after the block's pins, or take the
+difference out of the budgets.
+The 20 ps limit between ``clk`` and ``s_axi_aclk`` holds at the pins; the
+block's own trees keep their registers within the skew that its sign-off
+reads.
+
 Resets
 ------
 
@@ -162,13 +182,38 @@ From south to north they run ``s_axi_aclk``, ``s_axi_aresetn``, the other
 ``s_axi_`` ports in the order of the interface's port table, ``scan_en``,
 ``scan_in`` and ``scan_out``, with bit 0 of each bus southmost.
 
-The block routes signals on M1 to M7 and its power grid on M8 and M9,
-so you cannot route over it.
-Its supply pins are the M9 straps.
-The static IR drop limit of 3 % per rail is spent inside the block and
-counts from those pins, so your grid must deliver the supply at the M9
-pins.
-The macros alone draw 106.4 mW, given under Budgets in the specification.
+The block routes signals on M1 to M7 and its power grid on M7 to M9, so
+you cannot route over it: treat the whole outline as a keep-out for the
+chip's wiring on every layer up to M9, and place nothing of the chip's
+within it.
+Its pins lie on the outline's edges, so leave the chip's channel along
+the south edge (the lanes) and the west edge (AXI and scan) free for
+their wires.
+Its supply pins are the M9 straps, ``VDD`` and ``VSS``, across the whole
+outline.
+
+The static IR drop limit of 3 % per rail is shared out: 1.0 % inside
+each bank partition and 2.0 % at the top, counted from the M9 pins, so
+your grid must deliver the supply at those pins with no drop of its own
+counted in the block's share.
+On the signed-off layouts, sign-off read @@IR@@.
+
+Power at TT on the bench's workload run (``test=workload``, mode
+``func``) is @@POWER@@.
+The memory macros have no power in their Liberty, so sign-off takes the
+figures that the specification assumes for them (under Budgets):
+
+============================= ============ ======= ==========
+Macro                         Power        Count   Total
+============================= ============ ======= ==========
+``fakeregfile_128x64``        2.0 mW       40      80.0 mW
+``fakeram7_64x256``           2.5 mW       8       20.0 mW
+``fakeregfile_32x46``         0.8 mW       8       6.4 mW
+all macros                                 56      106.4 mW
+============================= ============ ======= ==========
+
+Power and IR drop therefore rest on these assumed figures, and are
+estimates.
 
 The block's timing assumes these port budgets, with a
 ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on every output.
@@ -213,20 +258,27 @@ Hand-off views
 --------------
 
 The block is handed over as these views, all built by the project's
-Makefile from its own checkout.
+Makefile from its own checkout (``make handoff`` writes them with a
+``MANIFEST.txt`` into ``build/handoff/``).
 
-================= ===================================================
-View              Contents
-================= ===================================================
-GDS               the block and the bank partition
-LEF               the block's abstract, with its pins and blockages
-Liberty           the block's timing at each sign-off corner
-netlist           the block with its four bank instances
-SPEF              extracted parasitics of the top and the partition
-SDC               constraints for ``func`` and ``scan_shift``
-pin order         the order of the south and west pins above
-budgets           the bank partition's port budgets
-================= ===================================================
+================= =================================================== =====================================================
+View              Contents                                            For
+================= =================================================== =====================================================
+GDS               the block, with the bank partition's cells and      the chip's stream-out, DRC and LVS; the memories
+                  the memories' empty cells merged in, and the        are empty cells, which the chip fills from the
+                  partition alone                                     memory vendor's views
+LEF               the block's abstract, with its pins, supply pins    the chip's floorplan, placement and routing
+                  and blockages; the partition's
+Liberty           the block's timing at SS, TT and FF                 the chip's timing before its own extraction;
+                                                                      arcs that pass a memory are estimates (each file
+                                                                      says which)
+netlist           the block with its four bank instances, and the     the chip's flat timing, LVS and simulation
+                  partition
+SPEF              extracted parasitics of the top and the partition   the chip's flat timing with the block's own wires
+SDC               constraints for ``func`` and ``scan_shift``         the block's modes and budgets in the chip's timing
+pin order         the order of the south and west pins above          the chip's pin assignment and channel planning
+budgets           the bank partition's port budgets                   re-closing the top around a changed partition
+================= =================================================== =====================================================
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~

@@ -944,6 +944,95 @@ At most 35 % of the cells at each level are SLVT.
 The cell ceilings are 40,000 per partition and 34,000 at the top, twice the
 estimates of 20,000 and 17,000.
 
+Measured sizes
+~~~~~~~~~~~~~~
+
+The counts below are from the clean build (runs ``pag_bank-17`` and
+``pag-18``, the stages of commit @@COMMIT@@), by ``scripts/cells_by_unit.py`` on
+each level's synthesized netlist (``synth.v``), placed netlist
+(``placed.v``, before the clock tree) and routed netlist (``final.v``).
+Cells exclude taps and fill, which are counted apart, and the memories
+and, at the top, the four bank instances.
+
+======================================= ========= =========== ============
+Partition unit (``pag_bank``)           Cells     Registers   Area um2
+======================================= ========= =========== ============
+reset and initialization sweep          47        10          6.0
+request registers                       558       417         129.9
+count-min update units                  6,226     1,307       889.3
+scrubber                                259       66          38.9
+count-min response                      1,188     92          125.2
+exact table                             4,887     754         594.2
+SUM and COUNT update units              1,518     332         217.4
+logic shared by several units           85        0           7.7
+total after synthesis                   14,768    2,978       2,008.6
+======================================= ========= =========== ============
+
+======================================= ========= =========== ============
+Top unit (``pag``)                      Cells     Registers   Area um2
+======================================= ========= =========== ============
+core reset register                     45        1           3.5
+ingress                                 2,128     992         354.1
+hash                                    4,893     280         639.0
+skid FIFOs                              5,518     1,626       796.0
+dispatch                                62        25          10.1
+launch registers                        3,208     1,253       493.5
+tracking                                302       146         51.1
+capture registers                       1,273     988         303.1
+minimum, decision and result stores     2,004     320         278.4
+delay line                              3,404     400         390.1
+egress                                  2,509     728         359.3
+insert                                  1,762     420         222.3
+drain                                   58        13          7.7
+interval sequencer                      531       107         70.9
+active settings                         641       202         104.4
+AXI registers                           1,430     287         190.1
+logic shared by several units           401       0           49.2
+total after synthesis                   30,169    7,788       4,322.8
+======================================= ========= =========== ============
+
+The partition's 14,768 cells are under its estimate of 20,000, with one
+exact-table way (see Exact table sizing above).
+The top's 30,169 cells are 1.77 times its estimate of 17,000, and under
+its ceiling of 34,000. No unit was cut or padded to meet either figure.
+The top exceeds its estimate for these reasons:
+
+- Registers. The top has 7,788 flip-flops, because each 160-bit record is
+  registered at ingress, in the skid FIFOs, at launch, at capture and at
+  egress, on both lanes. The kit's scan flip-flop (``SDFHx1``) has only an
+  inverted output, so most registers also take an inverter or buffer
+  after them: 5,808 such cells at the top. Registers and their output
+  cells alone are 13,596 cells, 80 % of the estimate.
+- Skid FIFOs (5,518 cells, 1,626 registers): the FIFO entries hold whole
+  records with their hash results, and each entry's write and read
+  selects are logic across all its bits.
+- Hash (4,893 cells, about 2,450 a lane against about 2,000 planned):
+  three rounds of 24 S-boxes and the mixing function ``M`` over 96 bits,
+  as logic, on each lane.
+- Launch and capture registers (3,208 and 1,273 cells): the requests to
+  four banks and their responses, each a wide bus a lane.
+- Delay line (3,404 cells): the write and read selects of 32 entries and
+  the result flops beside them, besides the eight memories.
+
+The partition's units all fit its estimate; the count-min update units
+(6,226 cells) and the exact table (4,887) are the largest, with 1,307 and
+754 registers.
+
+=========================== ================= ================= ===================
+Level                       After synthesis   Placed            Routed
+=========================== ================= ================= ===================
+partition, each             14,768            15,357            17,735, of which
+                                                                1,537 hold buffers
+top                         30,169            35,084            @@TOP_ROUTED@@
+block: 4 partitions + top   89,241            96,512            @@BLOCK_ROUTED@@
+=========================== ================= ================= ===================
+
+Taps come on top of these counts: 2,830 in each partition and 4,818 at
+the top (16,138 in the block).
+The requirements' estimate of about 97,000 placed cells for the block
+compares with the 96,512 placed here, before the clock tree and hold
+repair.
+
 Clock skew between the two clock pins
 -------------------------------------
 
