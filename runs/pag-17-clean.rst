@@ -106,9 +106,8 @@ The clean build so far
   284.9 ps at SS and 168.3 ps at FF, 22.1 and 12.4 ps more. Read as the
   own check reads it, the same routed top gives -18.4, -6.5, -36.0 and
   -6.2 ps at SS and +2.5, +13.0, +7.0 and +33.2 ps at FF: within 40 at
-  both corners. The tree stage's aim of 70 ps counts from the
-  underived insertion as well, so its lead on the own check's terms was
-  about 48 ps at SS.
+  both corners. The tree stage's aim of 70 ps counts from the same
+  ``.insertion`` file.
 - Port budgets on those routed wires with ideal clocks, at FF
   (``scripts/check_targets.tcl``'s ports task on ``routed.odb`` with
   ``routed.spef``): the south banks' ``rsp_`` minimum is +0.9 and +0.6 ps
