@@ -316,15 +316,21 @@ dict for {name net} $touched {
 # after the fifth work on such stubborn markers alone.
 set route_rounds 12
 set rules [dict create]
+set kept_guides [dict create]
 foreach net [$block getNets] {
   if {[dict exists $touched [$net getName]]} {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   } else {
+    set saved {}
     foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested]]
       odb::dbGuide_destroy $guide
     }
+    dict set kept_guides [$net getName] $saved
     # The router reads a kept clock wire against its rule's double spacing
     # and lists it beside the supply rails on M1 and M2 (164 and 478
     # markers in the trial), though its route had met that rule: the kept
@@ -337,8 +343,61 @@ foreach net [$block getNets] {
   }
 }
 puts "[dict size $rules] kept nets without their rules for the route"
+# The router can stop on a pin without an access point (DRT-1231) on a
+# cell that the patch did not touch, as in run pag-18 (the SE pin of a
+# capture register of bank 2, after 1.4 minutes). As in the ECO stage,
+# the nets of that cell and of its neighbours are routed again as well:
+# their guides come back from the global route, their wires go, and the
+# route runs again, a few times at most.
 set guards [add_obstruction_guards M6]
-detailed_route -droute_end_iter $route_rounds -output_drc $out/reports/patch_drc.rpt -verbose 1
+set attempts 0
+while {1} {
+  set route_log $out/reports/patch_route_$attempts.txt
+  if {![catch {tee -file $route_log {detailed_route -droute_end_iter $route_rounds -output_drc $out/reports/patch_drc.rpt -verbose 1}} message]} {
+    break
+  }
+  set file [open $route_log]
+  set text [read $file]
+  close $file
+  set cells {}
+  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst ne "NULL"} {
+      lappend cells $inst
+    }
+  }
+  incr attempts
+  if {$message ne "DRT-1231" || [llength $cells] == 0 || $attempts > 4} {
+    error "the patch's detailed route stopped: $message"
+  }
+  # The cell's neighbours within 0.5 um, in its row and the rows above and
+  # below, whose kept wires may block the pin, are taken as well
+  foreach inst [lsort -unique [concat $cells [cells_beside $cells [dbu 0.5]]]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      # A net without saved guides keeps its wire, since the router would
+      # leave it unrouted
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]] ||
+          ![dict exists $kept_guides [$net getName]] || [llength [dict get $kept_guides [$net getName]]] == 0} {
+        continue
+      }
+      puts "Routing [$net getName] again, a net of [$inst getName], at a pin without an access point"
+      foreach guide [dict get $kept_guides [$net getName]] {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set touched [$net getName] $net
+      dict set areas [$net getName] [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
+      if {[dict exists $rules [$net getName]]} {
+        $net setNonDefaultRule [dict get $rules [$net getName]]
+        dict unset rules [$net getName]
+      }
+    }
+  }
+}
 remove_obstruction_guards $guards
 
 # Read the incremental route as any route: the global route's overflow,
