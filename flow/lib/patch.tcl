@@ -353,7 +353,10 @@ set guards [add_obstruction_guards M6]
 set attempts 0
 while {1} {
   set route_log $out/reports/patch_route_$attempts.txt
-  if {![catch {tee -file $route_log {detailed_route -droute_end_iter $route_rounds -output_drc $out/reports/patch_drc.rpt -verbose 1}} message]} {
+  # tee takes its command as it stands, with no substitution: the values
+  # go in here
+  set command [list detailed_route -droute_end_iter $route_rounds -output_drc $out/reports/patch_drc.rpt -verbose 1]
+  if {![catch {tee -file $route_log $command} message]} {
     break
   }
   set file [open $route_log]
