@@ -35,7 +35,8 @@ How each cell finds its unit, in this order:
 4. Fan-out. Every other cell has no unit in its name: the gates that
    synthesis made (_<N>_) and the buffers that placement, repair and hold
    fixing added (hold<N>, place<N>, wire<N>, load_slew<N>, input<N>,
-   output<N>, the gates that repair cloned (clone<N>) and the like), and tie cells. Such a cell takes the unit of the named cells
+   output<N>, the gates that repair cloned (clone<N>), the
+   load-splitting buffer that repair named split alone, and the like), and tie cells. Such a cell takes the unit of the named cells
    that its outputs reach through other cells of this kind, when they
    all lie in one unit. A hold buffer thus goes with the registers or
    memory that it delays.
@@ -131,7 +132,7 @@ UNNAMED_UNIT = "logic not named by a unit"
 # Names of cells that the tools add, without RTL hierarchy
 CLOCK_NAME = re.compile(r"^(clkbuf_\S+|clkload\d+|clkleaf\d+|delaybuf_\S+)$")
 SCAN_NAME = re.compile(r"^(scan_retime_out_\d+|scan_in_buffer_\d+|scan_out_buffer_\d+)$")
-TOOL_NAME = re.compile(r"^(_\d+_|(hold|budget_hold|place|wire|load_slew|rebuffer|eco_slew|patch_slew|input|output|split"
+TOOL_NAME = re.compile(r"^(_\d+_|split|(hold|budget_hold|place|wire|load_slew|rebuffer|eco_slew|patch_slew|input|output|split"
                        r"|fanout|max_cap|max_length|rsz|clone)\d+)$")
 HOLD_NAME = re.compile(r"^(budget_)?hold\d+$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")

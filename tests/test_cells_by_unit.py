@@ -127,7 +127,7 @@ NETLIST = r"""module pag_bank (clk, scan_en, req_epoch, address, rsp_swept);
   INVx1_ASAP7_75t_R _12_ (.A(_3_), .Y(_4_));
   BUFx2_ASAP7_75t_R hold1 (.A(\u_counters.g_macro[0].read_data ), .Y(_6_));
   DFFHQNx1_ASAP7_75t_L \u_exact.answer[0]$_DFF_P_  (.CLK(clk), .D(_6_), .QN(_7_));
-  AND2x2_ASAP7_75t_R _13_ (.A(_7_), .B(_7_), .Y(rsp_swept));
+  AND2x2_ASAP7_75t_R split (.A(_7_), .B(_7_), .Y(rsp_swept));
   AND2x2_ASAP7_75t_R clone14 (.A(epoch), .B(_4_), .Y(_8_));
   DFFHQNx1_ASAP7_75t_L \u_exact.answer[1]$_DFF_P_  (.CLK(clk), .D(_8_), .QN(_5_));
   DFFHQNx1_ASAP7_75t_L \u_counters.done[0]$_DFF_P_  (.CLK(clk), .D(_8_), .QN(_9_));
@@ -166,7 +166,7 @@ def test_attribution():
         "_11_": ("scrubber", "fan-out"),
         "_12_": ("scrubber", "register output"),
         "hold1": ("exact table", "fan-out"),
-        "_13_": ("exact table", "fan-in"),
+        "split": ("exact table", "fan-in"),
         "clone14": (cbu.UNNAMED_UNIT, "none"),
         "u_counters.g_macro[0].u_ram.u_macro": ("count-min update units", "name"),
         "u_exact.u_hold_gate.u_icg": ("exact table", "name"),

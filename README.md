@@ -13,7 +13,7 @@ The block (`pag`) is a hub along the south edge with eight delay-line
 macros, around four copies of the bank partition (`pag_bank`, ten 128x64
 and two 64x256 macros each), 56 macros in all.
 
-![The top's own wiring after its ECO and local patch (run pag-16); the four banks, read as abstracts, are the blank areas above the hub strip](runs/pag-16-patch.png)
+![The whole block from its merged GDS (run pag-18): the four bank partitions (outlined), each with ten 128x64 and two 64x256 memories (blue), above the hub strip and its eight delay-line memories; signal wires M2 to M7, supply straps left out](runs/pag-18-block.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), and the chip-level
@@ -21,30 +21,24 @@ notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off from one clean build yet**. A clean
-`make signoff` (a fresh clone, `build/` a new empty link, the Makefile's
-8 threads, no stage held or copied) is under way at commit `272e256`:
+The block is **not signed off from one clean build yet**. A second clean
+`make signoff` (a fresh clone of `dc9b64a`, `build/` a new empty link,
+the Makefile's 12 threads, no stage held or copied; the first clean
+build was lost with its machine) has built both levels:
 
-- The bank, run `pag_bank-16`, is built to GDS with its views and gives
-  **SIGNOFF PASS** in that build's whole `signoff` run (27 checks); see
-  [runs/pag_bank-16-clean.rst](runs/pag_bank-16-clean.rst). Hold buffers
-  fell from 3,989 to 1,537 and the routed cells from 22,950 to 20,577
-  (taps included), with hold margin kept only at the memories and the
-  ports and the scan chains ordered by clock gate.
-- The top, run `pag-17`, on that bank, is routed: global route overflow
-  0, detailed route 0 markers in 116 minutes at 21.3 GB; on the routed,
-  extracted wires setup -16.2 ps at SS and hold -15.7 ps at FF, which its
-  ECO repairs. The ECO was running at this landing and is lost with the
-  session; the Vt swap, patch, fill, views, sign-off and the own checks
-  are still to run. The same command goes on from the stamps in
-  `build/`, at the ECO.
+- The bank, run `pag_bank-17`, gives **SIGNOFF PASS** in the build's
+  whole `signoff` run (28 checks) and with `signoff run --release`
+  (29 checks, the record compared); every recorded figure and its route
+  picture are the same as run `pag_bank-16`'s. See
+  [runs/pag_bank-17-clean.rst](runs/pag_bank-17-clean.rst).
+@@TOP_STATUS@@
 
-The last top that gave SIGNOFF PASS is run `pag-16`
-([runs/pag-16-patch.rst](runs/pag-16-patch.rst)), built on run
-`pag_bank-15`'s bank from stages held with `-o` and a patch database
-copied in from its trial; its figures below are kept for reference
-until run `pag-17` replaces them. The figures name their runs, and
-[runs/README.rst](runs/README.rst) gives each run's commits.
+Run `pag-16` ([runs/pag-16-patch.rst](runs/pag-16-patch.rst)), built on
+run `pag_bank-15`'s bank from stages held with `-o` and a patch database
+copied in, is the last top that gave SIGNOFF PASS; its sign-off figures
+stand in the table below where run `pag-18` has none yet. The figures
+name their runs, and [runs/README.rst](runs/README.rst) gives each run's
+commits.
 
 | Item | State |
 |---|---|
@@ -53,36 +47,31 @@ until run `pag-17` replaces them. The figures name their runs, and
 | RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; frozen at `0f94e1d` but for the skid FIFO's gates (`375d00a`, see below) |
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
-| Bank to GDS | routed and streamed in the clean build, SIGNOFF PASS (27 checks, run `pag_bank-16`), utilization 50.51 % |
+| Bank to GDS | clean build, run `pag_bank-17`: SIGNOFF PASS (28 checks), and with `--release` (29); utilization 50.51 % |
 | Top to GDS | clean build (run `pag-17`) routed, its ECO to run again; last SIGNOFF PASS run `pag-16` (29 checks), on run `pag_bank-15`'s bank |
 | Own checks (`make signoff-own`) | reset X (RTL and netlist), scan shift of both levels, flat timing and the round trip pass; targets fail on the south banks' response budget at FF and the banks' clock balance at FF (run `pag-16`) |
 
 ## Targets and results
 
 Bench figures are from the top's sign-off run of `pag-16` (RTL of commit
-`375d00a`); the bank's run read the same.
+`375d00a`); the bank's runs read the same.
 Routed figures of the bank are from the whole `signoff` run of
-`pag_bank-16` in the clean build, whose stages' stamps match commit
-`272e256` (RTL of `375d00a`).
-Routed figures of the top are from the whole `signoff` run of `pag-16`
-(run `pag-15`'s layout after the local patch: flow of `f012f50` to
-detailed routing, `d6b486b` for the ECO and the Vt swap, `96cee03` for
-the patch; on run `pag_bank-15`'s bank) and the own checks on the same
-layout. They are not yet replaced by the clean build's top (run
-`pag-17`, `272e256`), which is routed but has not reached sign-off; the
-Open items below give its figures so far.
+`pag_bank-17` in the second clean build (every stage's stamp matches
+@@BUILD_COMMIT@@; RTL of `375d00a`), which are run `pag_bank-16`'s to the
+last recorded digit.
+@@TOP_INTRO@@
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, uniform random keys | at least 1.5 records per cycle | 1.669 | bench `test=workload` |
 | Rate at the minimum interval, with full drains | (for the record) | 1.572 | bench `test=workload` |
 | Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-16` |
-| Routed setup WNS, bank, both modes | at least 0 | +10.9 ps at SS, +199.7 ps at TT, +246.4 ps at FF (FF to the outputs; between registers +274.5 ps); scan_shift +6.71 ns at SS | run `pag_bank-16` |
-| Routed hold WNS, bank, both modes | at least 0 | +10.9 ps at SS, +11.1 ps at TT, +4.6 ps at FF | run `pag_bank-16` |
-| Clock-pin slew at TT, bank | at most 60 ps | 37.0 ps | run `pag_bank-16` |
-| Port-register skew, bank | within 47.05 ps of the mean | 23.6 ps at SS, 18.8 at TT, 16.5 at FF | run `pag_bank-16` |
-| Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-16` |
-| Static IR drop, bank | at most 1.0 % per rail | VDD 0.70 %, VSS 0.68 % | run `pag_bank-16` |
+| Routed setup WNS, bank, both modes | at least 0 | +10.9 ps at SS, +199.7 ps at TT, +246.4 ps at FF (FF to the outputs; between registers +274.5 ps); scan_shift +6.71 ns at SS | run `pag_bank-17` |
+| Routed hold WNS, bank, both modes | at least 0 | +10.9 ps at SS, +11.1 ps at TT, +4.6 ps at FF | run `pag_bank-17` |
+| Clock-pin slew at TT, bank | at most 60 ps | 37.0 ps | run `pag_bank-17` |
+| Port-register skew, bank | within 47.05 ps of the mean | 23.6 ps at SS, 18.8 at TT, 16.5 at FF | run `pag_bank-17` |
+| Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-17` |
+| Static IR drop, bank | at most 1.0 % per rail | VDD 0.70 %, VSS 0.68 % | run `pag_bank-17` |
 | Routed setup WNS, top | at least 0 | +10.6 ps at SS, +161.1 ps at TT, +241.3 ps at FF in func; scan_shift +6.43 ns at SS | run `pag-16` |
 | Routed hold WNS, top | at least 0 | +14.4 ps at SS, +13.6 ps at TT, +5.7 ps at FF, both modes | run `pag-16` |
 | Slew, top | at most 320 ps | 293.5 ps at SS, 280.2 ps at TT, 279.8 ps at FF | run `pag-16` |
@@ -95,16 +84,16 @@ Open items below give its figures so far.
 | Static IR drop, top | at most 2.0 % per rail | VDD 1.70 % at bank 0, VSS 1.73 % at bank 3 | run `pag-16` |
 | Clock balance, banks against hub | within 40 ps | SS +4.5 to +37.0 ps; FF +36.7 to +47.8 ps (two banks over, listed as a miss) | run `pag-16`, own targets check |
 | Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-16`, `scripts/scan_shift_sim.sh` |
-| Cells, bank | at most 40,000 | 14,768 synthesized, 20,577 routed before fill (2,830 taps included), 1,537 of them hold buffers (run `pag_bank-15`: 22,950 and 3,989) | run `pag_bank-16` |
+| Cells, bank | at most 40,000 | 14,768 synthesized, 20,577 routed before fill (2,830 taps included), 1,537 of them hold buffers (run `pag_bank-15`: 22,950 and 3,989) | run `pag_bank-17` |
 | Cells, top | at most 34,000 synthesized | 30,169 synthesized, 44,819 routed | run `pag-16` |
 | SLVT share | at most 35 % of cells | top 4.4 %, bank 8.1 %, routed | own targets check on run `pag-16` |
-| Bank utilization | 52 % after routing | 50.51 % | run `pag_bank-16` |
+| Bank utilization | 52 % after routing | 50.51 % | run `pag_bank-17` |
 | Channels between partitions | at most 12 um | 11.976 and 12.0 um | own targets check on run `pag-16` |
 | Block aspect and die | 2:1 | 453.72 x 226.86 um, 102,931 um2 | run `pag-04` |
-| Power | (for the record) | top 476.7 mW at TT (run `pag-16`); bank 98.9 mW (run `pag_bank-16`) | sign-off |
-| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-16`, `pag_bank-16` |
-| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-16`, `pag_bank-16` |
-| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-16`, `pag_bank-16` |
+| Power | (for the record) | top 476.7 mW at TT (run `pag-16`); bank 98.9 mW (run `pag_bank-17`) | sign-off |
+| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-16`, `pag_bank-17` |
+| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-16`, `pag_bank-17` |
+| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-16`, `pag_bank-17` |
 
 ## Open items
 
