@@ -948,7 +948,7 @@ Measured sizes
 ~~~~~~~~~~~~~~
 
 The counts below are from the clean build (runs ``pag_bank-17`` and
-``pag-18``, the stages of commit @@COMMIT@@), by ``scripts/cells_by_unit.py`` on
+``pag-18``, the stages of commit ``9463af9``), by ``scripts/cells_by_unit.py`` on
 each level's synthesized netlist (``synth.v``), placed netlist
 (``placed.v``, before the clock tree) and routed netlist (``final.v``).
 Cells exclude taps and fill, which are counted apart, and the memories
@@ -992,7 +992,7 @@ total after synthesis                   30,169    7,788       4,322.8
 ======================================= ========= =========== ============
 
 The partition's 14,768 cells are under its estimate of 20,000, with one
-exact-table way (see Exact table sizing above).
+exact-table way (see Throughput above).
 The top's 30,169 cells are 1.77 times its estimate of 17,000, and under
 its ceiling of 34,000. No unit was cut or padded to meet either figure.
 The top exceeds its estimate for these reasons:
@@ -1023,15 +1023,25 @@ Level                       After synthesis   Placed            Routed
 =========================== ================= ================= ===================
 partition, each             14,768            15,357            17,735, of which
                                                                 1,537 hold buffers
-top                         30,169            35,084            @@TOP_ROUTED@@
-block: 4 partitions + top   89,241            96,512            @@BLOCK_ROUTED@@
+top                         30,169            35,084            42,187, of which
+                                                                4,641 hold buffers
+block: 4 partitions + top   89,241            96,512            113,127, of which
+                                                                10,789 hold buffers
 =========================== ================= ================= ===================
+
+The top's routed count is that of its database after the ECO and the Vt
+swap (``swapped.odb``, written out as a netlist), before the local patch
+stage, which changes a few cells.
+The hold buffers are 9.5 % of the routed block. At the top, 1,720 count
+with the ingress unit, which takes the lane inputs (minimum input delay
+0 ps; after the clock tree, 1,348 of the top's 2,268 hold buffers stood
+on its ports, by ``flow/lib/hold_report.tcl``), and 1,359 with the
+capture registers, which take the banks' responses.
 
 Taps come on top of these counts: 2,830 in each partition and 4,818 at
 the top (16,138 in the block).
-The requirements' estimate of about 97,000 placed cells for the block
-compares with the 96,512 placed here, before the clock tree and hold
-repair.
+The block's estimate of about 97,000 placed cells compares with the
+96,512 placed here, before the clock tree and hold repair.
 
 Clock skew between the two clock pins
 -------------------------------------
