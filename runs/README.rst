@@ -109,6 +109,14 @@ pag_bank-16 (clean)    2026-12-27 stamps of 272e256 (clone routed   +10.9    0  
 pag-17 (top, clean)    2026-12-27 272e256, same clone, on  routed,  -16.2    -64    -15.7  0        0     n/a            2,217 hold
                                   pag_bank-16's bank; ECO  before   (SS)            (FF)                                 buffers at
                                   to run again             ECO                                                           the tree
+pag_bank-17 (clean 2)  2026-12-27 clone of dc9b64a; stamps routed   +10.9    0      +4.6   0        0     50.5 %         14,768, 20,577
+                                  of 9463af9; 12 threads;                           (FF)                                 before fill,
+                                  SIGNOFF PASS, --release                                                                1,537 hold
+                                  too; as pag_bank-16
+pag-18 (top, clean 2)  2026-12-27 same clone, stamps of    ECO and  +12.1    0      +0.9   0        0     n/a            30,169,
+                                  9463af9, on pag_bank-17; Vt swap  (SS,            (FF,                                 42,187 after
+                                  patch routing at landing (flow)   flow)           flow)                                swap, 4,641
+                                                                                                                         hold
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -215,3 +223,12 @@ Records:
   the routed wires setup -16.2 ps and hold -15.7 ps before its ECO, and
   the banks lead the hub by up to 58.1 ps at SS (40 allowed). The record
   gives the trial before it and the stage reached at its landing.
+- ``pag_bank-17-clean.rst``: the bank of the second clean build, at 12
+  threads: **SIGNOFF PASS** (28 checks; 29 with ``--release``), every
+  recorded figure and the route picture the same as run pag_bank-16's,
+  41 minutes to its last report.
+- ``pag-18-clean.rst``: the top of the second clean build: the same route
+  as run pag-17, the ECO's new clock balance on the routed wires (two
+  delay buffers; the banks within -16.4 to +33.2 ps of the hub as
+  predicted), the ECO, Vt swap and the patch stage's two stops on a pin
+  without an access point and their fixes.

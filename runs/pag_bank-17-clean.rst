@@ -6,9 +6,14 @@ to a new, empty folder, at the Makefile's thread count, now 12 (run
 pag_bank-16 ran at 8). The clean build of runs pag_bank-16 and pag-17
 was lost with its machine, so this one started from the beginning. No
 stage was held with ``make -o`` and no database was copied in. The
-commits pulled into the clone while its stages ran (``3cb782e`` to
-``5ad28d7``) change the top's ECO, scripts and documents: none of them is
-an input of a bank stage, so every bank stage's stamp matches them too.
+commits pulled into the clone while its stages ran change the top's ECO
+and patch stages, scripts and documents. One of them (``e716ae8``)
+changed ``flow/lib/eco.tcl`` after the bank's ECO had run, so a later
+``make signoff`` ran the bank's ECO and its later stages again: every
+file that they wrote (the ECO, swap and fill databases, ``final.def``,
+``final.gds``, ``final.v``, the SPEF files and the views) came out byte
+for byte as before, and the bank's sign-off, run again, passed again.
+Every bank stage's stamp matches commit ``9463af9``.
 
 ``signoff run signoff/pag_bank.toml`` ran whole inside ``make signoff``,
 with the locked limits beside the clone: **SIGNOFF PASS**, 28 checks
