@@ -31,7 +31,17 @@ build was lost with its machine) has built both levels:
   (29 checks, the record compared); every recorded figure and its route
   picture are the same as run `pag_bank-16`'s. See
   [runs/pag_bank-17-clean.rst](runs/pag_bank-17-clean.rst).
-@@TOP_STATUS@@
+- The top, run `pag-18`, on that bank, is routed and repaired: global
+  route overflow 0, detailed route 0 markers (75 minutes at 22.9 GB);
+  its ECO balanced the banks' clock on the routed wires and repaired
+  setup and hold, and after the Vt swap the flow reads setup +12.1 ps at
+  SS and hold +0.9 ps at FF with every net routed again (0 markers). Its
+  local patch stage stopped twice on a pin without an access point; with
+  the fix it was routing at this landing. Fill, views, the top's sign-off,
+  the own checks, the hand-off views and `--release` are still to run.
+  See [runs/pag-18-clean.rst](runs/pag-18-clean.rst). The same command
+  goes on from the stamps in `build/`; where `build/` is lost the whole
+  build takes about five hours at 12 threads.
 
 Run `pag-16` ([runs/pag-16-patch.rst](runs/pag-16-patch.rst)), built on
 run `pag_bank-15`'s bank from stages held with `-o` and a patch database
@@ -57,9 +67,13 @@ Bench figures are from the top's sign-off run of `pag-16` (RTL of commit
 `375d00a`); the bank's runs read the same.
 Routed figures of the bank are from the whole `signoff` run of
 `pag_bank-17` in the second clean build (every stage's stamp matches
-@@BUILD_COMMIT@@; RTL of `375d00a`), which are run `pag_bank-16`'s to the
+`9463af9`; RTL of `375d00a`), which are run `pag_bank-16`'s to the
 last recorded digit.
-@@TOP_INTRO@@
+Routed figures of the top are still those of the whole `signoff` run of
+`pag-16` (run `pag-15`'s layout after the local patch: flow of `f012f50`
+to detailed routing, `d6b486b` for the ECO and the Vt swap, `96cee03` for
+the patch; on run `pag_bank-15`'s bank) and the own checks on the same
+layout, until the clean build's top (run `pag-18`) reaches sign-off.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -99,48 +113,48 @@ last recorded digit.
 
 Every miss stands in [signoff/pending](signoff/pending) with its figure;
 the run records give what was read of each. Sign-off has no open row at
-either level; the pending file holds the two own-target misses below,
-measured on run `pag-16` and not yet on the clean build.
+either level; the pending file holds the two own-target rows below.
 
-- The clean build's top (run `pag-17`) is not finished: ECO, Vt swap,
-  patch, fill, views, the top's sign-off and the own checks are still to
-  run on it. Until they have, every top figure above is run `pag-16`'s,
-  on the previous bank.
-- Changes of this build that only run `pag-17` can judge: the hold margin
-  only at the delay-line memories (15 ps) and the banks' clock pins
-  (5 ps); the banks' port hold budgets met with ideal clocks after the
-  tree's hold repair (98 bank pins buffered at the tree, one round); the
-  banks aimed 70 ps ahead of the hub within 9 ps, for the clock balance at
-  SS and FF; every pin held to 320 ps of slew in the SDC, so that repair
-  and sign-off see the banks' input pins; minimum-width guard strips
-  40 nm outside the M6 reserves during detailed routes, so that no wire
-  comes within the 72 nm that the router's check asks of a wide shape;
-  and the patch stage's reading of its incremental route's overflow and
-  markers (`reports/patch_route.txt`).
-- Clock balance, banks against hub: run `pag-17`'s routed wires give
-  -40.5, -28.6, -58.1 and -28.3 ps at SS and -9.9 to +20.8 ps at FF
-  against 40 either way. Aimed 70 ps ahead on the estimates, the banks
-  now lead too far at SS, where run `pag-16`'s aim of 45 ps left them
-  trailing too far at FF. The banks spread over about 30 ps at each
-  corner and the corners differ by about 40 ps; the next step is a
-  balance measured on the routed wires at both corners, before the ECO's
-  route.
-- Own targets (run `pag-16`, still in the pending file): the south
-  banks' minimum response budget at FF is -2.4 and -2.5 ps with ideal
-  clocks, and at FF two banks' mean register arrival lies +41.9 and
-  +47.8 ps after the hub's, against 40.
+- Release 1.0 is not made. It needs the clean build's top through its
+  sign-off, `signoff run --release` at the top (the bank's passes), the
+  hand-off views from that build (`make handoff`, `make check-handoff`)
+  and doc/release.rst.
+- The clean build's top (run `pag-18`) has not reached sign-off: its
+  patch, fill, views, sign-off, the own checks and the hand-off are still
+  to run. Its GDS will be the first top GDS streamed with the fix that
+  reads each of the bank's cells once (`d39ad78`); run `pag-16`'s GDS
+  held 162 of the bank's cells twice.
+- Clock balance, banks against hub: the ECO now balances the banks on
+  the routed wires at SS and FF, measured as the own clock check measures
+  it. On run `pag-18`'s routed wires, before the ECO, the banks read
+  -18.4, -6.5, -36.0 and -6.2 ps at SS and +2.5, +13.0, +7.0 and
+  +33.2 ps at FF against the hub (40 allowed); the ECO added one delay
+  buffer ahead of `u_bank0` and one ahead of `u_bank2`, aiming at +1.2
+  and -16.4 ps at SS and +13.4 and +17.9 ps at FF. Run `pag-17`'s figures
+  of -40.5 to -58.1 ps at SS had taken the bank's insertion without the
+  SDC's derate, which the own check applies. The final layout's own check
+  has not run yet.
+- Port budgets: on run `pag-17`'s routed wires (the same route as
+  `pag-18`'s) the south banks' `rsp_` minimum at FF was +0.9 and +0.6 ps
+  against 0 before the ECO; the final layout's own check has not run
+  yet. Run `pag-16` read -2.4 and -2.5 ps.
+- Hold buffers: the top's ECO repairs hold to 5 ps over the SDC's
+  uncertainty on every endpoint, since it routes every net again, and in
+  run `pag-18` it added 1,900 hold buffers (run `pag-16`'s ECO: 727), of
+  4,641 in the top after the Vt swap; the block has 113,127 routed cells
+  against the estimate of about 97,000 placed (96,512 placed here). A
+  margin only where the route moves hold, or a route that keeps the
+  untouched wires, would need fewer.
+- The top's ECO still routes every net again: 86 minutes at 12 threads in
+  run `pag-18`, its longest stage.
 - In the bank, the exact table's write and hold gates' registers clock
   +29.5 and +57.6 ps after the ungated ones at SS on the extracted wires
-  of run `pag_bank-16` (+41.7 and +41.4 in run `pag_bank-15`). Splitting
-  the leaf net that fed both gates was not enough: the hold gate's own
-  root net reaches its southern leaf buffers, 11 um away, through 138 um
-  of routed wire. Port-register skew passes with 23.4 ps to spare, since
-  those registers are not on port paths.
-- The top's GDS carries the bank's GDS, whose standard and via cells are
-  also read from the kit when the top is streamed: 162 of the 170 cells
-  under `pag_bank` hold every shape twice (found by the hand-off check).
-  Sign-off's DRC and LVS passed on it (run `pag-16`); the stream should
-  read each cell once.
+  of runs `pag_bank-16` and `pag_bank-17` (+41.7 and +41.4 in run
+  `pag_bank-15`). Splitting the leaf net that fed both gates was not
+  enough: the hold gate's own root net reaches its southern leaf
+  buffers, 11 um away, through 138 um of routed wire. Port-register skew
+  passes with 23.4 ps to spare, since those registers are not on port
+  paths.
 - The SRAM macros have no layout in the kit: they are empty cells in both
   GDS files, as sign-off's LVS notes.
 - The top's own cells (30,169) exceed the planned 17,000, inside the locked
