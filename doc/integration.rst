@@ -38,14 +38,21 @@ The block balances its own trees from those pins, through the hub and all
 four banks.
 
 Each clock reaches the block's registers some time after its pin: this
-insertion delay is the mean arrival at the registers' clock pins, on the
-routed block's extracted wires (run ``pag-18``).
+insertion delay is the mean arrival at the registers' clock pins, late,
+with the 5 % derate of the block's SDC, on the routed block's extracted
+wires. The figures are from run ``pag-18`` after its ECO and Vt swap,
+before its local patch, which changes two clock nets of the hub; the
+banks' registers count their own insertion (run ``pag_bank-17``) from
+each bank's clock pin.
 
-================================= ============ ============ ============
-Registers                         SS           TT           FF
-================================= ============ ============ ============
-@@INSERTION@@
-================================= ============ ============ ============
+========================================== ============== ============== ==============
+Registers                                  SS             TT             FF
+========================================== ============== ============== ==============
+``clk``, hub (7,509 registers)             509.6 ps       376.6 ps       301.8 ps
+``clk``, banks (2,978 registers each)      486.7 to       374.7 to       309.6 to
+                                           510.4 ps       388.5 ps       329.6 ps
+``s_axi_aclk`` (287 registers)             490.3 ps       357.3 ps       280.8 ps
+========================================== ============== ============== ==============
 
 The port budgets under Pins and floorplan count from the clock edge at
 the block's registers, not at its pins: from the edge at the pin plus the
@@ -196,10 +203,13 @@ The static IR drop limit of 3 % per rail is shared out: 1.0 % inside
 each bank partition and 2.0 % at the top, counted from the M9 pins, so
 your grid must deliver the supply at those pins with no drop of its own
 counted in the block's share.
-On the signed-off layouts, sign-off read @@IR@@.
+On the last top that sign-off passed (run ``pag-16``) it read 1.70 % on
+VDD and 1.73 % on VSS at the top, and inside the bank (run
+``pag_bank-17``) 0.70 % and 0.68 %.
 
 Power at TT on the bench's workload run (``test=workload``, mode
-``func``) is @@POWER@@.
+``func``) is 476.7 mW for the block (run ``pag-16``'s sign-off), of which
+98.9 mW in each bank (run ``pag_bank-17``).
 The memory macros have no power in their Liberty, so sign-off takes the
 figures that the specification assumes for them (under Budgets):
 
