@@ -23,6 +23,9 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "lib"))
+from picture import lef_sizes, save_view  # noqa: E402
+
 # Signal layers drawn, lowest first, and their colours
 COLOURS = {
     "M1": 0xbdbdbd,
@@ -50,24 +53,6 @@ def layer_numbers(lyp):
         if match:
             numbers[match[3]] = (int(match[1]), int(match[2]))
     return numbers
-
-
-def lef_sizes(paths):
-    """SIZE of each MACRO in the given LEF files, in um"""
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in open(path):
-            # A macro starts at the line's first column; property
-            # definitions of the same keyword are indented
-            match = re.match(r"MACRO\s+(\S+)", line)
-            if match:
-                macro = match[1]
-            match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-            if match and macro is not None:
-                sizes.setdefault(macro, (float(match[1]), float(match[2])))
-                macro = None
-    return sizes
 
 
 def main():
@@ -167,18 +152,9 @@ def main():
 
     # Drop the instances, whose frames would hide the wires; their shapes
     # that the picture draws are copied into the top cell above
-    top.clear_insts()
-    view.min_hier_levels = 0
-    view.max_hier_levels = 1
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
     box = top.dbbox()
-    height = int(args.width * box.height() / box.width())
-    view.resize(args.width, height)
-    view.zoom_box(box)
-    view.save_image(args.png_file, args.width, height)
-    print(f"Wrote {args.png_file} ({args.width} x {height})")
+    top.clear_insts()
+    save_view(view, box, args.width, args.png_file, {"grid-visible": "false", "text-visible": "false"})
 
 
 if __name__ == "__main__":

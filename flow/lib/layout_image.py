@@ -7,6 +7,8 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
+from picture import save_view
+
 
 def block_sizes(lef_files, dbu):
     sizes = {}
@@ -81,16 +83,7 @@ def main():
         props.frame_color = frame
         props.dither_pattern = 0 if kind != "die" else 1
         view.insert_layer(view.end_layers(), props)
-    view.min_hier_levels = 0
-    view.max_hier_levels = 1
-    view.set_config("background-color", "#ffffff")
-    view.set_config("inst-visible", "false")
-    box = layout.top_cell().dbbox()
-    height = int(args.width * box.height() / box.width())
-    view.resize(args.width, height)
-    view.zoom_box(box)
-    view.save_image(args.png_file, args.width, height)
-    print(f"Wrote {args.png_file} ({args.width} x {height})")
+    save_view(view, layout.top_cell().dbbox(), args.width, args.png_file, {"inst-visible": "false"})
 
 
 if __name__ == "__main__":

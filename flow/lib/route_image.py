@@ -7,6 +7,8 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
+from picture import save_view
+
 # Layer colours, lowest first, so that upper layers are drawn on top
 COLOURS = {
     "M2": 0x9ecae1,
@@ -80,17 +82,7 @@ def main():
         props.width = 1
         view.insert_layer(view.end_layers(), props)
 
-    view.min_hier_levels = 0
-    view.max_hier_levels = 1
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    box = top.dbbox()
-    height = int(args.width * box.height() / box.width())
-    view.resize(args.width, height)
-    view.zoom_box(box)
-    view.save_image(args.png_file, args.width, height)
-    print(f"Wrote {args.png_file} ({args.width} x {height})")
+    save_view(view, top.dbbox(), args.width, args.png_file, {"grid-visible": "false", "text-visible": "false"})
 
 
 if __name__ == "__main__":
