@@ -24,18 +24,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "lib"))
-from picture import lef_sizes, save_view  # noqa: E402
+from picture import COLOURS, add_layer, lef_sizes, save_view  # noqa: E402
 
-# Signal layers drawn, lowest first, and their colours
-COLOURS = {
-    "M1": 0xbdbdbd,
-    "M2": 0x9ecae1,
-    "M3": 0x74c476,
-    "M4": 0xfd8d3c,
-    "M5": 0xde2d26,
-    "M6": 0x756bb1,
-    "M7": 0x636363,
-}
+# Memory outlines filled, block outlines framed
 MACRO_FILL = 0x3182bd
 BLOCK_FRAME = 0x000000
 
@@ -132,23 +123,12 @@ def main():
                 kept += 1
             iterator.next()
         print(f"  {name}: {kept} of {total} shapes at most {args.max_wire} um wide")
-        props = lay.LayerPropertiesNode()
-        props.source = f"{1100 + number}/0@1"
-        props.fill_color = COLOURS.get(name, 0x808080)
-        props.frame_color = COLOURS.get(name, 0x808080)
-        props.dither_pattern = 0
-        props.transparent = True
-        view.insert_layer(view.end_layers(), props)
+        colour = COLOURS.get(name, 0x808080)
+        add_layer(view, f"{1100 + number}/0@1", colour, colour, 0, transparent=True)
     for index, fill, frame, pattern, width in ((macro_layer, MACRO_FILL, MACRO_FILL, 0, 1),
                                                 (block_layer, 0xffffff, BLOCK_FRAME, 1, 2)):
-        props = lay.LayerPropertiesNode()
         info = layout.get_info(index)
-        props.source = f"{info.layer}/{info.datatype}@1"
-        props.fill_color = fill
-        props.frame_color = frame
-        props.dither_pattern = pattern
-        props.width = width
-        view.insert_layer(view.end_layers(), props)
+        add_layer(view, f"{info.layer}/{info.datatype}@1", fill, frame, pattern, width=width)
 
     # Drop the instances, whose frames would hide the wires; their shapes
     # that the picture draws are copied into the top cell above

@@ -2,6 +2,33 @@
 
 import re
 
+import klayout.lay as lay
+
+# Metal colours, lowest first, so that upper layers are drawn on top
+COLOURS = {
+    "M1": 0xbdbdbd,
+    "M2": 0x9ecae1,
+    "M3": 0x74c476,
+    "M4": 0xfd8d3c,
+    "M5": 0xde2d26,
+    "M6": 0x756bb1,
+    "M7": 0x636363,
+}
+
+
+def add_layer(view, source, fill, frame, pattern, transparent=False, width=None):
+    """Draw the layer given as "layer/datatype@1" with these colours"""
+    props = lay.LayerPropertiesNode()
+    props.source = source
+    props.fill_color = fill
+    props.frame_color = frame
+    props.dither_pattern = pattern
+    if transparent:
+        props.transparent = True
+    if width is not None:
+        props.width = width
+    view.insert_layer(view.end_layers(), props)
+
 
 def lef_sizes(paths):
     """SIZE of each MACRO in the given LEF files, in um"""

@@ -7,18 +7,7 @@ import os
 import klayout.db as db
 import klayout.lay as lay
 
-from picture import save_view
-
-# Layer colours, lowest first, so that upper layers are drawn on top
-COLOURS = {
-    "M2": 0x9ecae1,
-    "M3": 0x74c476,
-    "M4": 0xfd8d3c,
-    "M5": 0xde2d26,
-    "M6": 0x756bb1,
-    "M7": 0x636363,
-}
-
+from picture import COLOURS, add_layer, save_view
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -66,21 +55,11 @@ def main():
         info = layout.get_info(index)
         name = info.name
         if name in wanted and info.datatype == 0:
-            props = lay.LayerPropertiesNode()
-            props.source = f"{info.layer}/{info.datatype}@1"
-            props.fill_color = COLOURS.get(name, 0x808080)
-            props.frame_color = COLOURS.get(name, 0x808080)
-            props.dither_pattern = 0
-            props.transparent = True
-            view.insert_layer(view.end_layers(), props)
+            colour = COLOURS.get(name, 0x808080)
+            add_layer(view, f"{info.layer}/{info.datatype}@1", colour, colour, 0, transparent=True)
     for index, fill, frame in ((die, 0xffffff, 0x000000), (macros, 0xd9d9d9, 0x404040)):
-        props = lay.LayerPropertiesNode()
-        props.source = f"{layout.get_info(index).layer}/{layout.get_info(index).datatype}@1"
-        props.fill_color = fill
-        props.frame_color = frame
-        props.dither_pattern = 1
-        props.width = 1
-        view.insert_layer(view.end_layers(), props)
+        info = layout.get_info(index)
+        add_layer(view, f"{info.layer}/{info.datatype}@1", fill, frame, 1, width=1)
 
     save_view(view, top.dbbox(), args.width, args.png_file, {"grid-visible": "false", "text-visible": "false"})
 
