@@ -81,21 +81,55 @@ ECO, Vt swap and patch
 Sign-off
 --------
 
-@@SIGNOFF@@
+Not reached at this landing: the patch stage was routing.
 
 Own checks
 ----------
 
-@@OWN@@
+Not reached at this landing. On the database after the ECO and the Vt
+swap, with its extracted wires (``swapped.odb``, ``swapped_patch.spef``),
+the banks' mean register arrival minus the hub's, measured as the own
+clock check measures it (every register of the top against each bank's
+pin plus its own registers' mean, late, with the SDC's derate), reads
++1.5, -12.3, -22.2 and -12.0 ps at SS and +15.5, +8.6, +12.7 and
++28.6 ps at FF (``u_bank0`` to ``u_bank3``), within 40; the ECO's
+predictions were +1.2, -6.5, -16.4, -6.2 and +13.4, +13.0, +17.9,
++33.2 ps. This is not the own check's run, which reads the final
+layout.
 
 Cells and hold buffers
 ----------------------
 
-@@CELLS@@
+From ``scripts/cells_by_unit.py`` on the database after the ECO and the
+Vt swap, written out as a netlist:
+
+- 42,187 cells (30,169 synthesized, 35,084 placed), of which 4,641 hold
+  buffers and 2,076 clock tree cells; 4,818 taps beside them.
+- Hold buffers by stage: 2,217 at the tree (and 98 budget buffers on the
+  banks' pins), 400 at global route, 1,900 in the ECO (run pag-16's ECO:
+  727). By unit, 1,720 count with the ingress registers (the lane inputs,
+  minimum input delay 0) and 1,359 with the capture registers (the banks'
+  responses).
+- The block: 4 x 17,735 + 42,187 = 113,127 routed cells, of which 10,789
+  hold buffers; 96,512 placed, against the estimate of about 97,000.
 
 Wall time and peak memory
 -------------------------
 
 From ``build/pag/logs/times.txt`` (12 threads):
 
-@@TIMES@@
+============================ ======== =========
+Stage                        Time     Peak
+============================ ======== =========
+synth to scan_stitch         5.1 min  1.8 GB
+cts                          1,141 s  2.0 GB
+global_route                 303 s    3.4 GB
+route                        4,476 s  23.0 GB
+eco                          5,186 s  26.1 GB
+swap                         92 s     2.3 GB
+patch, three attempts        above    above
+============================ ======== =========
+
+The tree stage ran beside the bank's sign-off (868 s alone at 8 threads
+in run pag-17). The route took 75 minutes at 12 threads, against 116 at
+8 in run pag-17, with the same result.
