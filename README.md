@@ -52,14 +52,14 @@ commits.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review, integration notes | written |
+| Specification, interface, design review, integration notes | written; the specification's measured sizes and the integration notes' clock insertion from the clean build |
 | Reference model and directed cases | written, self-test in CI |
 | RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; frozen at `0f94e1d` but for the skid FIFO's gates (`375d00a`, see below) |
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
 | Bank to GDS | clean build, run `pag_bank-17`: SIGNOFF PASS (28 checks), and with `--release` (29); utilization 50.51 % |
-| Top to GDS | clean build (run `pag-17`) routed, its ECO to run again; last SIGNOFF PASS run `pag-16` (29 checks), on run `pag_bank-15`'s bank |
-| Own checks (`make signoff-own`) | reset X (RTL and netlist), scan shift of both levels, flat timing and the round trip pass; targets fail on the south banks' response budget at FF and the banks' clock balance at FF (run `pag-16`) |
+| Top to GDS | clean build, run `pag-18`: routed, ECO and Vt swap done, local patch routing at this landing; last SIGNOFF PASS run `pag-16` (29 checks), on run `pag_bank-15`'s bank |
+| Own checks (`make signoff-own`) | on run `pag-16`: reset X (RTL and netlist), scan shift of both levels, flat timing and the round trip pass; targets fail on the south banks' response budget at FF and the banks' clock balance at FF. Not yet run on the clean build's top |
 
 ## Targets and results
 
@@ -99,7 +99,7 @@ layout, until the clean build's top (run `pag-18`) reaches sign-off.
 | Clock balance, banks against hub | within 40 ps | SS +4.5 to +37.0 ps; FF +36.7 to +47.8 ps (two banks over, listed as a miss) | run `pag-16`, own targets check |
 | Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-16`, `scripts/scan_shift_sim.sh` |
 | Cells, bank | at most 40,000 | 14,768 synthesized, 20,577 routed before fill (2,830 taps included), 1,537 of them hold buffers (run `pag_bank-15`: 22,950 and 3,989) | run `pag_bank-17` |
-| Cells, top | at most 34,000 synthesized | 30,169 synthesized, 44,819 routed | run `pag-16` |
+| Cells, top | at most 34,000 synthesized | 30,169 synthesized, 44,819 routed (run `pag-16`); run `pag-18`: 30,169 synthesized, 35,084 placed, 42,187 after the ECO and Vt swap, of which 4,641 hold buffers; block 113,127 routed, 96,512 placed (estimate about 97,000) | runs `pag-16`, `pag-18`, `scripts/cells_by_unit.py` |
 | SLVT share | at most 35 % of cells | top 4.4 %, bank 8.1 %, routed | own targets check on run `pag-16` |
 | Bank utilization | 52 % after routing | 50.51 % | run `pag_bank-17` |
 | Channels between partitions | at most 12 um | 11.976 and 12.0 um | own targets check on run `pag-16` |
