@@ -1029,9 +1029,8 @@ block: 4 partitions + top   89,241            96,512            113,127, of whic
                                                                 10,789 hold buffers
 =========================== ================= ================= ===================
 
-The top's routed count is that of its database after the ECO and the Vt
-swap (``swapped.odb``, written out as a netlist), before the local patch
-stage, which changes a few cells.
+The routed counts are those of each level's final netlist, after the
+top's local patch.
 The hold buffers are 9.5 % of the routed block. At the top, 1,720 count
 with the ingress unit, which takes the lane inputs (minimum input delay
 0 ps; after the clock tree, 1,348 of the top's 2,268 hold buffers stood

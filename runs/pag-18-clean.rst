@@ -75,13 +75,17 @@ ECO, Vt swap and patch
   then its command reached ``tee`` unsubstituted (STA-0574). Both were
   fixed in ``flow/lib/patch.tcl`` (``90e5088``, ``9463af9``): the nets of
   such a cell and of its neighbours get their guides back and are
-  routed again. The third attempt was routing at this record's
-  landing.
+  routed again. In the stage's third run the route stopped on the same
+  pin once more; the stage then took the 12 nets of that cell and its
+  neighbours as well and routed again: 311 markers after the first
+  round, 0 after the fourth; the incremental global route had no
+  congested grid cell. The stage then filled, streamed and wrote the views; the top's
+  sign-off and the own checks started as this record landed.
 
 Sign-off
 --------
 
-Not reached at this landing: the patch stage was routing.
+Started at this landing; not reached in time for it.
 
 Own checks
 ----------
@@ -100,8 +104,9 @@ layout.
 Cells and hold buffers
 ----------------------
 
-From ``scripts/cells_by_unit.py`` on the database after the ECO and the
-Vt swap, written out as a netlist:
+From ``scripts/cells_by_unit.py`` on the final netlist (``final.v``,
+after the patch; the database after the Vt swap, written out as a
+netlist, gave the same counts):
 
 - 42,187 cells (30,169 synthesized, 35,084 placed), of which 4,641 hold
   buffers and 2,076 clock tree cells; 4,818 taps beside them.
