@@ -115,7 +115,7 @@ pag_bank-17 (clean 2)  2026-12-27 clone of dc9b64a; stamps routed   +10.9    0  
                                   too; as pag_bank-16
 pag-18 (top, clean 2)  2026-12-27 same clone, stamps of    ECO and  +12.1    0      +0.9   0        0     n/a            30,169,
                                   9463af9, on pag_bank-17; Vt swap  (SS,            (FF,                                 42,187 after
-                                  patch routing at landing (flow)   flow)           flow)                                swap, 4,641
+                                  patched, streamed;       (flow)   flow)           flow)                                swap, 4,641
                                                                                                                          hold
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 

@@ -37,8 +37,10 @@ build was lost with its machine) has built both levels:
   setup and hold, and after the Vt swap the flow reads setup +12.1 ps at
   SS and hold +0.9 ps at FF with every net routed again (0 markers). Its
   local patch stage stopped twice on a pin without an access point; with
-  the fix it was routing at this landing. Fill, views, the top's sign-off,
-  the own checks, the hand-off views and `--release` are still to run.
+  the fix it routed clean (0 markers, no congestion), and the fill, the
+  merged GDS (the picture above) and the views followed. The top's
+  sign-off, the own checks and the hand-off views were running at this
+  landing; `--release` at the top is still to run.
   See [runs/pag-18-clean.rst](runs/pag-18-clean.rst). The same command
   goes on from the stamps in `build/`; where `build/` is lost the whole
   build takes about five hours at 12 threads.
@@ -58,7 +60,7 @@ commits.
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
 | Bank to GDS | clean build, run `pag_bank-17`: SIGNOFF PASS (28 checks), and with `--release` (29); utilization 50.51 % |
-| Top to GDS | clean build, run `pag-18`: routed, ECO and Vt swap done, local patch routing at this landing; last SIGNOFF PASS run `pag-16` (29 checks), on run `pag_bank-15`'s bank |
+| Top to GDS | clean build, run `pag-18`: routed, repaired, patched, filled and streamed; its sign-off was running at this landing; last SIGNOFF PASS run `pag-16` (29 checks), on run `pag_bank-15`'s bank |
 | Own checks (`make signoff-own`) | on run `pag-16`: reset X (RTL and netlist), scan shift of both levels, flat timing and the round trip pass; targets fail on the south banks' response budget at FF and the banks' clock balance at FF. Not yet run on the clean build's top |
 
 ## Targets and results
@@ -119,11 +121,11 @@ either level; the pending file holds the two own-target rows below.
   sign-off, `signoff run --release` at the top (the bank's passes), the
   hand-off views from that build (`make handoff`, `make check-handoff`)
   and doc/release.rst.
-- The clean build's top (run `pag-18`) has not reached sign-off: its
-  patch, fill, views, sign-off, the own checks and the hand-off are still
-  to run. Its GDS will be the first top GDS streamed with the fix that
-  reads each of the bank's cells once (`d39ad78`); run `pag-16`'s GDS
-  held 162 of the bank's cells twice.
+- The clean build's top (run `pag-18`) has not been judged yet: its
+  sign-off, the own checks and the hand-off were running at this landing.
+  Its GDS is the first top GDS streamed with the fix that reads each of
+  the bank's cells once (`d39ad78`); run `pag-16`'s GDS held 162 of the
+  bank's cells twice.
 - Clock balance, banks against hub: the ECO now balances the banks on
   the routed wires at SS and FF, measured as the own clock check measures
   it. On run `pag-18`'s routed wires, before the ECO, the banks read
