@@ -189,7 +189,9 @@ inside the banks, and from the AXI clock's registers to the core clock's.
 ``classes.txt`` in the output folder lists them, mode by corner, with
 each path's start and end. The check fails when a session prints fewer
 than four classes, or when the first three have no path; the AXI class
-may have none. This part has not yet been seen to fail on a bad input.
+may have none. A bank netlist with no register at all stops each
+session (the class between the banks' registers has nothing to search
+from), which the check also counts as a failure.
 
 The same run counts each bank's round trip.
 That is the number of register stages from the registers that take
@@ -211,7 +213,8 @@ Bad inputs
 ----------
 
 Each check was run once on a bad copy of an input, made under
-``build/own_checks/bad/``, and failed.
+``build/own_checks/bad/`` (the path classes' in a scratch folder outside
+the clone), and failed.
 
 =================== ========================================================== ==============================================
 Check               Bad input                                                  Result
@@ -231,4 +234,7 @@ flat timing         the bank's SPEF at SS and FF without its first 20 nets     F
                                                                                session
 flat timing, ports  the block's SPEF at FF (run ``pag-12``) without the net of FAIL: func at FF, 1 net without parasitics
                     the loaded input ``s_axi_araddr[2]``                       (``s_axi_araddr[2]``)
+flat timing,        the clean build's routed block (run ``pag-18``) on a bank  FAIL: no setup and no hold path inside a bank
+path classes        netlist that keeps the ports and holds one register,       in all six sessions; the round trips, hold
+                    ``req_cm0_valid`` to ``rsp_ready``                         and parasitics fail as well
 =================== ========================================================== ==============================================
