@@ -11,6 +11,11 @@
 # ECO_STEP=extract  writes the extracted wires of $PATCH_FROM
 # ECO_STEP=measure  lists the misses at CORNER (ss: slew, tt: clock pins)
 # ECO_STEP=patch    makes the edits, routes and saves the patched stage
+#
+# The patch step also sizes the cells on the late paths into a block's
+# request pins where they come later than the block's setup budget, with
+# ideal clocks, as the own targets check reads them (run pag-18:
+# u_bank2/req_cm0_valid at 528.4 ps against 520 at SS).
 
 source flow/lib/backend.tcl
 
@@ -28,6 +33,14 @@ set act_from 0.95
 # A slow net gets a strong buffer at its driver; in run pag-12 a BUFx4f at
 # the driver of a long net left its far load at 409 ps.
 set patch_buffer BUFx12f_ASAP7_75t_L
+
+# A block's request pins (the budgets table's func_max_ps, 520 ps for
+# every req_ input) are sized for from 10 ps under the budget, which the
+# route of the changed nets may use up. The reset and scan inputs are left
+# out: the own targets check judges the request and response pins only.
+set budget_ports {req_*}
+set budget_margin 10.0
+set budget_changes_per_pin 8
 
 switch $::env(ECO_STEP) {
   extract {
@@ -98,10 +111,188 @@ switch $::env(ECO_STEP) {
   }
 }
 
-load_libraries ss
+# SS and FF: the budget sizing reads the late arrivals at SS and keeps
+# the early ones at FF above the hold budgets
+load_corners {ss ff}
 load_stage $from
 set block [ord::get_db_block]
 set_flow_dont_use
+
+# Setup budget of each input port of a block that matches the patterns,
+# from its budgets file
+proc read_port_setup_budgets {file patterns} {
+  set budgets [dict create]
+  set csv [open $file]
+  set header ""
+  foreach line [split [read $csv] "\n"] {
+    if {$line eq "" || [string match "#*" $line]} {
+      continue
+    }
+    set fields [split $line ","]
+    if {$header eq ""} {
+      set header $fields
+      set port_column [lsearch -exact $header port]
+      set direction_column [lsearch -exact $header direction]
+      set max_column [lsearch -exact $header func_max_ps]
+      if {$port_column < 0 || $direction_column < 0 || $max_column < 0} {
+        error "no port, direction or func_max_ps column in $file"
+      }
+      continue
+    }
+    set port [lindex $fields $port_column]
+    set budget [lindex $fields $max_column]
+    if {$budget eq "" || [lindex $fields $direction_column] ne "input"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        dict set budgets $port $budget
+      }
+    }
+  }
+  close $csv
+  if {[dict size $budgets] == 0} {
+    error "no input setup budgets for $patterns in $file"
+  }
+  return $budgets
+}
+
+proc late_arrival {pin} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc early_arrival {pin} {
+  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+}
+
+# The timed input pins of the level's blocks whose port is in budgets
+proc block_input_pins {budgets} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set port [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal] && [dict exists $budgets $port] && [$iterm getNet] ne "NULL"} {
+        lappend pins [list [get_pins "[$inst getName]/$port"] $port]
+      }
+    }
+  }
+  return $pins
+}
+
+# The block input pins whose data come later than their setup budget less
+# the margin, as {pin arrival budget}, worst first
+proc budget_late_pins {budgets margin} {
+  set late {}
+  foreach item [block_input_pins $budgets] {
+    lassign $item pin port
+    set arrival [late_arrival $pin]
+    if {abs($arrival) < 1e6 && $arrival > [dict get $budgets $port] - $margin} {
+      lappend late [list $pin $arrival [dict get $budgets $port]]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $late]
+}
+
+# The first block input pin whose data come earlier than its hold budget
+# plus the floor, or an empty string
+proc hold_budget_short {hold_pins hold_budgets floor} {
+  foreach item $hold_pins {
+    lassign $item pin port
+    set arrival [early_arrival $pin]
+    set budget [lindex [dict get $hold_budgets $port] 1]
+    if {abs($arrival) < 1e6 && $arrival < $budget + $floor} {
+      return [get_full_name $pin]
+    }
+  }
+  return ""
+}
+
+# Stronger buffers and inverters of the same family as a cell, in the
+# kit's plain sizes and not barred from the flow
+proc stronger_cells {lib_cell} {
+  set name [get_name $lib_cell]
+  if {![regexp {^(BUF|INV)x(\d+)} $name -> family size]} {
+    return {}
+  }
+  set candidates {}
+  foreach cell [get_lib_cells */${family}x*] {
+    set other [get_name $cell]
+    if {![regexp "^${family}x(\\d+)f?_ASAP7_75t_(L|R|SL)\$" $other -> other_size] || $other_size < $size ||
+        $other eq $name} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::cfg(dont_use) {
+      if {[string match $pattern $other]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend candidates $other
+    }
+  }
+  return [lsort -unique $candidates]
+}
+
+# Resize buffers and inverters on the worst path into a pin, one cell at a
+# time, taking the change that brings the arrival down most, until the
+# arrival is at most the target or no change helps. A change that brings
+# any block input under its hold budget plus the floor is not taken.
+# Returns the changes as {cell from to}.
+proc size_path_to {pin target max_changes hold_pins hold_budgets floor} {
+  set changes {}
+  while {[llength $changes] < $max_changes} {
+    set arrival [late_arrival $pin]
+    if {$arrival <= $target} {
+      break
+    }
+    # The path's cells, read before any change, which makes the path stale
+    set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
+    set cells {}
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] eq "output"} {
+        lappend cells [get_full_name [get_cells -of_objects $point_pin]]
+      }
+    }
+    set best ""
+    set best_arrival $arrival
+    foreach name $cells {
+      set inst [get_cells $name]
+      set original [get_name [get_lib_cells -of_objects $inst]]
+      foreach candidate [stronger_cells [get_lib_cells -of_objects $inst]] {
+        replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
+        set trial [late_arrival $pin]
+        if {$trial < $best_arrival - 0.5 && [hold_budget_short $hold_pins $hold_budgets $floor] eq ""} {
+          set best [list $name $original $candidate]
+          set best_arrival $trial
+        }
+      }
+      replace_cell $inst [lindex [get_lib_cells */$original] 0]
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best name original candidate
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$candidate] 0]
+    puts [format "Budget: %s from %s to %s, %s %.1f -> %.1f ps" $name $original $candidate [get_full_name $pin] \
+      $arrival $best_arrival]
+    lappend changes $best
+  }
+  return $changes
+}
+
+# Worst setup and hold slack of the level on its extracted wires, with the
+# tree built and the clocks propagated, over the corners loaded
+proc propagated_slacks {} {
+  set ::clock_tree_built 1
+  read_sdc_strict $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
 
 set slow_nets {}
 set clock_nets {}
@@ -136,6 +327,60 @@ foreach inst [$block getInsts] {
 set masters [cell_masters]
 set_routing_layers -signal $cfg(route_layers) -clock $cfg(clock_route_layers)
 global_route -start_incremental
+
+# 0. The late request pins of the blocks. Sizing reads the extracted
+# wires with ideal clocks, as the own targets check does. The slack of the
+# whole level, with the tree's clocks, is read before and after; where the
+# sizing leaves it worse and under zero, every size goes back.
+set budget_changes {}
+if {[info exists cfg(blocks)] && [llength $cfg(blocks)] > 0} {
+  timing_setup
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  lassign [propagated_slacks] setup_before hold_before
+  puts [format "Budget: before sizing, setup %.1f ps, hold %.1f ps, tree built" $setup_before $hold_before]
+  set ::clock_tree_built 0
+  read_sdc_strict $::env(SDC_FILE)
+  unset_propagated_clock [all_clocks]
+  set setup_budgets [read_port_setup_budgets $cfg(block_budgets) $budget_ports]
+  set hold_budgets [read_port_budgets $cfg(block_budgets)]
+  set hold_pins [block_input_pins $hold_budgets]
+  set budget_report [open $out/reports/patch_budget.txt w]
+  foreach item [budget_late_pins $setup_budgets $budget_margin] {
+    lassign $item pin arrival budget
+    set target [expr {$budget - $budget_margin}]
+    set changes [size_path_to $pin $target $budget_changes_per_pin $hold_pins $hold_budgets $cfg(block_budget_floor)]
+    set budget_changes [concat $budget_changes $changes]
+    puts $budget_report [format "%s: %.1f ps against %.1f, %.1f after %d changes: %s" [get_full_name $pin] \
+      $arrival $budget [late_arrival $pin] [llength $changes] $changes]
+  }
+  if {[llength $budget_changes] > 0} {
+    lassign [propagated_slacks] setup_after hold_after
+    puts [format "Budget: after %d changes, setup %.1f ps, hold %.1f ps, tree built" \
+      [llength $budget_changes] $setup_after $hold_after]
+    if {($setup_after < 0 && $setup_after < $setup_before) || ($hold_after < 0 && $hold_after < $hold_before)} {
+      foreach change [lreverse $budget_changes] {
+        lassign $change name original candidate
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
+      }
+      puts $budget_report [format "every change taken back: setup %.1f and hold %.1f ps after it, %.1f and %.1f before" \
+        $setup_after $hold_after $setup_before $hold_before]
+      set budget_changes {}
+    }
+  }
+  set ::clock_tree_built 0
+  read_sdc_strict $::env(SDC_FILE)
+  unset_propagated_clock [all_clocks]
+  set left [budget_late_pins $setup_budgets 0.0]
+  foreach item $left {
+    lassign $item pin arrival budget
+    puts $budget_report [format "left over the budget: %s %.1f ps against %.1f" [get_full_name $pin] $arrival $budget]
+  }
+  puts $budget_report "[llength $budget_changes] cells resized"
+  close $budget_report
+  puts "Budget: [llength $budget_changes] cells resized, [llength $left] request pins left over their budget"
+}
 
 # 1. A slow net gets a strong buffer at its driver. A block's pin gets it
 # 1 um outside the block's nearest edge, where the legalizer finds a row.
