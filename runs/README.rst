@@ -113,10 +113,11 @@ pag_bank-17 (clean 2)  2026-12-27 clone of dc9b64a; stamps routed   +10.9    0  
                                   of 9463af9; 12 threads;                           (FF)                                 before fill,
                                   SIGNOFF PASS, --release                                                                1,537 hold
                                   too; as pag_bank-16
-pag-18 (top, clean 2)  2026-12-27 same clone, stamps of    ECO and  +12.1    0      +0.9   0        0     n/a            30,169,
-                                  9463af9, on pag_bank-17; Vt swap  (SS,            (FF,                                 42,187 after
-                                  patched, streamed;       (flow)   flow)           flow)                                swap, 4,641
-                                                                                                                         hold
+pag-18 (top, clean 2)  2026-12-27 same clone, stamps of    routed,  +12.1    0      +1.0   0        0     75.3 % with    30,169,
+                                  9463af9, on pag_bank-17; patched  (SS)            (FF)                  the banks      42,187, 4.8 %;
+                                  SIGNOFF PASS, --release                                                                4,641 hold
+                                  too; own targets miss
+                                  one request budget
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -231,4 +232,9 @@ Records:
   as run pag-17, the ECO's new clock balance on the routed wires (two
   delay buffers; the banks within -16.4 to +33.2 ps of the hub as
   predicted), the ECO, Vt swap and the patch stage's two stops on a pin
-  without an access point and their fixes.
+  without an access point and their fixes; then **SIGNOFF PASS** (29
+  checks; 30 with ``--release``, the record compared), the own checks (all
+  pass but one budget: ``u_bank2/req_cm0_valid`` at 528.4 ps against 520
+  at SS with ideal clocks; the clock balance and the south banks'
+  response minimum now pass) and the hand-off check (22 items pass).
+  ``pag-18-signoff.txt`` and ``pag-18-flat-timing.txt`` are excerpts.

@@ -85,21 +85,91 @@ ECO, Vt swap and patch
 Sign-off
 --------
 
-Started at this landing; not reached in time for it.
+``signoff run signoff/pag.toml -j 8 --record`` ran whole inside
+``make signoff`` (signoff 1.6d), with the locked limits beside the clone:
+**SIGNOFF PASS**, 29 checks (not applicable: frozen, antenna, rebuilt,
+faults, record). Its check lines are in ``pag-18-signoff.txt``. The first
+run, started at the previous landing, died with its session after the
+power check; ``make signoff`` in the same clone ran it again from the
+start, with every stage up to date. The bank's sign-off ran again beside
+it: SIGNOFF PASS, 28 checks, every figure as before.
+
+=========================== ============== ============== ==============
+Figure                      SS             TT             FF
+=========================== ============== ============== ==============
+Setup WNS, func             +12.1 ps       +150.0 ps      +213.7 ps
+Hold WNS, func              +4.7 ps        +9.3 ps        +1.0 ps
+Setup WNS, scan_shift       +6.40 ns       +6.55 ns       +6.65 ns
+Hold WNS, scan_shift        +4.7 ps        +9.3 ps        +1.0 ps
+Port-register skew, clk     34.3 ps        37.0 ps        39.0 ps
+Slew, worst pin             292.9 ps       288.7 ps       288.7 ps
+=========================== ============== ============== ==============
+
+- TNS 0 in every mode and corner (36 of 36 slack items). The worst FF
+  hold path runs from a skid FIFO's head register to the tracker
+  (``g_lane[1].u_skid.head_data[160]`` to ``u_track.entry_stage[0][9]``).
+- Clock-pin slew 47.9 ps at TT (limit 60); the AXI clock's port skew
+  6.1 ps at most (limit 94.1).
+- Routing: 0 opens of 43,389 signal nets, 0 shorts, 0 rule violations;
+  the deck passes on the merged GDS (258 rules); LVS passes (0 opens of
+  43,391 nets, 0 shorts, every port labelled).
+- IR drop: VDD 1.70 % at ``u_bank0``, VSS 1.73 % at ``u_bank3`` (limit
+  2.0 %).
+- Power at TT on the workload: 476.3 mW (449.5 mW of it the macros,
+  counted with each bank's 98.9 mW).
+- Die-area goal: 102,931 um2, met.
+- Wire length 705,352 um; 542,692 vias.
 
 Own checks
 ----------
 
-Not reached at this landing. On the database after the ECO and the Vt
-swap, with its extracted wires (``swapped.odb``, ``swapped_patch.spef``),
-the banks' mean register arrival minus the hub's, measured as the own
-clock check measures it (every register of the top against each bank's
-pin plus its own registers' mean, late, with the SDC's derate), reads
-+1.5, -12.3, -22.2 and -12.0 ps at SS and +15.5, +8.6, +12.7 and
-+28.6 ps at FF (``u_bank0`` to ``u_bank3``), within 40; the ECO's
-predictions were +1.2, -6.5, -16.4, -6.2 and +13.4, +13.0, +17.9,
-+33.2 ps. This is not the own check's run, which reads the final
-layout.
+``make signoff-own`` ran beside the sign-off. Every check passed but
+the targets:
+
+- Reset with unknown values, RTL and synthesized netlist: pass (lanes
+  ready at cycle 142, no control output unknown in 10,000 cycles).
+- Scan shift: the routed top's 10 chains and the bank's 2 flushed
+  256 bits each at their traced length.
+- Flat timing (``pag-18-flat-timing.txt``): setup and hold met in both
+  modes at SS, TT and FF with every net annotated: func setup +12.1,
+  +157.7 and +211.9 ps, hold +4.7, +7.9 and +1.0 ps; scan_shift hold
+  +1.0, +11.0 and +1.2 ps. Each bank's round trip is 12 register stages,
+  as the bench's latency. The worst path of each class at FF: hub to
+  bank hold +4.3 ps, bank to hub hold +13.9 ps, inside a bank hold
+  +4.6 ps, AXI to core hold +4.2 ps.
+- Targets: the clock balance passes at both corners (bank registers
+  minus hub: SS +1.4, -12.4, -22.3, -12.1 ps; FF +15.5, +8.6, +12.7,
+  +28.6 ps; within 40), and the south banks' ``rsp_`` minimum at FF is
+  +25.9 and +0.4 ps (``u_bank0``, ``u_bank1``; at least 0), so both rows
+  that runs pag-15 and pag-16 left in the pending file pass here. One
+  item fails: ``ports/u_bank2``, whose ``req_cm0_valid`` arrives at
+  528.4 ps at SS with ideal clocks, against the budget of 520. Its path
+  runs from the tracker's valid register through an INVx4 that feeds all
+  four banks' ``req_cm0_valid`` and six buffers to the north-west bank;
+  its sign-off slack with the tree's clocks is +158.1 ps, since the bank's
+  view carries its own path from that pin. The flow's repair does not
+  read the budgets' setup side; the cts stage meets only their hold side.
+
+Noticed and left alone: the reset input of the banks has the same 520 ps
+budget in the specification's partition table, and reads 640.9, 548.4 and
+533.3 ps at SS with ideal clocks at ``u_bank2``, ``u_bank3`` and
+``u_bank0`` (from a session on the swapped database, the patch stage's
+wires). The own targets check judges the request and response pins
+only. Sign-off's slack on the path into ``u_bank2/rst_n`` is +306.0 ps:
+the bank registers its reset at the pin. The flat timing's worst hub to
+bank setup path at SS is this reset path, at +52.5 ps.
+
+Hand-off
+--------
+
+``make handoff`` on this build wrote every view (sizes under Hand-off
+views in the README); ``make check-handoff`` opened them from the
+hand-off folder and the kit only: **HANDOFF CHECK PASS**, 22 items. The
+top's timing from the handed-off files: func setup +12.10 ps and hold
++4.68 ps at SS, +149.97 and +9.35 ps at TT, +213.73 and +0.95 ps at FF;
+scan_shift setup +6394.90 ps and hold +23.17 ps at SS. The func figures
+are sign-off's; for scan_shift sign-off's report gives setup +6.395 ns
+and hold +4.7 ps at SS, the same hold as func.
 
 Cells and hold buffers
 ----------------------
