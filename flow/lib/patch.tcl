@@ -325,11 +325,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getLocation]
 }
 set masters [cell_masters]
-set_routing_layers -signal $cfg(route_layers) -clock $cfg(clock_route_layers)
-global_route -start_incremental
 
 # 0. The late request pins of the blocks. Sizing reads the extracted
-# wires with ideal clocks, as the own targets check does. The slack of the
+# wires with ideal clocks, as the own targets check does. It runs before
+# the incremental global route starts, which would take the wires off the
+# nets of every cell that a trial changed and changed back; a resized
+# cell counts as changed below all the same. The slack of the
 # whole level, with the tree's clocks, is read before and after; where the
 # sizing leaves it worse and under zero, every size goes back.
 set budget_changes {}
@@ -381,6 +382,9 @@ if {[info exists cfg(blocks)] && [llength $cfg(blocks)] > 0} {
   close $budget_report
   puts "Budget: [llength $budget_changes] cells resized, [llength $left] request pins left over their budget"
 }
+
+set_routing_layers -signal $cfg(route_layers) -clock $cfg(clock_route_layers)
+global_route -start_incremental
 
 # 1. A slow net gets a strong buffer at its driver. A block's pin gets it
 # 1 um outside the block's nearest edge, where the legalizer finds a row.
@@ -525,6 +529,21 @@ foreach {all sources x1 y1 x2 y2 layer_name} [regexp -all -inline \
 puts "Routing [dict size $touched] nets again"
 file delete $out/reports/patch_congestion.rpt
 global_route -end_incremental -congestion_report_file $out/reports/patch_congestion.rpt
+# The incremental global route takes the wires off every net whose cells
+# it saw change. In run pag-19's first patch the budget sizing ran inside
+# it, and its trials (each taken back) left 16 nets without a wire that,
+# not being touched, lost their guides below: the route left nets
+# unrouted. Every signal net without a wire is routed again.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [dict exists $touched [$net getName]] ||
+      [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  dict set touched [$net getName] $net
+  incr unwired
+}
+puts "$unwired more nets without a wire after the incremental global route, routed again: [dict size $touched] in all"
 if {[dict size $touched] == 0} {
   # Nothing to patch: the stage passes the database on as it is
   foreach keepout $keepouts {
@@ -676,6 +695,7 @@ dict for {name rule} $rules {
   [$block findNet $name] setNonDefaultRule $rule
 }
 if {![design_is_routed]} {
+  design_is_routed -verbose
   error "nets are left unrouted"
 }
 save_stage patched
