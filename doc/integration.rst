@@ -43,7 +43,9 @@ with the 5 % derate of the block's SDC, on the routed block's extracted
 wires. The figures are from run ``pag-18`` after its ECO and Vt swap,
 before its local patch, which changes two clock nets of the hub; the
 banks' registers count their own insertion (run ``pag_bank-17``) from
-each bank's clock pin.
+each bank's clock pin. The own targets check on the final layout (run
+``pag-19``, the released one) reads the hub's registers at 509.1 ps at SS
+and 301.1 ps at FF.
 
 ========================================== ============== ============== ==============
 Registers                                  SS             TT             FF
@@ -203,12 +205,12 @@ The static IR drop limit of 3 % per rail is shared out: 1.0 % inside
 each bank partition and 2.0 % at the top, counted from the M9 pins, so
 your grid must deliver the supply at those pins with no drop of its own
 counted in the block's share.
-On the last top that sign-off passed (run ``pag-16``) it read 1.70 % on
-VDD and 1.73 % on VSS at the top, and inside the bank (run
-``pag_bank-17``) 0.70 % and 0.68 %.
+On the released top (run ``pag-19``) it read 1.70 % on VDD and 1.73 % on
+VSS at the top, and inside the bank (run ``pag_bank-17``) 0.70 % and
+0.68 %.
 
 Power at TT on the bench's workload run (``test=workload``, mode
-``func``) is 476.7 mW for the block (run ``pag-16``'s sign-off), of which
+``func``) is 476.3 mW for the block (run ``pag-19``'s sign-off), of which
 98.9 mW in each bank (run ``pag_bank-17``).
 The memory macros have no power in their Liberty, so sign-off takes the
 figures that the specification assumes for them (under Budgets):

@@ -948,7 +948,9 @@ Measured sizes
 ~~~~~~~~~~~~~~
 
 The counts below are from the clean build (runs ``pag_bank-17`` and
-``pag-18``, the stages of commit ``9463af9``), by ``scripts/cells_by_unit.py`` on
+``pag-18``, the stages of commit ``9463af9``; the released top, run
+``pag-19``, resizes one inverter of ``pag-18`` and adds no cell), by
+``scripts/cells_by_unit.py`` on
 each level's synthesized netlist (``synth.v``), placed netlist
 (``placed.v``, before the clock tree) and routed netlist (``final.v``).
 Cells exclude taps and fill, which are counted apart, and the memories

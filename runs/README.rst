@@ -118,6 +118,11 @@ pag-18 (top, clean 2)  2026-12-27 same clone, stamps of    routed,  +12.1    0  
                                   SIGNOFF PASS, --release                                                                4,641 hold
                                   too; own targets miss
                                   one request budget
+pag-19 (top, clean 2)  2026-12-27 same clone, stamps of    routed,  +12.1    0      +1.0   0        0     75.3 % with    30,169,
+                                  2f726b7: pag-18 to its   patched  (SS)            (FF)                  the banks      42,187, 4.8 %;
+                                  swap, patch sized for                                                                  4,641 hold
+                                  the budget; SIGNOFF
+                                  PASS, own checks pass
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -238,3 +243,9 @@ Records:
   at SS with ideal clocks; the clock balance and the south banks'
   response minimum now pass) and the hand-off check (22 items pass).
   ``pag-18-signoff.txt`` and ``pag-18-flat-timing.txt`` are excerpts.
+- ``pag-19-budget.rst``: the same build's top with the patch stage that
+  sizes the late path into a bank's request pin for its setup budget
+  (one inverter; ``u_bank2/req_cm0_valid`` 528.4 to 484.3 ps), its first
+  attempt that left nets unrouted and the fix; **SIGNOFF PASS** (29
+  checks), every own check passes, hand-off check passes.
+  ``pag-19-signoff.txt`` and ``pag-19-flat-timing.txt`` are excerpts.
