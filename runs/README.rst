@@ -122,7 +122,8 @@ pag-19 (top, clean 2)  2026-12-27 same clone, stamps of    routed,  +12.1    0  
                                   2f726b7: pag-18 to its   patched  (SS)            (FF)                  the banks      42,187, 4.8 %;
                                   swap, patch sized for                                                                  4,641 hold
                                   the budget; SIGNOFF
-                                  PASS, own checks pass
+                                  PASS, --release too;
+                                  own checks pass
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -247,5 +248,6 @@ Records:
   sizes the late path into a bank's request pin for its setup budget
   (one inverter; ``u_bank2/req_cm0_valid`` 528.4 to 484.3 ps), its first
   attempt that left nets unrouted and the fix; **SIGNOFF PASS** (29
-  checks), every own check passes, hand-off check passes.
+  checks; 30 with ``--release``), every own check passes, hand-off check
+  passes. Release 1.0 carries this layout.
   ``pag-19-signoff.txt`` and ``pag-19-flat-timing.txt`` are excerpts.

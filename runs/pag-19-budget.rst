@@ -100,7 +100,9 @@ Slew, worst pin             292.9 ps       288.7 ps       288.7 ps
 - Cells: 42,187 (the resize adds none), cell area 6,490.0 um2; wire
   length 705,349 um, 542,678 vias.
 
-``signoff run signoff/pag.toml --release`` on the same build: @@RELEASE@@
+``signoff run signoff/pag.toml --release -j 12`` on the same build, into
+a folder of its own: **SIGNOFF PASS**, 30 checks (the record compared:
+21 of 21 figures), in 23 minutes.
 
 Own checks
 ----------

@@ -1,0 +1,130 @@
+Polybasite-PAG release 1.0
+==========================
+
+Release 1.0 is the commit tagged ``v1.0``, whose design, constraints and
+flow are those of commit ``2f726b7``.
+Its layouts come from one clean build: ``make signoff`` in a fresh clone
+of ``dc9b64a``, with ``build/`` a link to a new, empty folder, at the
+Makefile's 12 threads, with no stage held with ``make -o`` and no database
+copied in. The clone pulled each later commit and ``make signoff`` went on
+from the first stage whose inputs had changed. Every stage's content stamp
+in that build matches the stages of commit ``2f726b7``; the commits after
+it, up to ``v1.0``, change documents and run records only.
+
+- The bank is run ``pag_bank-17`` (stages of ``9463af9``, which the later
+  commits leave unchanged at the bank).
+- The top is run ``pag-19``: run ``pag-18``'s layout up to its Vt swap,
+  then the patch stage of ``2f726b7`` (which also sizes the late path into
+  ``u_bank2/req_cm0_valid`` for its setup budget), the fill, the GDS and
+  the views.
+
+What was run
+------------
+
+- ``make signoff`` in the clone: both levels to GDS with their views,
+  ``signoff run`` whole at each level (``--record``), and
+  ``make signoff-own``.
+- ``signoff run signoff/pag_bank.toml --release`` and
+  ``signoff run signoff/pag.toml --release`` on that build, each into a
+  folder of its own.
+- ``make handoff`` and ``make check-handoff`` on that build.
+- ``.ci/run`` on a fresh clone of the release commit with an empty
+  ``HOME``.
+
+Verdicts
+--------
+
+============ ================================= ================================= =====================
+Level        ``signoff run`` (whole)           ``signoff run --release``         Own checks
+============ ================================= ================================= =====================
+``pag_bank`` SIGNOFF PASS, 28 checks           SIGNOFF PASS, 29 checks           pass
+``pag``      SIGNOFF PASS, 29 checks           SIGNOFF PASS, 30 checks           pass (all six)
+============ ================================= ================================= =====================
+
+``make signoff`` ended with "every level and check passed". No check is
+waived or pending at either level.
+
+Figures at the block (run ``pag-19``): setup WNS +12.1 ps at SS,
++149.0 ps at TT, +213.8 ps at FF in ``func`` (TNS 0), +6.40 ns at SS in
+``scan_shift``; hold WNS +4.7, +9.3 and +1.0 ps in both modes; overflow 0;
+router DRC 0; the deck and LVS pass; IR drop 1.70 % (VDD) and 1.73 % (VSS)
+against 2.0 %; 476.3 mW at TT on the workload. At the bank (run
+``pag_bank-17``): setup +10.9, +199.7 and +246.4 ps; hold +10.9, +11.1 and
++4.6 ps; IR drop 0.70 % and 0.68 % against 1.0 %; 98.9 mW.
+The run records of runs ``pag_bank-17``, ``pag-18`` and ``pag-19`` give
+the rest, and sign-off's record of figures (``runs/signoff.csv``) holds
+those that ``--release`` compared.
+
+Hand-off views
+--------------
+
+``make handoff`` writes them under ``build/handoff/``, with
+``MANIFEST.txt`` giving each file's size, hash, use and generator; none is
+committed. Sizes from this build:
+
+============================ ============== ==============
+View                         ``pag``        ``pag_bank``
+============================ ============== ==============
+GDS (block: banks merged)    179.1 MB       48.3 MB
+LEF                          5.6 MB         1.05 MB
+Liberty, each of SS, TT, FF  0.66 MB        0.52 MB
+Netlist                      37.0 MB        12.9 MB
+SPEF, each of SS, TT, FF     106.3 MB       38.5 MB
+SDC, ``func`` and            4.0 and        2.0 and
+``scan_shift``               2.9 kB         1.6 kB
+Pin order                    21.4 kB
+Port budgets                                2.2 kB
+============================ ============== ==============
+
+``make check-handoff`` opened each view from the hand-off folder and the
+kit alone (HANDOFF CHECK PASS, 22 items): OpenROAD read both LEFs (``pag`` 453.720 x 226.860 um, 803
+signal pins; ``pag_bank`` 220.008 x 78.990 um, 671), OpenSTA read back
+all six Liberty files (with the figures that rest on the SRAM models
+marked as estimates, as the manifest lists), the LEF's pins stood in the pin-order file's order on both edges (682
+pins south, 121 west), the budgets file covered all
+671 signal pins of the bank, KLayout read both GDS files (the block's with
+4 banks and 56 SRAM macros, and no bank cell drawn twice), and OpenROAD
+timed each level from its handed-off netlist, SPEF, SDC, LEF and Liberty
+files at SS, TT and FF in ``func`` and at SS in ``scan_shift``.
+Not read: the views inside a chip's own flow, and the SRAM macros' layout,
+which the kit does not have (their cells are empty in both GDS files).
+
+Round trips
+-----------
+
+The own flat timing check counts 12 register stages from the ingress
+registers through each bank and back to the egress registers, in every
+bank (``u_bank0`` to ``u_bank3``), equal to the bench's latency of 12
+cycles and within the 18 that the requirements allow.
+
+Open items
+----------
+
+Nothing that a check judges is open. These stand, each with its reason in
+the README's open items and the run records:
+
+- Hold buffers: the top's ECO repairs hold to 5 ps over the SDC on every
+  endpoint and added 1,900 hold buffers; the block has 113,127 routed
+  cells (10,789 hold buffers) against the estimate of about 97,000 placed
+  (96,512 placed).
+- The top's ECO routes every net again (86 minutes at 12 threads).
+- The partition budgets' setup side is met by the patch stage's sizing,
+  not by the placement and tree stages.
+- The banks' reset input arrives after its 520 ps budget at SS with ideal
+  clocks (640.9 ps at ``u_bank2``); no check judges it, and sign-off's
+  slack on that path is +306.0 ps.
+- The exact table's gated registers in the bank clock up to +57.6 ps
+  after the ungated ones at SS; port-register skew passes with 23.4 ps to
+  spare.
+- Hold at FF is thin though met: +1.0 ps at the block, +4.6 ps in the bank.
+- The memories have typical-only timing views, no power in Liberty and no
+  layout in the kit: their timing, power and IR drop are estimates, and
+  their cells are empty in the GDS.
+- One set of RC rules serves every corner, so each level's three SPEF
+  files are one extraction; the SDC files source ``/opt/signoff/sdc.tcl``
+  from outside the hand-off folder.
+- The top's own cells (30,169) exceed the planned 17,000, inside the
+  ceiling of 34,000.
+- Three mutants survive at the top and five in the bank's unit draw, for
+  the reasons in the testbench notes; counter saturation is covered by the
+  bank's unit bench, not at the top.

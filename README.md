@@ -21,134 +21,120 @@ notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off from one clean build yet**. A second clean
-`make signoff` (a fresh clone of `dc9b64a`, `build/` a new empty link,
-the Makefile's 12 threads, no stage held or copied; the first clean
-build was lost with its machine) has built both levels:
+**Release 1.0** is the commit tagged `v1.0`, whose design, constraints and
+flow are those of `2f726b7`; see [doc/release.rst](doc/release.rst).
+Both levels are signed off from one clean build: `make signoff` in a fresh
+clone of `dc9b64a`, with `build/` a new, empty link and the Makefile's
+12 threads, no stage held with `-o` and no database copied in. The clone
+pulled each later commit and went on from the first stage whose inputs
+had changed (it spanned two sessions); every stage's stamp matches the
+stages of commit `2f726b7`, and the commits after it change documents
+and records only.
 
-- The bank, run `pag_bank-17`, gives **SIGNOFF PASS** in the build's
-  whole `signoff` run (28 checks) and with `signoff run --release`
-  (29 checks, the record compared); every recorded figure and its route
-  picture are the same as run `pag_bank-16`'s. See
+- The bank, run `pag_bank-17`: **SIGNOFF PASS** (28 checks) and with
+  `signoff run --release` (29, the record compared). See
   [runs/pag_bank-17-clean.rst](runs/pag_bank-17-clean.rst).
-- The top, run `pag-18`, on that bank, is routed and repaired: global
-  route overflow 0, detailed route 0 markers (75 minutes at 22.9 GB);
-  its ECO balanced the banks' clock on the routed wires and repaired
-  setup and hold, and after the Vt swap the flow reads setup +12.1 ps at
-  SS and hold +0.9 ps at FF with every net routed again (0 markers). Its
-  local patch stage stopped twice on a pin without an access point; with
-  the fix it routed clean (0 markers, no congestion), and the fill, the
-  merged GDS (the picture above) and the views followed. The top's
-  sign-off, the own checks and the hand-off views were running at this
-  landing; `--release` at the top is still to run.
-  See [runs/pag-18-clean.rst](runs/pag-18-clean.rst). The same command
-  goes on from the stamps in `build/`; where `build/` is lost the whole
-  build takes about five hours at 12 threads.
+- The top, run `pag-19`, on that bank: **SIGNOFF PASS** (29
+  checks) and with `--release` (30, the record compared). Run `pag-18`'s layout up to
+  the Vt swap (see [runs/pag-18-clean.rst](runs/pag-18-clean.rst)), then
+  a patch stage that also sizes the one late path into a bank's request
+  pin for its setup budget, which run `pag-18` missed by 8.4 ps. See
+  [runs/pag-19-budget.rst](runs/pag-19-budget.rst).
+- The own checks (`make signoff-own`) on that build: **OWN CHECKS PASS**: reset with unknown values (RTL and
+  netlist), scan shift through every chain of both levels, the targets
+  (port budgets in all four banks, clock balance, utilization, Vt share,
+  pin order, channels) and flat timing across both levels, with each
+  bank's round trip of 12 register stages.
+- Hand-off: `make handoff` wrote every view and `make check-handoff`
+  opened each one from the hand-off folder and the kit alone: **HANDOFF CHECK PASS**, 22 items.
 
-Run `pag-16` ([runs/pag-16-patch.rst](runs/pag-16-patch.rst)), built on
-run `pag_bank-15`'s bank from stages held with `-o` and a patch database
-copied in, is the last top that gave SIGNOFF PASS; its sign-off figures
-stand in the table below where run `pag-18` has none yet. The figures
-name their runs, and [runs/README.rst](runs/README.rst) gives each run's
-commits.
+The figures below name their runs, and [runs/README.rst](runs/README.rst)
+gives each run's commits.
 
 | Item | State |
 |---|---|
-| Specification, interface, design review, integration notes | written; the specification's measured sizes and the integration notes' clock insertion from the clean build |
+| Specification, interface, design review, integration notes | written; the specification's measured sizes and the integration notes' clock insertion and power from the clean build |
 | Reference model and directed cases | written, self-test in CI |
 | RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; frozen at `0f94e1d` but for the skid FIFO's gates (`375d00a`, see below) |
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
 | Bank to GDS | clean build, run `pag_bank-17`: SIGNOFF PASS (28 checks), and with `--release` (29); utilization 50.51 % |
-| Top to GDS | clean build, run `pag-18`: routed, repaired, patched, filled and streamed; its sign-off was running at this landing; last SIGNOFF PASS run `pag-16` (29 checks), on run `pag_bank-15`'s bank |
-| Own checks (`make signoff-own`) | on run `pag-16`: reset X (RTL and netlist), scan shift of both levels, flat timing and the round trip pass; targets fail on the south banks' response budget at FF and the banks' clock balance at FF. Not yet run on the clean build's top |
+| Top to GDS | clean build, run `pag-19`: SIGNOFF PASS (29 checks), and with `--release` (30, the record compared) |
+| Own checks (`make signoff-own`) | on runs `pag_bank-17` and `pag-19`: all pass: reset X, scan shift, targets, flat timing with a round trip of 12 in every bank |
+| Hand-off views (`make handoff`, `make check-handoff`) | written and opened from the clean build: HANDOFF CHECK PASS, 22 items |
+| Release 1.0 | tag `v1.0`, [doc/release.rst](doc/release.rst) |
 
 ## Targets and results
 
-Bench figures are from the top's sign-off run of `pag-16` (RTL of commit
-`375d00a`); the bank's runs read the same.
-Routed figures of the bank are from the whole `signoff` run of
-`pag_bank-17` in the second clean build (every stage's stamp matches
-`9463af9`; RTL of `375d00a`), which are run `pag_bank-16`'s to the
-last recorded digit.
-Routed figures of the top are still those of the whole `signoff` run of
-`pag-16` (run `pag-15`'s layout after the local patch: flow of `f012f50`
-to detailed routing, `d6b486b` for the ECO and the Vt swap, `96cee03` for
-the patch; on run `pag_bank-15`'s bank) and the own checks on the same
-layout, until the clean build's top (run `pag-18`) reaches sign-off.
+Bench, coverage and mutant figures are from the top's sign-off run of
+`pag-19` (RTL of commit `375d00a`); the bank's runs read the same.
+Routed figures are from the clean build: the bank's from the whole
+`signoff` run of `pag_bank-17` (stages of `9463af9`), the top's from that
+of `pag-19` (stages of `2f726b7`), and the own checks on the same two
+layouts.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained rate, uniform random keys | at least 1.5 records per cycle | 1.669 | bench `test=workload` |
 | Rate at the minimum interval, with full drains | (for the record) | 1.572 | bench `test=workload` |
-| Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-16` |
+| Ingress to egress latency, uncontended | at most 18 cycles, equal for every bank | 12 on every bank; 12 register stages through each bank in the routed netlists | bench `test=latency`, `scripts/flat_timing.tcl` on run `pag-19` |
 | Routed setup WNS, bank, both modes | at least 0 | +10.9 ps at SS, +199.7 ps at TT, +246.4 ps at FF (FF to the outputs; between registers +274.5 ps); scan_shift +6.71 ns at SS | run `pag_bank-17` |
 | Routed hold WNS, bank, both modes | at least 0 | +10.9 ps at SS, +11.1 ps at TT, +4.6 ps at FF | run `pag_bank-17` |
 | Clock-pin slew at TT, bank | at most 60 ps | 37.0 ps | run `pag_bank-17` |
 | Port-register skew, bank | within 47.05 ps of the mean | 23.6 ps at SS, 18.8 at TT, 16.5 at FF | run `pag_bank-17` |
 | Router DRC, DRC deck, LVS, bank | clean | 0, pass, pass | run `pag_bank-17` |
 | Static IR drop, bank | at most 1.0 % per rail | VDD 0.70 %, VSS 0.68 % | run `pag_bank-17` |
-| Routed setup WNS, top | at least 0 | +10.6 ps at SS, +161.1 ps at TT, +241.3 ps at FF in func; scan_shift +6.43 ns at SS | run `pag-16` |
-| Routed hold WNS, top | at least 0 | +14.4 ps at SS, +13.6 ps at TT, +5.7 ps at FF, both modes | run `pag-16` |
-| Slew, top | at most 320 ps | 293.5 ps at SS, 280.2 ps at TT, 279.8 ps at FF | run `pag-16` |
-| Flat timing across both levels | at least 0 | func at SS setup +10.6 ps, hold +14.4 ps; func at FF hold +5.7 ps; scan_shift met (hold +1.2 ps at FF) | run `pag-16`, `scripts/flat_timing.tcl` |
-| Clock-pin slew at TT, top | at most 60 ps | 56.1 ps | run `pag-16` |
-| Port-register skew, top | within 47.05 ps of the mean | 38.5 ps at SS, 31.4 at TT, 33.5 at FF | run `pag-16` |
-| Global route overflow, top | 0 | 0 at a 15 % track derate | run `pag-15`; the patch's incremental route of 115 nets was not read for it |
-| Router DRC, top; DRC deck | 0; clean | 0 in sign-off's routing check; the deck passes on the merged GDS | run `pag-16` |
-| LVS, top | clean | passes | run `pag-16` |
-| Static IR drop, top | at most 2.0 % per rail | VDD 1.70 % at bank 0, VSS 1.73 % at bank 3 | run `pag-16` |
-| Clock balance, banks against hub | within 40 ps | SS +4.5 to +37.0 ps; FF +36.7 to +47.8 ps (two banks over, listed as a miss) | run `pag-16`, own targets check |
-| Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-16`, `scripts/scan_shift_sim.sh` |
+| Routed setup WNS, top | at least 0 | +12.1 ps at SS, +149.0 ps at TT, +213.8 ps at FF in func; TNS 0; scan_shift +6.40 ns at SS | run `pag-19` |
+| Routed hold WNS, top | at least 0 | +4.7 ps at SS, +9.3 ps at TT, +1.0 ps at FF, both modes | run `pag-19` |
+| Slew, top | at most 320 ps | 292.9 ps at SS, 288.7 ps at TT, 288.7 ps at FF | run `pag-19` |
+| Flat timing across both levels | at least 0 | func setup +12.1, +158.8, +213.2 ps and hold +4.7, +9.1, +1.0 ps at SS, TT, FF; scan_shift hold +1.7, +11.0, +1.2 ps; worst path of each class in [runs/pag-19-flat-timing.txt](runs/pag-19-flat-timing.txt) | run `pag-19`, `scripts/flat_timing.tcl` |
+| Clock-pin slew at TT, top | at most 60 ps | 47.9 ps | run `pag-19` |
+| Port-register skew, top | within 47.05 ps of the mean | 34.2 ps at SS, 37.0 at TT, 38.9 at FF | run `pag-19` |
+| Global route overflow, top | 0 | 0 at a 15 % track derate; the patch's incremental route of 53 nets: no congested grid cell | runs `pag-18` (route), `pag-19` (patch) |
+| Router DRC, top; DRC deck | 0; clean | 0 in sign-off's routing check; the deck passes on the merged GDS | run `pag-19` |
+| LVS, top | clean | passes | run `pag-19` |
+| Static IR drop, top | at most 2.0 % per rail | VDD 1.70 % at bank 0, VSS 1.73 % at bank 3 | run `pag-19` |
+| Clock balance, banks against hub | within 40 ps | SS -22.3 to +1.4 ps; FF +8.6 to +28.6 ps | run `pag-19`, own targets check |
+| Partition port budgets, all four banks | `req_` and `rsp_` at most 520 ps at SS; at least 35 and 0 ps at FF | `req_` 303.3 to 484.3 ps, `rsp_` 122.4 to 249.3 ps at SS; `req_` 35.9 to 61.0 ps, `rsp_` 0.4 to 26.7 ps at FF | run `pag-19`, own targets check |
+| Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-19`, `scripts/scan_shift_sim.sh` |
 | Cells, bank | at most 40,000 | 14,768 synthesized, 20,577 routed before fill (2,830 taps included), 1,537 of them hold buffers (run `pag_bank-15`: 22,950 and 3,989) | run `pag_bank-17` |
-| Cells, top | at most 34,000 synthesized | 30,169 synthesized, 44,819 routed (run `pag-16`); run `pag-18`: 30,169 synthesized, 35,084 placed, 42,187 after the ECO and Vt swap, of which 4,641 hold buffers; block 113,127 routed, 96,512 placed (estimate about 97,000) | runs `pag-16`, `pag-18`, `scripts/cells_by_unit.py` |
-| SLVT share | at most 35 % of cells | top 4.4 %, bank 8.1 %, routed | own targets check on run `pag-16` |
+| Cells, top | at most 34,000 synthesized | 30,169 synthesized, 35,084 placed, 42,187 routed, of which 4,641 hold buffers; block 113,127 routed (10,789 hold buffers), 96,512 placed (estimate about 97,000) | runs `pag-18`, `pag-19`, `scripts/cells_by_unit.py` |
+| SLVT share | at most 35 % of cells | top 4.8 %, bank 9.1 %, routed | own targets check on run `pag-19` |
 | Bank utilization | 52 % after routing | 50.51 % | run `pag_bank-17` |
-| Channels between partitions | at most 12 um | 11.976 and 12.0 um | own targets check on run `pag-16` |
+| Channels between partitions | at most 12 um | 11.976 and 12.0 um | own targets check on run `pag-19` |
 | Block aspect and die | 2:1 | 453.72 x 226.86 um, 102,931 um2 | run `pag-04` |
-| Power | (for the record) | top 476.7 mW at TT (run `pag-16`); bank 98.9 mW (run `pag_bank-17`) | sign-off |
-| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-16`, `pag_bank-17` |
-| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-16`, `pag_bank-17` |
-| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-16`, `pag_bank-17` |
+| Power | (for the record) | block 476.3 mW at TT, of which 98.9 mW in each bank; the macros' share rests on assumed figures | runs `pag-19`, `pag_bank-17` |
+| Mutants, all modules | at least 85 % | top 28 of 30 (93 %), bank 29 of 30 (97 %) | runs `pag-19`, `pag_bank-17` |
+| Mutants, control logic | at least 70 % | top 19 of 20, bank 16 of 20 | runs `pag-19`, `pag_bank-17` |
+| Line and branch coverage | at least 90 % | top 99.6 % and 98.6 %, bank 100 % and 100 % | runs `pag-19`, `pag_bank-17` |
 
 ## Open items
 
-Every miss stands in [signoff/pending](signoff/pending) with its figure;
-the run records give what was read of each. Sign-off has no open row at
-either level; the pending file holds the two own-target rows below.
+No check is open at either level: sign-off passes whole at both, every
+own check passes, and the pending file is gone with its last two rows
+(the clock balance and the south banks' response minimum, which pass on
+the clean build). What is left, with the runs that read it:
 
-- Release 1.0 is not made. It needs the clean build's top through its
-  sign-off, `signoff run --release` at the top (the bank's passes), the
-  hand-off views from that build (`make handoff`, `make check-handoff`)
-  and doc/release.rst.
-- The clean build's top (run `pag-18`) has not been judged yet: its
-  sign-off, the own checks and the hand-off were running at this landing.
-  Its GDS is the first top GDS streamed with the fix that reads each of
-  the bank's cells once (`d39ad78`); run `pag-16`'s GDS held 162 of the
-  bank's cells twice.
-- Clock balance, banks against hub: the ECO now balances the banks on
-  the routed wires at SS and FF, measured as the own clock check measures
-  it. On run `pag-18`'s routed wires, before the ECO, the banks read
-  -18.4, -6.5, -36.0 and -6.2 ps at SS and +2.5, +13.0, +7.0 and
-  +33.2 ps at FF against the hub (40 allowed); the ECO added one delay
-  buffer ahead of `u_bank0` and one ahead of `u_bank2`, aiming at +1.2
-  and -16.4 ps at SS and +13.4 and +17.9 ps at FF. Run `pag-17`'s figures
-  of -40.5 to -58.1 ps at SS had taken the bank's insertion without the
-  SDC's derate, which the own check applies. The final layout's own check
-  has not run yet.
-- Port budgets: on run `pag-17`'s routed wires (the same route as
-  `pag-18`'s) the south banks' `rsp_` minimum at FF was +0.9 and +0.6 ps
-  against 0 before the ECO; the final layout's own check has not run
-  yet. Run `pag-16` read -2.4 and -2.5 ps.
 - Hold buffers: the top's ECO repairs hold to 5 ps over the SDC's
-  uncertainty on every endpoint, since it routes every net again, and in
+  uncertainty on every endpoint, since it routes every net again; in
   run `pag-18` it added 1,900 hold buffers (run `pag-16`'s ECO: 727), of
-  4,641 in the top after the Vt swap; the block has 113,127 routed cells
-  against the estimate of about 97,000 placed (96,512 placed here). A
-  margin only where the route moves hold, or a route that keeps the
-  untouched wires, would need fewer.
+  4,641 in the top. The block has 113,127 routed cells against the
+  estimate of about 97,000 placed (96,512 placed here). A margin only
+  where the route moves hold, or a route that keeps the untouched wires,
+  would need fewer.
 - The top's ECO still routes every net again: 86 minutes at 12 threads in
   run `pag-18`, its longest stage.
+- The partition budgets' setup side is met by the patch stage's sizing
+  after the route (one inverter in run `pag-19`), not where it arises:
+  the placement and tree stages read only the hold side.
+- The banks' reset input (`rst_n`) reads over its 520 ps budget at SS
+  with ideal clocks: 640.9, 548.4 and 533.3 ps at `u_bank2`, `u_bank3`
+  and `u_bank0` on run `pag-18`'s wires, which run `pag-19` keeps. The
+  own targets check judges only the request and response pins, so no
+  check fails on it; sign-off's slack on that path is +306.0 ps, since
+  the bank registers its reset at the pin. Sizing alone took it to
+  557.6 ps in a trial session; the rest is a long wire, which wants a
+  repeater.
 - In the bank, the exact table's write and hold gates' registers clock
   +29.5 and +57.6 ps after the ungated ones at SS on the extracted wires
   of runs `pag_bank-16` and `pag_bank-17` (+41.7 and +41.4 in run
@@ -157,6 +143,11 @@ either level; the pending file holds the two own-target rows below.
   buffers, 11 um away, through 138 um of routed wire. Port-register skew
   passes with 23.4 ps to spare, since those registers are not on port
   paths.
+- The hold margins at FF are thin though met: +1.0 ps at the top (a skid
+  FIFO's head register to the tracker) and +4.6 ps in the bank.
+- One set of RC rules serves every corner, so the three SPEF files of
+  each level are the same extraction; the hand-off SDC files source
+  `/opt/signoff/sdc.tcl` from outside the hand-off folder.
 - The SRAM macros have no layout in the kit: they are empty cells in both
   GDS files, as sign-off's LVS notes.
 - The top's own cells (30,169) exceed the planned 17,000, inside the locked
@@ -266,4 +257,4 @@ The flow reads the ASAP7 platform of OpenROAD-flow-scripts in place
 | `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | own checks: cell counts, floorplan targets, pin order |
 | `runs/` | the run table, run records and layout pictures |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, own checks, release notes |
