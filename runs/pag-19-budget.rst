@@ -63,6 +63,8 @@ The patch
   check and the deck judge the layout; see below).
 - Wall time: patch 2,795 s (27.3 GB), fill 166 s (22.4 GB), views and GDS
   about 3 minutes.
+- ``pag-19-block.png``: the whole block from this run's merged GDS
+  (``scripts/gds_image.py``), the README's picture.
 
 Sign-off
 --------

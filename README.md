@@ -13,7 +13,7 @@ The block (`pag`) is a hub along the south edge with eight delay-line
 macros, around four copies of the bank partition (`pag_bank`, ten 128x64
 and two 64x256 macros each), 56 macros in all.
 
-![The whole block from its merged GDS (run pag-18): the four bank partitions (outlined), each with ten 128x64 and two 64x256 memories (blue), above the hub strip and its eight delay-line memories; signal wires M2 to M7, supply straps left out](runs/pag-18-block.png)
+![The whole block from its merged GDS (run pag-19, release 1.0): the four bank partitions (outlined), each with ten 128x64 and two 64x256 memories (blue), above the hub strip and its eight delay-line memories; signal wires M2 to M7, supply straps left out](runs/pag-19-block.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and
 registers are in [doc/interface.rst](doc/interface.rst), and the chip-level
