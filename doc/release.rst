@@ -109,7 +109,10 @@ the README's open items and the run records:
   (96,512 placed).
 - The top's ECO routes every net again (86 minutes at 12 threads).
 - The partition budgets' setup side is met by the patch stage's sizing,
-  not by the placement and tree stages.
+  not by the placement and tree stages; that sizing reads the banks'
+  scalar pins only (their bus bits are missed by name) and its hold guard
+  is absolute. In this release the one late pin was scalar, and the own
+  targets check reads every pin within its budgets.
 - The banks' reset input arrives after its 520 ps budget at SS with ideal
   clocks (640.9 ps at ``u_bank2``); no check judges it, and sign-off's
   slack on that path is +306.0 ps.

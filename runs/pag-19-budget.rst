@@ -154,6 +154,18 @@ Left as they are
   repeater.
 - The budgets' setup side is met by the patch, after the route, and not
   at its cause: the placement and tree stages do not read it.
+- Found on reading the stage again after this run: the sizing looks the
+  budgets up by the pin's full name, so both its setup list and its hold
+  guard hold only the scalar pins, and no bus bit (the tree stage strips
+  the bit index first). The guard is also absolute, so with the bus bits
+  in, ``u_bank0``'s ``req_tb_key[76]``, already at 35.9 ps against the
+  35 ps budget plus the 3 ps floor, would bar every change. The one late
+  pin here was scalar; the own targets check, which reads every pin,
+  finds the request pins within their setup budget and the four banks'
+  hold minima as in run pag-18. The fix (strip the index, and bar a change
+  only where it takes a pin below the floor or further below it) changes
+  ``flow/lib/patch.tcl`` and so waits for a build that runs the patch
+  stage again.
 - ``read_port_setup_budgets`` in the patch repeats the shape of
   ``read_port_budgets`` in ``flow/lib/backend.tcl``; one procedure with a
   column argument belongs in ``backend.tcl``, which every back-end stage

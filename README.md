@@ -127,6 +127,20 @@ the clean build). What is left, with the runs that read it:
 - The partition budgets' setup side is met by the patch stage's sizing
   after the route (one inverter in run `pag-19`), not where it arises:
   the placement and tree stages read only the hold side.
+- The patch stage's budget sizing (`flow/lib/patch.tcl`) looks the
+  budgets up by the bank pin's full name, so it reads only the scalar
+  pins and skips every bus bit (`req_ex0_key[16]` and the like), which
+  the tree stage and the SDC helpers match by the name without its
+  index. Its hold guard is also absolute: with the bus bits in, the
+  pins already under their hold budget plus 3 ps (`u_bank0`'s
+  `req_tb_key[76]` at 35.9 ps) would bar every change. In run `pag-19`
+  the one late pin was scalar, and the own targets check, which reads
+  every pin, finds every request pin within its setup budget and the
+  hold minima unchanged from run `pag-18` (35.9, 36.9, 61.0, 59.3 ps).
+  Both need fixing together (the index stripped, and a change barred only
+  where it takes a pin below the floor or further below it); a change to
+  that file runs the patch stage and every later one again, so it waits
+  for the next build.
 - The banks' reset input (`rst_n`) reads over its 520 ps budget at SS
   with ideal clocks: 640.9, 548.4 and 533.3 ps at `u_bank2`, `u_bank3`
   and `u_bank0` on run `pag-18`'s wires, which run `pag-19` keeps. The
