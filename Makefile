@@ -23,11 +23,12 @@ help:
 	@echo "         gds-bank final-views-bank final-image-bank"
 
 # Write a hash of the inputs. The file changes only when they do, so a stage
-# reruns on changed content, never on a newer date alone.
+# reruns on changed content, never on a newer date alone. The thread count
+# counts as an input, since a stage's result repeats only at a fixed count.
 # $(call stamp,file,inputs,settings)
 define stamp
 @mkdir -p $(dir $1)
-@{ sha256sum $2; echo '$3'; } > $1.new
+@{ sha256sum $2; echo '$3'; echo 'threads $(THREADS)'; } > $1.new
 @if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "$(notdir $1): inputs changed"; fi
 endef
 
@@ -52,7 +53,9 @@ endef
 # $(call openroad,level,folder,script,sdc,extra environment)
 openroad = env LEVEL=$1 OUT_DIR=$2 SDC_FILE=$4 THREADS=$(THREADS) $5 $(OPENROAD) -no_init -exit flow/lib/$3.tcl
 
-SESSION := flow/lib/platform.tcl flow/lib/stage.tcl
+# Every stage's session reads these; the SDCs source the sign-off tool's
+# helper for their port delays
+SESSION := flow/lib/platform.tcl flow/lib/stage.tcl /opt/signoff/sdc.tcl
 
 # The database that a level's early views are written from: the placed
 # one, or the stitched one (CI), whose scan ports have timing arcs
@@ -131,19 +134,19 @@ $(2)/scan_stitch.odb: $(2)/stamps/scan_stitch
 	$$(call run_stage,$(1),$(2),scan_stitch,$$(call openroad,$(1),$(2),scan_stitch,$(3)))
 
 $(2)/stamps/cts: $(2)/scan_stitch.odb $(3) FORCE
-	$$(call stamp,$$@,$(2)/scan_stitch.odb $(3) $(BACKEND) flow/$(1)/clock.tcl flow/lib/cts.tcl $(4))
+	$$(call stamp,$$@,$(2)/scan_stitch.odb $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/cts.tcl $(4))
 
 $(2)/cts.odb: $(2)/stamps/cts
 	$$(call run_stage,$(1),$(2),cts,$$(call openroad,$(1),$(2),cts,$(3)))
 
 $(2)/stamps/global_route: $(2)/cts.odb $(3) FORCE
-	$$(call stamp,$$@,$(2)/cts.odb $(3) $(BACKEND) flow/$(1)/clock.tcl flow/lib/global_route.tcl $(4))
+	$$(call stamp,$$@,$(2)/cts.odb $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/global_route.tcl $(4))
 
 $(2)/global_route.odb: $(2)/stamps/global_route
 	$$(call run_stage,$(1),$(2),global_route,$$(call openroad,$(1),$(2),global_route,$(3)))
 
 $(2)/stamps/route: $(2)/global_route.odb FORCE
-	$$(call stamp,$$@,$(2)/global_route.odb $(BACKEND) flow/$(1)/clock.tcl flow/lib/route.tcl $(4))
+	$$(call stamp,$$@,$(2)/global_route.odb $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/route.tcl $(4))
 
 $(2)/routed.odb: $(2)/stamps/route
 	$$(call run_stage,$(1),$(2),route,$$(call openroad,$(1),$(2),route,$(3)))
@@ -152,7 +155,7 @@ $(2)/routed.odb: $(2)/stamps/route
 # every net routed again. A level takes it when FILL_FROM_level is eco.
 # ECO_INPUTS_level lists the level's own further inputs of the stage.
 $(2)/stamps/eco: $(2)/routed.odb $(3) $(ECO_INPUTS_$(1)) FORCE
-	$$(call stamp,$$@,$(2)/routed.odb $(3) $(BACKEND) flow/$(1)/clock.tcl flow/lib/eco.tcl $(4) $(ECO_INPUTS_$(1)))
+	$$(call stamp,$$@,$(2)/routed.odb $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/eco.tcl $(4) $(ECO_INPUTS_$(1)))
 
 $(2)/eco.odb: $(2)/stamps/eco
 	$$(call run_stage,$(1),$(2),eco_extract,$$(call openroad,$(1),$(2),eco,$(3),ECO_STEP=extract))
@@ -162,7 +165,7 @@ $(2)/eco.odb: $(2)/stamps/eco
 # misses, with no wire moved. A level takes it when FILL_FROM_level is
 # swapped.
 $(2)/stamps/swap: $(2)/eco.odb $(3) FORCE
-	$$(call stamp,$$@,$(2)/eco.odb $(3) $(BACKEND) flow/$(1)/clock.tcl flow/lib/vt_swap.tcl $(4))
+	$$(call stamp,$$@,$(2)/eco.odb $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/vt_swap.tcl $(4))
 
 $(2)/swapped.odb: $(2)/stamps/swap
 	$$(call run_stage,$(1),$(2),swap_extract,$$(call openroad,$(1),$(2),vt_swap,$(3),ECO_STEP=extract))
@@ -172,7 +175,7 @@ $(2)/swapped.odb: $(2)/stamps/swap
 # route left, with every other wire kept. A level takes it when
 # FILL_FROM_level is patched.
 $(2)/stamps/patch: $(2)/swapped.odb $(3) FORCE
-	$$(call stamp,$$@,$(2)/swapped.odb $(2)/reports/eco_drc.rpt $(3) $(BACKEND) flow/$(1)/clock.tcl flow/lib/patch.tcl $(4))
+	$$(call stamp,$$@,$(2)/swapped.odb $(2)/reports/eco_drc.rpt $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/patch.tcl $(4))
 
 $(2)/patched.odb: $(2)/stamps/patch
 	$$(call run_stage,$(1),$(2),patch_extract,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=extract PATCH_FROM=swapped))
@@ -183,7 +186,7 @@ $(2)/patched.odb: $(2)/stamps/patch
 # A level may repair the routed database in a stage of its own first
 # (FILL_FROM_level names its database)
 $(2)/stamps/fill: $(2)/$(or $(FILL_FROM_$(1)),routed).odb FORCE
-	$$(call stamp,$$@,$(2)/$(or $(FILL_FROM_$(1)),routed).odb $(BACKEND) flow/$(1)/clock.tcl flow/lib/fill.tcl $(4))
+	$$(call stamp,$$@,$(2)/$(or $(FILL_FROM_$(1)),routed).odb $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/fill.tcl $(4))
 
 $(2)/final.odb: $(2)/stamps/fill
 	$$(call run_stage,$(1),$(2),fill,$$(call openroad,$(1),$(2),fill,$(3),FILL_FROM=$(or $(FILL_FROM_$(1)),routed)))
@@ -195,7 +198,7 @@ $(2)/final.gds: $(2)/stamps/gds
 	$$(call run_stage,$(1),$(2),gds,env LEVEL=$(1) $(PYTHON) flow/lib/stream_gds.py $(2)/final.def $$@)
 
 $(2)/stamps/clock_report: $(2)/cts.odb $(3) FORCE
-	$$(call stamp,$$@,$(2)/cts.odb $(3) $(SESSION) flow/lib/clock_report.tcl $(4))
+	$$(call stamp,$$@,$(2)/cts.odb $(3) $(SESSION) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/clock_report.tcl $(4))
 
 $(2)/reports/clock_%.txt: $(2)/stamps/clock_report
 	$$(call run_stage,$(1),$(2),clock_report_$$*,$$(call openroad,$(1),$(2),clock_report,$(3),CORNER=$$* STAGE=cts))
@@ -210,7 +213,7 @@ $(2)/stamps/final_view_%: $(2)/stamps/final_views
 
 # Clock arrivals of the routed level on its extracted wires, one corner a
 # session, from the parasitics that its timing view was written with
-$(2)/reports/clock_final_%.txt: $(2)/stamps/final_view_%
+$(2)/reports/clock_final_%.txt: $(2)/stamps/final_view_% $(2)/stamps/clock_report
 	$$(call run_stage,$(1),$(2),clock_report_final_$$*,$$(call openroad,$(1),$(2),clock_report,$(3),CORNER=$$* STAGE=final SPEF=$(2)/final_$$*.spef))
 
 # Hold buffers by mode and path class, after the tree on its estimates and

@@ -59,7 +59,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -setup_margin $cfg(setup_margin) -verbose
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 estimate_parasitics -placement

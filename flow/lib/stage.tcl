@@ -204,6 +204,81 @@ proc source_net {net} {
   }
 }
 
+# Mirror cells about their y axis where that shortens their nets. This
+# stands in for optimize_mirroring, which visits nets of equal length in
+# the order of their addresses in memory: its result changed with the
+# size of the process environment, so that two builds of one commit parted
+# at the clock tree stage.
+proc mirror_cells {{max_pins 100}} {
+  set block [ord::get_db_block]
+
+  # Rank the nets by length, then by name
+  set ranked {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}
+        || [llength [$net getITerms]] > $max_pins} {
+      continue
+    }
+    set box [$net getTermBBox]
+    lappend ranked [list [expr {[$box dx] + [$box dy]}] [$net getName] $net]
+  }
+  set ranked [lsort -integer -decreasing -index 0 [lsort -index 1 $ranked]]
+
+  # Take the cells with a pin on a net's bounding box
+  set seen [dict create]
+  set candidates {}
+  foreach entry $ranked {
+    set net [lindex $entry 2]
+    set box [$net getTermBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $seen $inst] || [$inst isFixed] || ![[$inst getMaster] isCore]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax])} {
+        dict set seen $inst 1
+        lappend candidates $inst
+      }
+    }
+  }
+
+  # Flip each in turn, and keep a flip that shortens its nets
+  set flipped {R0 MY MY R0 MX R180 R180 MX}
+  set mirrored 0
+  set gained 0
+  foreach inst $candidates {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+          && [llength [$net getITerms]] <= $max_pins} {
+        lappend nets $net
+      }
+    }
+    set before 0
+    foreach net $nets {
+      set box [$net getTermBBox]
+      incr before [expr {[$box dx] + [$box dy]}]
+    }
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $flipped $orient]
+    set after 0
+    foreach net $nets {
+      set box [$net getTermBBox]
+      incr after [expr {[$box dx] + [$box dy]}]
+    }
+    if {$after >= $before} {
+      $inst setLocationOrient $orient
+    } else {
+      incr mirrored
+      incr gained [expr {$before - $after}]
+    }
+  }
+  puts [format "Mirrored %d of %d cells, %.1f um shorter" $mirrored [llength $candidates] \
+    [expr {double($gained) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+}
+
 # Extract the loaded layout's wires into a SPEF file. Write the database
 # first, since extraction drops the router's patches from it.
 proc write_extracted_spef {file} {
