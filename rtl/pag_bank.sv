@@ -67,7 +67,11 @@ module pag_bank #(
   logic [7:0]       tb_set;
 
   logic             sweep_active;
-  logic             sweep;
+  logic             sweep_next;
+  logic             sweep_counters;
+  logic             sweep_exact;
+  logic             counters_enable;
+  logic             scrub_allowed;
   logic             sweep_last;
   logic [6:0]       sweep_address;
 
@@ -76,7 +80,10 @@ module pag_bank #(
 
   logic             unused_scan;
 
-  // Register the reset
+  // Register the reset. It is kept apart from the counters' copy, which
+  // synthesis would otherwise merge with it, so that the reset's own tree
+  // reaches no memory pin.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
@@ -124,8 +131,33 @@ module pag_bank #(
     end
   end
 
-  assign sweep = reset_n && sweep_active;
-  assign sweep_last = sweep && (sweep_address == 7'd127);
+  // Register the sweep select for each memory group.
+  // The select comes from flops of its own, so that the reset register and
+  // its large fanout stay off the setup paths into the memories' address
+  // pins. Each copy takes the next state of reset_n && sweep_active and so
+  // holds that value in every cycle.
+  assign sweep_next = rst_n && (!reset_n || (sweep_active && (sweep_address != 7'd127)));
+
+  // Mark both copies keep, or synthesis merges them as equal registers.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sweep_counters <= sweep_next;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sweep_exact <= sweep_next;
+  end
+
+  assign sweep_last = sweep_counters && (sweep_address == 7'd127);
+
+  // Register the counters' read enable and scrub select the same way, so
+  // that the reset register reaches no memory pin
+  (* keep *)
+  always_ff @(posedge clk) begin
+    counters_enable <= rst_n;
+    scrub_allowed <= rst_n && !sweep_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -140,7 +172,9 @@ module pag_bank #(
     .clk           (clk),
     .rst_n         (reset_n),
     .scan_en       (scan_en),
-    .sweep         (sweep),
+    .read_enable   (counters_enable),
+    .scrub_allowed (scrub_allowed),
+    .sweep         (sweep_counters),
     .sweep_last    (sweep_last),
     .sweep_address (sweep_address),
     .epoch         (epoch),
@@ -164,7 +198,7 @@ module pag_bank #(
     .clk             (clk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),
-    .sweep           (sweep),
+    .sweep           (sweep_exact),
     .sweep_address   (sweep_address),
     .lane_valid      (ex_valid),
     .lane_key        (ex_key),
@@ -188,6 +222,12 @@ module pag_bank #(
   // Tie the scan chains off until stitching
   assign scan_out = 2'b00;
   assign unused_scan = ^scan_in;
+
+  // Check both copies against the unregistered select
+  assert property (@(posedge clk)
+    (sweep_counters == (reset_n && sweep_active)) && (sweep_exact == (reset_n && sweep_active)));
+  assert property (@(posedge clk)
+    (counters_enable == reset_n) && (scrub_allowed == (reset_n && !sweep_counters)));
 
   // Check that no request arrives before the sweep ends
   assert property (@(posedge clk) disable iff (!reset_n)

@@ -4,6 +4,8 @@ module pag_bank_counters (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
+  input  logic             read_enable,
+  input  logic             scrub_allowed,
 
   input  logic             sweep,
   input  logic             sweep_last,
@@ -68,7 +70,7 @@ module pag_bank_counters (
     logic [6:0]  write_address;
 
     // Fill every cycle that no lane uses with a scrub
-    assign scrub = rst_n && !sweep && !lane_hit[0][macro] && !lane_hit[1][macro];
+    assign scrub = scrub_allowed && !lane_hit[0][macro] && !lane_hit[1][macro];
 
     pag_clock_gate u_scrub_gate (
       .clk         (clk),
@@ -95,7 +97,7 @@ module pag_bank_counters (
     end
 
     // Select the lane, the sweep or the scrub
-    assign op_valid = rst_n;
+    assign op_valid = read_enable;
     assign op_address = ({7{lane_hit[0][macro]}} & lane_index[0][6:0])
                       | ({7{lane_hit[1][macro]}} & lane_index[1][6:0])
                       | ({7{sweep}} & sweep_address)

@@ -112,7 +112,10 @@ UNITS = {
         ("bank partitions", ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]),
     ],
     "pag_bank": [
-        ("reset and initialization sweep", ["reset_n", "sweep_active", "sweep_address", "rsp_ready"]),
+        # with the registered select copies
+        ("reset and initialization sweep", ["reset_n", "sweep_active", "sweep_address", "rsp_ready",
+                                            "sweep_counters", "sweep_exact", "counters_enable",
+                                            "scrub_allowed"]),
         ("request registers", ["epoch", "cm_valid", "cm_row", "cm_index", "cm_bytes", "cm_packets",
                                "cm1_merged", "ex_valid", "ex_key", "ex_set", "ex_bytes", "ex_packets",
                                "ex1_merged", "tb_op", "tb_key", "tb_set"]),
