@@ -2,6 +2,7 @@
 # estimates, or on extracted wires where SPEF names a parasitics file
 
 source flow/lib/stage.tcl
+source flow/$::env(LEVEL)/clock.tcl
 
 set corner $::env(CORNER)
 load_libraries $corner
@@ -14,6 +15,10 @@ set extracted [expr {[info exists ::env(SPEF)] && $::env(SPEF) ne ""}]
 if {$extracted} {
   read_spef $::env(SPEF)
   set wires "extracted parasitics"
+  set report_name clock_$::env(STAGE)_$corner.txt
+} elseif {$::env(STAGE) eq "global_route"} {
+  estimate_parasitics -global_routing
+  set wires "global route parasitics"
   set report_name clock_$::env(STAGE)_$corner.txt
 } else {
   estimate_parasitics -placement
@@ -103,5 +108,64 @@ dict for {gate pins} $gates {
 }
 foreach row [lsort -real -decreasing -index 1 $rows] {
   summary "gate [lindex $row 0]" [dict get $gates [lindex $row 0]]
+}
+
+# Hold the registers on port paths within cfg(port_skew_pct) of the clock
+# period of their mean arrival, as sign-off does, and stop the flow where
+# they are not. The exact table's gated registers lag the others on some
+# layouts, and two of them stood at the ports of one.
+proc port_registers {skip_ports} {
+  set found [dict create]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[regsub {\[\d+\]$} [get_full_name $port] ""] ni $skip_ports} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {[regsub {\[\d+\]$} [get_full_name $port] ""] ni $skip_ports} {
+      lappend outputs $port
+    }
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+  }
+  return $found
+}
+if {[info exists cfg(port_skew_pct)]} {
+  set port_registers [port_registers $cfg(port_skew_skip)]
+  set port_pins {}
+  foreach pin $registers {
+    if {[dict exists $port_registers [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      lappend port_pins $pin
+    }
+  }
+  set times [lmap pin $port_pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set period [get_property [lindex [all_clocks] 0] period]
+  set limit [expr {$period * $cfg(port_skew_pct) / 100.0}]
+  foreach pin $port_pins time $times {
+    set skew [expr {abs($time - $mean)}]
+    if {$skew > $worst} {
+      set worst $skew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$skew > $limit} {
+      incr over
+    }
+  }
+  note [format "port registers %d, mean %.1f ps, worst %s at %.1f ps from the mean (limit %.1f), %d over" \
+    [llength $port_pins] $mean $worst_pin $worst $limit $over]
+  if {$over > 0 && $extracted} {
+    close $report
+    error "port register skew at $corner: $over of [llength $port_pins] registers more than $limit ps from their mean"
+  }
 }
 close $report

@@ -31,6 +31,78 @@ foreach iterm [concat $macro_clock_pins $block_clock_pins] {
 }
 puts "Took [llength $macro_clock_pins] macro and [llength $block_clock_pins] block clock pins off $clock_port"
 
+# Give a clock gate a copy for its registers in each channel between
+# memories, where it also has registers in the open rows. The gate's tree
+# otherwise hangs both groups on one root net across the channel's mouth,
+# whose tracks the memories' pin nets take. In the bank's exact table the
+# global route then took the hold gate's root net 100 um round the key
+# memory, and its registers below the memory came 45 ps after those in
+# the channel, at 130 ps of slew on extracted wires. A copy stands at its
+# registers' centre, on the same clock, enable and test enable.
+if {[info exists cfg(gate_copy_min)]} {
+  set memories {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend memories [$inst getBBox]
+    }
+  }
+  proc channel_of {x y memories} {
+    foreach left $memories {
+      foreach right $memories {
+        if {[$right xMin] > [$left xMax] && [$right xMin] - [$left xMax] < [dbu 30.0]
+            && $x > [$left xMax] && $x < [$right xMin]
+            && $y > max([$left yMin], [$right yMin]) && $y < min([$left yMax], [$right yMax])} {
+          return [$left xMax]
+        }
+      }
+    }
+    return open
+  }
+  set copies 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [clock_port $gate] ne $clock_port} {
+      continue
+    }
+    set groups [dict create]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      dict lappend groups [channel_of $x $y $memories] [list $iterm $x $y]
+    }
+    if {[dict size $groups] < 2 || ![dict exists $groups open]} {
+      continue
+    }
+    dict for {channel pins} $groups {
+      if {$channel eq "open" || [llength $pins] < $cfg(gate_copy_min)} {
+        continue
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / [llength $pins]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 2}]] / [llength $pins]}]
+      set copy [odb::dbInst_create $block [$gate getMaster] clkgate_copy_$copies]
+      $copy setLocation [expr {round($x)}] [expr {round($y)}]
+      $copy setPlacementStatus PLACED
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block clkgate_copy_net_$copies]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach pin $pins {
+        [lindex $pin 0] disconnect
+        [lindex $pin 0] connect $net
+      }
+      puts "Copied [$gate getName] as clkgate_copy_$copies for [llength $pins] registers in the channel at [microns $channel] um"
+      incr copies
+    }
+  }
+  global_connect
+  detailed_placement
+}
+
 # Build the register tree
 clock_tree_synthesis -buf_list $cfg(cts_buffers) -root_buf $cfg(cts_root_buffer) \
   -sink_clustering_enable -sink_clustering_size $cfg(cts_cluster_size) \
@@ -361,24 +433,44 @@ if {[info exists cfg(gated_clock_tolerance)]} {
     }
   }
   puts "[dict size $gates] clock gates clock [dict size $gated] registers, [llength $ungated] registers ungated"
+  # A gate whose registers trail moves up the tree a level at a time
+  # instead, until it first leads; after that it is only delayed, so that
+  # the two steps never take turns on one gate.
+  set delayed_gates [dict create]
   for {set round 0} {$round < $cfg(gated_clock_rounds)} {incr round} {
     estimate_parasitics -placement
     set target [expr {[tcl::mathop::+ {*}[lmap pin $ungated {get_property $pin arrival_max_rise}]] / [llength $ungated]}]
     set delayed 0
+    set raised 0
     set worst 0.0
+    set latest 0.0
     dict for {gate pins} $gates {
       set times [lmap pin $pins {get_property $pin arrival_max_rise}]
       set lag [expr {$target - [tcl::mathop::+ {*}$times] / [llength $times]}]
       set worst [expr {max($worst, $lag)}]
+      set latest [expr {max($latest, -$lag)}]
+      set clock_pin [$gate findITerm CLK]
       if {$lag > $cfg(gated_clock_tolerance)} {
-        set clock_pin [$gate findITerm CLK]
         delay_root [$clock_pin getNet] [list $clock_pin] [center [$gate getBBox]]
+        dict set delayed_gates $gate 1
         incr delayed
+      } elseif {-$lag > $cfg(gated_clock_tolerance) && ![dict exists $delayed_gates $gate]} {
+        set above [$clock_pin getNet]
+        foreach iterm [$above getITerms] {
+          if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set above [[[$iterm getInst] findITerm A] getNet]
+          }
+        }
+        if {$above ne [$clock_pin getNet]} {
+          $clock_pin disconnect
+          $clock_pin connect $above
+          incr raised
+        }
       }
     }
-    puts [format "Gated registers lead the ungated ones (%.1f ps) by up to %.1f ps; %d gates delayed" \
-      $target $worst $delayed]
-    if {$delayed == 0} {
+    puts [format "Gated registers lead the ungated ones (%.1f ps) by up to %.1f ps and trail by up to %.1f; %d gates delayed, %d moved up" \
+      $target $worst $latest $delayed $raised]
+    if {$delayed + $raised == 0} {
       break
     }
   }
@@ -621,7 +713,7 @@ if {[info exists cfg(block_budget_floor)]} {
 }
 
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 
 estimate_parasitics -placement

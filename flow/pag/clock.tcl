@@ -96,6 +96,9 @@ set cfg(block_budget_buffer) BUFx2_ASAP7_75t_R
 set cfg(hold_buffer_percent) 40
 set cfg(cts_setup_margin) 10
 set cfg(route_setup_margin) 5
+# The ECO's hold repair keeps 5 ps over the margins for the full route
+# after it, since the patch repairs no hold
+set cfg(eco_hold_extra) 5
 set cfg(slew_margin) 25
 set cfg(cap_margin) 10
 
@@ -114,3 +117,9 @@ foreach vt $cfg(vts) {
 # Vt swap on the repaired top's extracted wires, for the last setup misses
 set cfg(vt_swap_margin) 10
 set cfg(vt_swap_rounds) 5
+
+# Registers of clk on port paths stay within 5 % of the period of their
+# mean clock arrival, as sign-off holds them (clk_axi's stay to sign-off,
+# which has them within 6 ps of 94)
+set cfg(port_skew_pct) 5
+set cfg(port_skew_skip) {scan_en}

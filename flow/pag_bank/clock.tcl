@@ -19,6 +19,10 @@ set cfg(gated_clock_tolerance) 10
 set cfg(gated_clock_rounds) 8
 set cfg(clock_delay_buffer) BUFx4f_ASAP7_75t_L
 
+# A clock gate with at least this many registers in a channel between
+# memories, and others in the open rows, gets a copy for the channel
+set cfg(gate_copy_min) 8
+
 # Macros hang on trunks above the register tree's leaves, moved up until
 # they lead the registers. The lead helps the read paths and the write
 # ports' 50 ps hold, and the write paths have over 150 ps to spare. The
@@ -46,6 +50,16 @@ set cfg(port_budgets) constraints/pag_bank_budgets.csv
 set cfg(hold_buffer_percent) 20
 set cfg(cts_setup_margin) 10
 set cfg(route_setup_margin) 5
+# The ECO's hold repair keeps no extra margin, since the patch after its
+# full route repairs setup and hold on the final extraction. There the
+# flow's timing of its own extraction matched sign-off's on run
+# pag_bank-17 (setup at SS 10.88 ps in both, hold at FF 4.57 in both, the
+# hold at SS 9.76 against 10.93), so the patch repairs to the SDC and the
+# hold margins of apply_hold_margins, and 2 ps for the changed nets' new
+# wires.
+set cfg(eco_hold_extra) 0
+set cfg(patch_setup_margin) 2
+set cfg(patch_hold_margin) 2
 
 # A net of 96 loads read 18 % over the slew limit once extracted, and
 # within it on global-route estimates
@@ -65,3 +79,9 @@ foreach vt $cfg(vts) {
 # Vt swap on the repaired bank's extracted wires, for the last setup misses
 set cfg(vt_swap_margin) 10
 set cfg(vt_swap_rounds) 5
+
+# Registers on port paths stay within 5 % of the period of their mean
+# clock arrival, as sign-off holds them. The scan enable is held by case
+# analysis in both modes, and the scan ports count.
+set cfg(port_skew_pct) 5
+set cfg(port_skew_skip) {scan_en}
