@@ -105,7 +105,9 @@ proc sdc_hold_uncertainty {file} {
   return [lindex $values 0]
 }
 
-# Port, direction and func hold budget of each data port in a budgets file
+# Port, direction, func hold budget and func setup budget of each data
+# port in a budgets file. A bus's bits take its row, with the bit index
+# stripped from the pin's name.
 proc read_port_budgets {file} {
   set budgets [dict create]
   set csv [open $file]
@@ -120,14 +122,16 @@ proc read_port_budgets {file} {
       set port_column [lsearch -exact $header port]
       set direction_column [lsearch -exact $header direction]
       set min_column [lsearch -exact $header func_min_ps]
-      if {$port_column < 0 || $direction_column < 0 || $min_column < 0} {
-        error "no port, direction or func_min_ps column in $file"
+      set max_column [lsearch -exact $header func_max_ps]
+      if {$port_column < 0 || $direction_column < 0 || $min_column < 0 || $max_column < 0} {
+        error "no port, direction, func_min_ps or func_max_ps column in $file"
       }
       continue
     }
     set budget [lindex $fields $min_column]
     if {$budget ne ""} {
-      dict set budgets [lindex $fields $port_column] [list [lindex $fields $direction_column] $budget]
+      dict set budgets [lindex $fields $port_column] \
+        [list [lindex $fields $direction_column] $budget [lindex $fields $max_column]]
     }
   }
   close $csv
@@ -135,6 +139,11 @@ proc read_port_budgets {file} {
     error "no hold budgets in $file"
   }
   return $budgets
+}
+
+# The budgets row of a block pin's port
+proc budget_port {pin_name} {
+  return [regsub {\[\d+\]$} $pin_name ""]
 }
 
 proc worst_slack_at {corner delay} {

@@ -316,9 +316,11 @@ dict for {name net} $slow_nets {
 # The wires are routed again after this repair, and new wires move hold:
 # in run pag_bank-16, repaired to the SDC's uncertainty alone, 41
 # endpoints came back at up to -3.8 ps at FF once routed again and
-# extracted. The repair here keeps 5 ps over the level's own margin.
+# extracted. A level without a repair after that route keeps
+# cfg(eco_hold_extra) over its own margin here.
 repair_timing -setup -setup_margin $cfg(route_setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin [expr {$cfg(hold_margin) + 5}] -setup_margin $cfg(route_setup_margin)
+repair_timing -hold -hold_margin [expr {$cfg(hold_margin) + $cfg(eco_hold_extra)}] \
+  -setup_margin $cfg(route_setup_margin)
 report_corner_slack "extracted, repaired"
 
 # Legalize. A level that keeps its untouched wires, or that keeps its

@@ -13,9 +13,11 @@
 # ECO_STEP=patch    makes the edits, routes and saves the patched stage
 #
 # The patch step also sizes the cells on the late paths into a block's
-# request pins where they come later than the block's setup budget, with
+# input pins where they come later than the block's setup budget, with
 # ideal clocks, as the own targets check reads them (run pag-18:
-# u_bank2/req_cm0_valid at 528.4 ps against 520 at SS).
+# u_bank2/req_cm0_valid at 528.4 ps against 520 at SS), and puts a
+# chain of buffers of its own where sizing is not enough. On a level that sets
+# cfg(patch_hold_margin) it also repairs the level's own setup and hold.
 
 source flow/lib/backend.tcl
 
@@ -34,12 +36,11 @@ set act_from 0.95
 # the driver of a long net left its far load at 409 ps.
 set patch_buffer BUFx12f_ASAP7_75t_L
 
-# A block's request pins (the budgets table's func_max_ps, 520 ps for
-# every req_ input) are sized for from 10 ps under the budget, which the
-# route of the changed nets may use up. The reset and scan inputs are left
-# out: the own targets check judges the request and response pins only.
-set budget_ports {req_*}
+# A block's input pins (the budgets table's func_max_ps, 520 ps for every
+# data input) are sized for from 10 ps under the budget, which the route
+# of the changed nets may use up
 set budget_margin 10.0
+set budget_repeater_span 120.0
 set budget_changes_per_pin 8
 
 switch $::env(ECO_STEP) {
@@ -118,45 +119,6 @@ load_stage $from
 set block [ord::get_db_block]
 set_flow_dont_use
 
-# Setup budget of each input port of a block that matches the patterns,
-# from its budgets file
-proc read_port_setup_budgets {file patterns} {
-  set budgets [dict create]
-  set csv [open $file]
-  set header ""
-  foreach line [split [read $csv] "\n"] {
-    if {$line eq "" || [string match "#*" $line]} {
-      continue
-    }
-    set fields [split $line ","]
-    if {$header eq ""} {
-      set header $fields
-      set port_column [lsearch -exact $header port]
-      set direction_column [lsearch -exact $header direction]
-      set max_column [lsearch -exact $header func_max_ps]
-      if {$port_column < 0 || $direction_column < 0 || $max_column < 0} {
-        error "no port, direction or func_max_ps column in $file"
-      }
-      continue
-    }
-    set port [lindex $fields $port_column]
-    set budget [lindex $fields $max_column]
-    if {$budget eq "" || [lindex $fields $direction_column] ne "input"} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern $port]} {
-        dict set budgets $port $budget
-      }
-    }
-  }
-  close $csv
-  if {[dict size $budgets] == 0} {
-    error "no input setup budgets for $patterns in $file"
-  }
-  return $budgets
-}
-
 proc late_arrival {pin} {
   return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
 }
@@ -165,7 +127,8 @@ proc early_arrival {pin} {
   return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
 }
 
-# The timed input pins of the level's blocks whose port is in budgets
+# The timed input pins of the level's blocks whose port has a row in
+# budgets, as {pin row}, bus bits included
 proc block_input_pins {budgets} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -174,8 +137,9 @@ proc block_input_pins {budgets} {
     }
     foreach iterm [$inst getITerms] {
       set port [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && [dict exists $budgets $port] && [$iterm getNet] ne "NULL"} {
-        lappend pins [list [get_pins "[$inst getName]/$port"] $port]
+      set row [budget_port $port]
+      if {[$iterm isInputSignal] && [dict exists $budgets $row] && [$iterm getNet] ne "NULL"} {
+        lappend pins [list [get_pins "[$inst getName]/$port"] $row]
       }
     }
   }
@@ -187,23 +151,35 @@ proc block_input_pins {budgets} {
 proc budget_late_pins {budgets margin} {
   set late {}
   foreach item [block_input_pins $budgets] {
-    lassign $item pin port
+    lassign $item pin row
+    set budget [dict get $budgets $row]
     set arrival [late_arrival $pin]
-    if {abs($arrival) < 1e6 && $arrival > [dict get $budgets $port] - $margin} {
-      lappend late [list $pin $arrival [dict get $budgets $port]]
+    if {abs($arrival) < 1e6 && $arrival > $budget - $margin} {
+      lappend late [list $pin $arrival $budget]
     }
   }
   return [lsort -real -decreasing -index 1 $late]
 }
 
-# The first block input pin whose data come earlier than its hold budget
-# plus the floor, or an empty string
-proc hold_budget_short {hold_pins hold_budgets floor} {
+# Each block input pin with its hold budget and its early arrival now, as
+# {pin budget arrival}
+proc hold_baseline {hold_pins hold_budgets} {
+  set baseline {}
   foreach item $hold_pins {
-    lassign $item pin port
+    lassign $item pin row
+    lappend baseline [list $pin [lindex [dict get $hold_budgets $row] 1] [early_arrival $pin]]
+  }
+  return $baseline
+}
+
+# The first block input pin whose data come earlier than its hold budget
+# plus the floor and earlier than before the sizing, or an empty string.
+# A pin already under the floor may stay there, but not fall further.
+proc hold_budget_short {baseline floor} {
+  foreach item $baseline {
+    lassign $item pin budget before
     set arrival [early_arrival $pin]
-    set budget [lindex [dict get $hold_budgets $port] 1]
-    if {abs($arrival) < 1e6 && $arrival < $budget + $floor} {
+    if {abs($arrival) < 1e6 && $arrival < $budget + $floor && $arrival < $before - 0.05} {
       return [get_full_name $pin]
     }
   }
@@ -242,7 +218,7 @@ proc stronger_cells {lib_cell} {
 # arrival is at most the target or no change helps. A change that brings
 # any block input under its hold budget plus the floor is not taken.
 # Returns the changes as {cell from to}.
-proc size_path_to {pin target max_changes hold_pins hold_budgets floor} {
+proc size_path_to {pin target max_changes baseline floor} {
   set changes {}
   while {[llength $changes] < $max_changes} {
     set arrival [late_arrival $pin]
@@ -266,7 +242,7 @@ proc size_path_to {pin target max_changes hold_pins hold_budgets floor} {
       foreach candidate [stronger_cells [get_lib_cells -of_objects $inst]] {
         replace_cell $inst [lindex [get_lib_cells */$candidate] 0]
         set trial [late_arrival $pin]
-        if {$trial < $best_arrival - 0.5 && [hold_budget_short $hold_pins $hold_budgets $floor] eq ""} {
+        if {$trial < $best_arrival - 0.5 && [hold_budget_short $baseline $floor] eq ""} {
           set best [list $name $original $candidate]
           set best_arrival $trial
         }
@@ -334,6 +310,7 @@ set masters [cell_masters]
 # whole level, with the tree's clocks, is read before and after; where the
 # sizing leaves it worse and under zero, every size goes back.
 set budget_changes {}
+set budget_nets {}
 if {[info exists cfg(blocks)] && [llength $cfg(blocks)] > 0} {
   timing_setup
   foreach corner {ss ff} {
@@ -344,14 +321,20 @@ if {[info exists cfg(blocks)] && [llength $cfg(blocks)] > 0} {
   set ::clock_tree_built 0
   read_sdc_strict $::env(SDC_FILE)
   unset_propagated_clock [all_clocks]
-  set setup_budgets [read_port_setup_budgets $cfg(block_budgets) $budget_ports]
   set hold_budgets [read_port_budgets $cfg(block_budgets)]
-  set hold_pins [block_input_pins $hold_budgets]
+  set setup_budgets [dict create]
+  dict for {row budget} $hold_budgets {
+    lassign $budget direction minimum maximum
+    if {$direction eq "input" && $maximum ne ""} {
+      dict set setup_budgets $row $maximum
+    }
+  }
+  set baseline [hold_baseline [block_input_pins $hold_budgets] $hold_budgets]
   set budget_report [open $out/reports/patch_budget.txt w]
   foreach item [budget_late_pins $setup_budgets $budget_margin] {
     lassign $item pin arrival budget
     set target [expr {$budget - $budget_margin}]
-    set changes [size_path_to $pin $target $budget_changes_per_pin $hold_pins $hold_budgets $cfg(block_budget_floor)]
+    set changes [size_path_to $pin $target $budget_changes_per_pin $baseline $cfg(block_budget_floor)]
     set budget_changes [concat $budget_changes $changes]
     puts $budget_report [format "%s: %.1f ps against %.1f, %.1f after %d changes: %s" [get_full_name $pin] \
       $arrival $budget [late_arrival $pin] [llength $changes] $changes]
@@ -373,14 +356,109 @@ if {[info exists cfg(blocks)] && [llength $cfg(blocks)] > 0} {
   set ::clock_tree_built 0
   read_sdc_strict $::env(SDC_FILE)
   unset_propagated_clock [all_clocks]
+
+  # Drive a pin that is still late from a chain of its own. The chain
+  # starts at the output of the last cell on the pin's path that is not a
+  # buffer, which keeps the pin's polarity, and has a buffer there and one
+  # every budget_repeater_span along the way to the pin. The buffers that
+  # fed the pin alone go. In a trial on run pag-18's wires, sizing alone
+  # took u_bank2/rst_n from 640.9 to 557.6 ps: the reset's buffer tree
+  # reached the pin through 500 um of wire and nine buffers, for a straight
+  # distance of 330 um. The chain's wires are estimated only once routed,
+  # so the arrival is read again by the own targets check, not here.
+  set repeaters 0
+  foreach item [budget_late_pins $setup_budgets 0.0] {
+    lassign $item pin arrival budget
+    set path [lindex [find_timing_paths -through $pin -path_delay max -group_path_count 1] 0]
+    set start ""
+    foreach point [get_property $path points] {
+      set point_pin [get_property $point pin]
+      if {[get_full_name $point_pin] eq [get_full_name $pin]} {
+        break
+      }
+      set iterm [sta::sta_to_db_pin $point_pin]
+      if {$iterm ne "NULL" && $iterm ne "" && [get_property $point_pin direction] eq "output"
+          && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set start $iterm
+      }
+    }
+    if {$start eq ""} {
+      puts $budget_report "no chain for [get_full_name $pin]: no cell output on its path"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect [$start getNet]
+
+    # Take out the buffers left without a load
+    set net $old_net
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      set loads 0
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set next [[$driver findITerm A] getNet]
+      puts $budget_report "removed [$driver getName], left without a load"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $next
+    }
+    if {$net ne "NULL"} {
+      lappend budget_nets $net
+    }
+
+    lassign [$start getAvgXY] found x0 y0
+    lassign [$iterm getAvgXY] found x1 y1
+    set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / double([dbu $budget_repeater_span]))))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set location [list [microns [expr {$x0 + ($x1 - $x0) * $index / $count}]] \
+        [microns [expr {$y0 + ($y1 - $y0) * $index / $count}]]]
+      insert_buffer -buffer_cell $patch_buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+        -buffer_name budget_chain -net_name budget_chain_net -location $location
+      incr repeaters
+    }
+    puts $budget_report [format "chain of %d buffers for %s from %s/%s" $count [get_full_name $pin] \
+      [[$start getInst] getName] [[$start getMTerm] getName]]
+  }
+  puts "Budget: $repeaters chain buffers"
   set left [budget_late_pins $setup_budgets 0.0]
   foreach item $left {
     lassign $item pin arrival budget
     puts $budget_report [format "left over the budget: %s %.1f ps against %.1f" [get_full_name $pin] $arrival $budget]
   }
-  puts $budget_report "[llength $budget_changes] cells resized"
+  puts $budget_report "[llength $budget_changes] cells resized, $repeaters chain buffers"
   close $budget_report
-  puts "Budget: [llength $budget_changes] cells resized, [llength $left] request pins left over their budget"
+  puts "Budget: [llength $budget_changes] cells resized, $repeaters chain buffers, [llength $left] block pins left over their budget before the chains' wires"
+}
+
+# 0b. Setup and hold of the level's own paths on its extracted wires, at
+# SS and FF with the tree's clocks and the flow's hold margins, as sign-off
+# reads them, for a level whose ECO leaves no margin of its own for the
+# route after it. Setup is met by sizing alone, and hold by buffers. This
+# too runs before the incremental global route.
+if {[info exists cfg(patch_hold_margin)]} {
+  timing_setup
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_flow_sdc
+  set_propagated_clock [all_clocks]
+  report_corner_slack "Timing before repair"
+  repair_timing -setup -setup_margin $cfg(patch_setup_margin) -skip_buffering -skip_gate_cloning \
+    -skip_pin_swap -repair_tns 100
+  repair_timing -hold -hold_margin $cfg(patch_hold_margin) -setup_margin $cfg(patch_setup_margin) \
+    -max_buffer_percent $cfg(hold_buffer_percent)
+  report_corner_slack "Timing after repair"
 }
 
 set_routing_layers -signal $cfg(route_layers) -clock $cfg(clock_route_layers)
@@ -467,6 +545,9 @@ foreach inst [$block getInsts] {
 }
 set neighbours [cells_beside $changed [dbu 0.5]]
 set touched [signal_nets_of [concat $changed $neighbours]]
+foreach net $budget_nets {
+  dict set touched [$net getName] $net
+}
 puts "[llength $changed] cells changed, [llength [lsort -unique $neighbours]] cells beside them"
 
 # 3. A net that the ECO's route left against an obstruction is routed again

@@ -5,8 +5,9 @@ BANK_RTL ?= rtl/pag_pkg.sv rtl/pag_clock_gate.sv rtl/pag_ram_128x64.sv rtl/pag_r
   $(sort $(wildcard rtl/pag_bank*.sv))
 BANK_SDC ?= constraints/pag_bank_func.sdc
 
-# Fill the database of the repair and Vt swap on extracted wires
-FILL_FROM_pag_bank := swapped
+# Fill the database of the repair, the Vt swap on extracted wires and the
+# local patch on the final route's extraction
+FILL_FROM_pag_bank := patched
 
 $(eval $(call level_flow,pag_bank,$(BANK_DIR),$(BANK_RTL),$(BANK_SDC)))
 $(eval $(call back_flow,pag_bank,$(BANK_DIR),$(BANK_SDC),constraints/pag_bank_budgets.csv))
@@ -29,7 +30,7 @@ ci-bank: $(BANK_DIR)/global_place.odb
 	$(call run_stage,pag_bank,$(BANK_DIR),ci_check,$(call openroad,pag_bank,$(BANK_DIR),ci_check,$(BANK_SDC),STAGE=global_place))
 
 
-.PHONY: stitch-bank cts-bank clock-report-bank clock-report-final-bank hold-report-bank global-route-bank route-bank eco-bank swap-bank fill-bank gds-bank
+.PHONY: stitch-bank cts-bank clock-report-bank clock-report-final-bank hold-report-bank global-route-bank route-bank eco-bank swap-bank patch-bank fill-bank gds-bank
 .PHONY: final-views-bank final-image-bank
 
 stitch-bank: $(BANK_DIR)/scan_stitch.odb
@@ -41,6 +42,7 @@ global-route-bank: $(BANK_DIR)/global_route.odb
 route-bank: $(BANK_DIR)/routed.odb
 eco-bank: $(BANK_DIR)/eco.odb
 swap-bank: $(BANK_DIR)/swapped.odb
+patch-bank: $(BANK_DIR)/patched.odb
 fill-bank: $(BANK_DIR)/final.odb
 gds-bank: $(BANK_DIR)/final.gds
 
