@@ -37,5 +37,10 @@ set hub_inputs [get_ports -filter "direction == input" {req_* rst_n scan_in*}]
 set hub_outputs [get_ports -filter "direction == output" {rsp_* scan_out*}]
 set_input_delay {*}$core -max 3000 $hub_inputs
 set_input_delay {*}$core -min 35 $hub_inputs
+
+# Give the chain inputs 5000 ps outside. The top feeds them from its own
+# scan inputs, which its shift SDC gives 3000 ps, so that a bank budget of
+# 3000 ps would leave the wire between them no time.
+set_input_delay {*}$core -max 5000 [get_ports scan_in*]
 set_output_delay {*}$core -max 3000 $hub_outputs
 set_output_delay {*}$core -min 0 $hub_outputs
