@@ -1,15 +1,17 @@
 Polybasite-PAG release 1.0
 ==========================
 
-Release 1.0 is the commit tagged ``v1.0``, whose design, constraints and
+Release 1.0 is commit ``21dbf2e`` on main, whose design, constraints and
 flow are those of commit ``2f726b7``.
+A tag named ``v1.0`` stood only in the checkout that made the release and
+reached no clone, so a release is named by its commit.
 Its layouts come from one clean build: ``make signoff`` in a fresh clone
 of ``dc9b64a``, with ``build/`` a link to a new, empty folder, at the
 Makefile's 12 threads, with no stage held with ``make -o`` and no database
 copied in. The clone pulled each later commit and ``make signoff`` went on
 from the first stage whose inputs had changed. Every stage's content stamp
 in that build matches the stages of commit ``2f726b7``; the commits after
-it, up to ``v1.0``, change documents and run records only.
+it, up to ``21dbf2e``, change documents and run records only.
 
 - The bank is run ``pag_bank-17`` (stages of ``9463af9``, which the later
   commits leave unchanged at the bank).

@@ -15,11 +15,10 @@ from count_cells import count  # noqa: E402
 UTILIZATION_PCT = 52.0
 SLVT_PCT = 35.0
 CHANNEL_UM = 12.0
-BUDGET_PS = 520.0
-REQ_MIN_PS = 35.0
-RSP_MIN_PS = 0.0
 CLOCK_DIFFERENCE_PS = 40.0
+MODES = ("func", "scan_shift")
 SESSION_LIMIT_S = 1800
+SHIFT_UNTIMED = "no path with scan_en at 1, not judged; sign-off times it"
 
 failures = []
 
@@ -38,6 +37,10 @@ def info(item, detail):
     print(f"INFO  {item:<26} {detail}", flush=True)
 
 
+def listing(detail):
+    print(f"      {'':<26} {detail}", flush=True)
+
+
 def first_existing(*paths):
     for path in paths:
         if path and Path(path).exists():
@@ -52,12 +55,13 @@ def spef_for(pattern, corner):
     return path if Path(path).exists() else ""
 
 
-def openroad(args, level, task, design, sdc, corner, propagated=False, spef=""):
+def openroad(args, level, task, design, sdc, corner, propagated=False, spef="", mode=""):
     """Run one session of check_targets.tcl and return its TARGET lines as (name, fields)."""
-    log = Path(args.out) / f"{level}_{task}_{corner}.log"
+    log = Path(args.out) / f"{level}_{task}{'_' + mode if mode else ''}_{corner}.log"
     environment = dict(os.environ, LEVEL=level, TASK=task, DESIGN=design, SDC_FILE=sdc, CORNER=corner,
                        PROPAGATED="1" if propagated else "0", SPEF=spef, OUT_DIR=args.out, THREADS=str(args.threads))
-    print(f"check_targets: {level} {task} at {corner.upper()} from {design}{' with ' + spef if spef else ''}", flush=True)
+    print(f"check_targets: {level} {task}{' in ' + mode if mode else ''} at {corner.upper()} from {design}"
+          f"{' with ' + spef if spef else ''}", flush=True)
     try:
         done = subprocess.run(["openroad", "-no_init", "-exit", "scripts/check_targets.tcl"], env=environment,
                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=SESSION_LIMIT_S)
@@ -181,32 +185,309 @@ def check_channels(lines):
            + f" (each at most {CHANNEL_UM:.0f} um)")
 
 
-# Check the bank's port budgets in its four places
+# Read the bank's port budgets
+def read_budgets(path):
+    with open(path) as table:
+        rows = list(csv.DictReader(line for line in table if not line.startswith("#")))
+    if not rows:
+        raise CannotRun(f"no rows in {path}")
+    budgets = {}
+    for row in rows:
+        if row["port"] in budgets:
+            raise CannotRun(f"port {row['port']} twice in {path}")
+        try:
+            row["bits"] = int(row["bits"])
+            for mode in MODES:
+                for side in ("max", "min"):
+                    value = row[f"{mode}_{side}_ps"].strip()
+                    row[f"{mode}_{side}_ps"] = float(value) if value else None
+        except (AttributeError, KeyError, ValueError) as error:
+            raise CannotRun(f"unreadable row {row.get('port')} in {path}: {error}")
+        budgets[row["port"]] = row
+    return budgets
+
+
+def row_name(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+def bit_key(pin):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", pin)
+    return (match[1], int(match[2])) if match else (pin, -1)
+
+
+def pin_class(row):
+    return next((prefix for prefix in ("req_", "rsp_") if row.startswith(prefix)), row)
+
+
+def figure(fields, key):
+    value = fields.get(key, "none")
+    if value == "none":
+        return None
+    try:
+        return float(value)
+    except ValueError:
+        raise CannotRun(f"unreadable {key}={value} for {fields.get('name')}")
+
+
+def bits_of(pins):
+    """Name a row's pins briefly, as req_key[0..3,7]."""
+    groups = {}
+    for pin in sorted(pins, key=bit_key):
+        row, index = bit_key(pin)
+        groups.setdefault(row, []).append(index)
+    names = []
+    for row, indices in groups.items():
+        if indices == [-1]:
+            names.append(row)
+            continue
+        runs = []
+        for index in indices:
+            if runs and index == runs[-1][1] + 1:
+                runs[-1][1] = index
+            else:
+                runs.append([index, index])
+        names.append(row + "[" + ",".join(f"{a}" if a == b else f"{a}..{b}" for a, b in runs) + "]")
+    return ", ".join(names)
+
+
+def constant_of(fields):
+    """The logic value that holds an input pin at the top, or None."""
+    if fields.get("direction") != "input":
+        return None
+    if fields.get("logic") in ("0", "1"):
+        return fields["logic"]
+    tie = fields.get("tie", "none")
+    if tie.startswith("TIEHI"):
+        return "1"
+    if tie.startswith("TIELO"):
+        return "0"
+    return None
+
+
+def has_path(late, early):
+    return any(figure(fields, key) is not None for fields in (late, early) for key in ("setup_ps", "hold_ps"))
+
+
+def false_checks(fields):
+    value = fields.get("false", "none")
+    return set() if value == "none" else set(value.split(","))
+
+
+def judge_bank(mode, budgets, late_pins, early_pins, func_timed=None):
+    """Judge one bank's pins in one mode: setup figures from SS, hold figures from FF.
+
+    func_timed holds the bank's pins that have a path in func, or is None
+    where that is not known. Returns a dict with the per-pin verdicts, the
+    faults, the listed pins per reason and the worst figures per class.
+    """
+    verdict = {"pins": [], "faults": [], "worst": {}, "least": {}, "unbudgeted": {}, "untimed": [], "judged": 0,
+               "tied": {}, "false": {"setup": [], "hold": []}, "shift_untimed": [], "listed_classes": set()}
+
+    # Match the pins to the rows
+    if set(late_pins) != set(early_pins):
+        raise CannotRun(f"pins differ between SS and FF: {bits_of(set(late_pins) ^ set(early_pins))}")
+    found = {}
+    for pin in late_pins:
+        found.setdefault(row_name(pin), []).append(pin)
+    for row, pins in sorted(found.items()):
+        if row not in budgets:
+            verdict["faults"] += [(row, "no row in the budget table", pin) for pin in sorted(pins, key=bit_key)]
+    for row, budget in budgets.items():
+        count = len(found.get(row, []))
+        if count != budget["bits"]:
+            verdict["faults"].append((row, f"{budget['bits']} bits in the budget table, {count} on the bank", ""))
+
+    for pin in sorted(late_pins, key=bit_key):
+        late, early = late_pins[pin], early_pins[pin]
+        row = budgets.get(row_name(pin))
+        setup = figure(late, "setup_ps")
+        hold = figure(early, "hold_ps")
+        untimed = not has_path(late, early)
+        constant = constant_of(late) or constant_of(early)
+        false = false_checks(late) | false_checks(early)
+        shift_untimed = mode != "func" and untimed and func_timed is not None and pin in func_timed
+        if row is None:
+            if untimed:
+                verdict["untimed"].append(pin)
+            continue
+        if late.get("direction") != row["direction"]:
+            verdict["faults"].append((row["port"], f"{late.get('direction')} on the bank, {row['direction']} in the table", pin))
+        checks = []
+        missing = False
+        for side, value, corner in (("max", setup, "SS"), ("min", hold, "FF")):
+            budget = row[f"{mode}_{side}_ps"]
+            kind = "setup" if side == "max" else "hold"
+            if budget is None:
+                reason = row["note"].strip() or "no reason in the note column"
+                verdict["unbudgeted"].setdefault((row["port"], kind), reason)
+                checks.append((kind, value, budget, "not judged"))
+                continue
+
+            # List a tied pin, a false path and a pin that scan_en keeps untimed
+            listed = None
+            if constant is not None:
+                verdict["tied"][pin] = constant
+                listed = f"tied to {constant}, not judged"
+            elif value is None and kind in false:
+                if pin not in verdict["false"][kind]:
+                    verdict["false"][kind].append(pin)
+                listed = f"false path in {mode} by the SDC, not judged"
+            elif value is None and shift_untimed:
+                if pin not in verdict["shift_untimed"]:
+                    verdict["shift_untimed"].append(pin)
+                listed = SHIFT_UNTIMED
+            if listed:
+                verdict["listed_classes"].add((side, pin_class(row["port"])))
+                checks.append((kind, value, budget, listed))
+                continue
+            if value is None:
+                if not untimed:
+                    verdict["faults"].append((row["port"], f"no {kind} path at {corner}", pin))
+                missing = True
+                checks.append((kind, value, budget, "FAIL"))
+                continue
+            ok = value <= budget if side == "max" else value >= budget
+            margin = budget - value if side == "max" else value - budget
+            best = verdict["worst" if side == "max" else "least"]
+            group = pin_class(row["port"])
+            if group not in best or margin < best[group][2]:
+                best[group] = (pin, value, margin, budget)
+            if not ok:
+                word = "over" if side == "max" else "under"
+                verdict["faults"].append((row["port"], f"{kind} {value:.1f} ps at {corner}, {word} {budget:.0f}", pin))
+            checks.append((kind, value, budget, "pass" if ok else "FAIL"))
+        if untimed and missing:
+            verdict["faults"].append((row["port"], "untimed" + ("" if mode == "func" or func_timed is None
+                                                                else ", and untimed in func too"), pin))
+        if untimed and pin not in verdict["tied"] and pin not in verdict["shift_untimed"] \
+                and not any(pin in pins for pins in verdict["false"].values()):
+            verdict["untimed"].append(pin)
+        if any(state in ("pass", "FAIL") for _, _, _, state in checks):
+            verdict["judged"] += 1
+        verdict["pins"].append((pin, row["port"], checks))
+
+    # Keep a place in the summary for classes without a figure
+    for row, budget in budgets.items():
+        for side, best in (("max", verdict["worst"]), ("min", verdict["least"])):
+            if budget[f"{mode}_{side}_ps"] is not None:
+                best.setdefault(pin_class(row), "listed" if (side, pin_class(row)) in verdict["listed_classes"] else None)
+    return verdict
+
+
+def listed_counts(verdict):
+    """The pins listed, not judged, per reason, as (reason, count)."""
+    counts = [("tied", len(verdict["tied"]))]
+    counts += [(f"false path {kind}", len(verdict["false"][kind])) for kind in ("setup", "hold")]
+    counts.append(("no path with scan_en at 1", len(verdict["shift_untimed"])))
+    return [(reason, number) for reason, number in counts if number]
+
+
+def figures_line(best, corner, word):
+    parts = []
+    for group in sorted(best, key=lambda name: (name not in ("req_", "rsp_"), name)):
+        entry = best[group]
+        if entry is None or entry == "listed":
+            parts.append(f"{group} {entry or 'none'}")
+            continue
+        pin, value, _, budget = entry
+        name = "" if pin == group else f" ({pin})"
+        parts.append(f"{group} {value:.1f}{name} {word} {budget:.0f}")
+    return f"{corner}: " + ", ".join(parts) + " ps"
+
+
+def plural(count, word):
+    return f"{count} {word}{'' if count == 1 else 's'}"
+
+
+def report_bank(item, mode, verdict, table):
+    faults = verdict["faults"]
+    failing = len({pin for _, _, pin in faults if pin})
+    counts = listed_counts(verdict)
+    listed = len(set(verdict["tied"]) | set(verdict["false"]["setup"]) | set(verdict["false"]["hold"])
+                 | set(verdict["shift_untimed"]))
+    reasons = f" ({', '.join(f'{number} {reason}' for reason, number in counts)})" if counts else ""
+    record(not faults, item, f"{plural(verdict['judged'], 'pin')} judged, {listed} listed{reasons}, {failing} failing; "
+           + figures_line(verdict["worst"], "SS setup", "at most"))
+    info(item, figures_line(verdict["least"], "FF hold", "at least"))
+    kinds = {}
+    for (row, kind), reason in verdict["unbudgeted"].items():
+        kinds.setdefault((row, reason), []).append(kind)
+    unbudgeted = ", ".join(row + ("" if len(sides) == 2 else f" {sides[0]}") + f" ({reason})"
+                           for (row, reason), sides in sorted(kinds.items()))
+    if unbudgeted:
+        info(item, f"not judged, no budget: {unbudgeted}")
+    by_value = {}
+    for pin, value in verdict["tied"].items():
+        by_value.setdefault(value, []).append(pin)
+    if by_value:
+        info(item, f"{plural(len(verdict['tied']), 'pin')} tied, not judged: "
+             + "; ".join(f"{bits_of(pins)} at {value}" for value, pins in sorted(by_value.items())))
+    for kind in ("setup", "hold"):
+        if verdict["false"][kind]:
+            info(item, f"{bits_of(verdict['false'][kind])} {kind}: false path in {mode} by the SDC, not judged")
+    if verdict["shift_untimed"]:
+        info(item, f"{plural(len(verdict['shift_untimed']), 'pin')}: {SHIFT_UNTIMED} (every name in ports.csv)")
+    if verdict["untimed"]:
+        info(item, f"{plural(len(verdict['untimed']), 'other pin')} untimed: {bits_of(verdict['untimed'])}")
+
+    # List the faults a row and reason at a time
+    grouped = {}
+    for row, reason, pin in faults:
+        grouped.setdefault((row, reason), []).append(pin)
+    for (row, reason), pins in sorted(grouped.items()):
+        named = bits_of([pin for pin in pins if pin]) or row
+        listing(f"{named}: {reason}")
+
+    for pin, row, checks in verdict["pins"]:
+        cells = []
+        for kind, value, budget, state in checks:
+            cells += ["" if value is None else f"{value:.1f}", "" if budget is None else f"{budget:.0f}", state]
+        table.writerow([item.split("/")[1], mode, pin, row] + cells)
+
+
+# Check every budgeted pin of the bank in its four places and both modes
 def check_ports(args):
     design = first_existing(args.top_final, args.top_placed)
     if design is None:
         return record(False, "ports/pag", f"not built: neither {args.top_final} nor {args.top_placed} exists")
+    budgets = read_budgets(args.budgets)
     stage_spef = args.top_spef if design == args.top_final else ""
-    late = {fields["instance"]: fields for _, fields in
-            openroad(args, "pag", "ports", design, args.top_sdc, "ss", spef=spef_for(stage_spef, "ss"))}
-    early = {fields["instance"]: fields for _, fields in
-             openroad(args, "pag", "ports", design, args.top_sdc, "ff", spef=spef_for(stage_spef, "ff"))}
+    with open(Path(args.out) / "ports.csv", "w", newline="") as handle:
+        table = csv.writer(handle)
+        table.writerow(["instance", "mode", "pin", "row", "setup_ps", "max_ps", "setup", "hold_ps", "min_ps", "hold"])
+        func_timed = {}
+        for mode, sdc in (("func", args.top_sdc), ("scan_shift", args.top_scan_sdc)):
+            guarded(f"ports/{mode}", lambda: check_mode(args, design, stage_spef, mode, sdc, budgets, table, func_timed))
+    info("ports", f"from {design}, ideal clocks, {'extracted' if stage_spef else 'placement'} parasitics, "
+         f"budgets from {args.budgets}, every pin in {Path(args.out) / 'ports.csv'}")
+
+
+def bank_pins(lines):
+    banks = {}
+    for name, fields in lines:
+        if name == "bank_pin":
+            banks.setdefault(fields["instance"], {})[fields["name"]] = fields
+    return banks
+
+
+def check_mode(args, design, stage_spef, mode, sdc, budgets, table, func_timed):
+    """Judge the four banks in one mode. func_timed gathers each bank's pins with a path in func."""
+    late = bank_pins(openroad(args, "pag", "ports", design, sdc, "ss", spef=spef_for(stage_spef, "ss"), mode=mode))
+    early = bank_pins(openroad(args, "pag", "ports", design, sdc, "ff", spef=spef_for(stage_spef, "ff"), mode=mode))
     if len(late) != 4 or set(late) != set(early):
         raise CannotRun(f"found banks {sorted(late)} at SS and {sorted(early)} at FF")
+    if mode == "func":
+        for instance in late:
+            func_timed[instance] = {pin for pin in late[instance]
+                                    if has_path(late[instance][pin], early[instance].get(pin, {}))}
+    elif not func_timed:
+        info(f"ports/{mode}", "no func figures, so every pin without a path fails")
     for instance in sorted(late):
-        ss, ff = late[instance], early[instance]
-        if number(ss, "req_pins", "ports") == 0 or number(ss, "rsp_pins", "ports") == 0:
-            raise CannotRun(f"{instance} has no timed req_ or rsp_ pin")
-        req = number(ss, "req_worst_ps", "ports")
-        rsp = number(ss, "rsp_worst_ps", "ports")
-        req_early = number(ff, "req_least_ps", "ports")
-        rsp_early = number(ff, "rsp_least_ps", "ports")
-        ok = req <= BUDGET_PS and rsp <= BUDGET_PS and req_early >= REQ_MIN_PS and rsp_early >= RSP_MIN_PS
-        record(ok, f"ports/{instance}",
-               f"SS: req_ {req:.1f} ps ({ss['req_worst_pin']}), rsp_ {rsp:.1f} ps ({ss['rsp_worst_pin']}), "
-               f"at most {BUDGET_PS:.0f}; FF: req_ {req_early:.1f} ps, at least {REQ_MIN_PS:.0f}, "
-               f"rsp_ {rsp_early:.1f} ps, at least {RSP_MIN_PS:.0f}; {ss['unconstrained']} pins untimed")
-    info("ports", f"from {design}, ideal clocks, {'extracted' if stage_spef else 'placement'} parasitics")
+        item = f"ports/{instance}/{mode}"
+        timed = None if mode == "func" else func_timed.get(instance)
+        guarded(item, lambda: report_bank(item, mode, judge_bank(mode, budgets, late[instance], early[instance], timed),
+                                          table))
 
 
 # Measure each level's clock insertion delay and skew after the tree
@@ -278,6 +559,8 @@ def main():
     parser.add_argument("--top-netlist", default="build/pag/final.v")
     parser.add_argument("--top-spef", default="build/pag/final_{corner}.spef")
     parser.add_argument("--top-sdc", default="constraints/pag_func.sdc")
+    parser.add_argument("--top-scan-sdc", default="constraints/pag_scan_shift.sdc")
+    parser.add_argument("--budgets", default="constraints/pag_bank_budgets.csv")
     parser.add_argument("--pin-order", default="flow/pag/pin_order.csv")
     args = parser.parse_args()
     Path(args.out).mkdir(parents=True, exist_ok=True)

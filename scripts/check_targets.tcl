@@ -95,10 +95,67 @@ if {$task eq "floorplan"} {
   }
 }
 
-# Measure the port budgets of each bank instance with ideal clocks
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
+
+# Map each pin and port that a false path names to its checks
+# Read the SDC back as the tool holds it, so that every wildcard and
+# list of the file comes out as single names.
+proc false_path_names {file} {
+  set channel [open $file]
+  set text [string map [list "\\\n" " "] [read $channel]]
+  close $channel
+  set names [dict create]
+  foreach command [split $text "\n"] {
+    if {![regexp {^\s*set_false_path\M(.*)$} $command -> options]} {
+      continue
+    }
+    set checks {}
+    if {[regexp {\s-setup\M} $options]} {
+      lappend checks setup
+    }
+    if {[regexp {\s-hold\M} $options]} {
+      lappend checks hold
+    }
+    if {$checks eq {}} {
+      set checks {setup hold}
+    }
+    foreach {-> braced bare} [regexp -all -inline {get_(?:pins|ports)\s+(?:\{([^\}]*)\}|([^\s\]]+))} $options] {
+      foreach name [concat $braced $bare] {
+        foreach check $checks {
+          if {![dict exists $names $name] || $check ni [dict get $names $name]} {
+            dict lappend names $name $check
+          }
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# Name the tie cell that drives a pin's net, or none
+proc tie_cell {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return none
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set master [get_property [get_cells -of_objects $driver] ref_name]
+    if {[regexp {^TIE(HI|LO)} $master]} {
+      return $master
+    }
+  }
+  return none
+}
+
+# Measure every signal pin of each bank instance with ideal clocks
 # Ideal clocks count both ends from the edge at the registers, as the
 # budgets do. The clock arrival difference between hub and banks is judged
-# by the clock figures.
+# by the clock figures. An input's figures are its latest and earliest
+# arrival. An output's are the time to its capture register, the period
+# less the setup uncertainty and the required time, and the earliest such
+# time less the hold time. A figure that no path gives is none.
 if {$task eq "ports"} {
   load_timing
   set period [get_property [get_clocks clk] period]
@@ -109,66 +166,74 @@ if {$task eq "ports"} {
       || ![regexp {set_clock_uncertainty\s+-hold\s+([\d.]+)\s+\[get_clocks clk\]} $text -> hold_uncertainty]} {
     error "no setup or hold uncertainty for clk in $::env(SDC_FILE)"
   }
+  result session [format "period_ps=%.1f setup_uncertainty_ps=%s hold_uncertainty_ps=%s" $period $setup_uncertainty $hold_uncertainty]
+
+  # Read the false paths back from the tool
+  set written $::env(OUT_DIR)/[file rootname [file tail $::env(SDC_FILE)]]_$corner.sdc
+  write_sdc $written
+  set false_paths [false_path_names $written]
+  puts "False paths of $::env(SDC_FILE) name [dict size $false_paths] pins and ports, see $written"
+
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "pag_bank"} {
       continue
     }
     set name [$inst getName]
-    set req_worst -1e9
-    set req_least 1e9
-    set req_pin ""
-    set req_count 0
-    set rsp_worst -1e9
-    set rsp_least 1e9
-    set rsp_pin ""
-    set rsp_count 0
-    set unconstrained 0
     foreach iterm [$inst getITerms] {
-      set port [[$iterm getMTerm] getName]
-      if {[string match req_* $port]} {
-        set pin [get_pins $name/$port]
-        set late [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-        set early [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
-        if {abs($late) > 1e6} {
-          incr unconstrained
-          continue
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set port [$mterm getName]
+      set pin [get_pins $name/$port]
+      set direction [get_property $pin direction]
+      set late -1e9
+      set early 1e9
+
+      # Take the input's arrivals
+      if {$direction eq "input"} {
+        foreach edge {rise fall} {
+          set arrival [get_property $pin arrival_max_$edge]
+          if {[finite $arrival]} {
+            set late [expr {max($late, $arrival)}]
+          }
+          set arrival [get_property $pin arrival_min_$edge]
+          if {[finite $arrival]} {
+            set early [expr {min($early, $arrival)}]
+          }
         }
-        incr req_count
-        if {$late > $req_worst} {
-          set req_worst $late
-          set req_pin $port
-        }
-        set req_least [expr {min($req_least, $early)}]
-      } elseif {[string match rsp_* $port]} {
-        set pin [get_pins $name/$port]
-        set outside -1e9
-        set outside_early 1e9
+
+      # Take the output's time to its capture register
+      } else {
         foreach edge {rise fall} {
           set slack [get_property $pin slack_max_$edge]
           set arrival [get_property $pin arrival_max_$edge]
-          if {abs($slack) < 1e6 && abs($arrival) < 1e6} {
-            set outside [expr {max($outside, $period - $setup_uncertainty - $arrival - $slack)}]
+          if {[finite $slack] && [finite $arrival]} {
+            set late [expr {max($late, $period - $setup_uncertainty - $arrival - $slack)}]
           }
           set slack [get_property $pin slack_min_$edge]
           set arrival [get_property $pin arrival_min_$edge]
-          if {abs($slack) < 1e6 && abs($arrival) < 1e6} {
-            set outside_early [expr {min($outside_early, $hold_uncertainty - $arrival + $slack)}]
+          if {[finite $slack] && [finite $arrival]} {
+            set early [expr {min($early, $hold_uncertainty - $arrival + $slack)}]
           }
         }
-        if {$outside < -1e8} {
-          incr unconstrained
-          continue
-        }
-        incr rsp_count
-        if {$outside > $rsp_worst} {
-          set rsp_worst $outside
-          set rsp_pin $port
-        }
-        set rsp_least [expr {min($rsp_least, $outside_early)}]
       }
+
+      # Name the constant on an untimed pin, such as a tie cell's
+      if {[catch {sta::pin_sim_logic_value $pin} logic]} {
+        set logic unknown
+      }
+      set tie [tie_cell $pin]
+
+      # Name the checks that a false path of the SDC sets on the pin
+      set false none
+      if {[dict exists $false_paths $name/$port]} {
+        set false [join [dict get $false_paths $name/$port] ,]
+      }
+      set setup [expr {$late > -1e8 ? [format %.1f $late] : "none"}]
+      set hold [expr {$early < 1e8 ? [format %.1f $early] : "none"}]
+      result bank_pin "instance=$name name=$port direction=$direction setup_ps=$setup hold_ps=$hold logic=$logic tie=$tie false=$false"
     }
-    result port [format "instance=%s req_pins=%d req_worst_ps=%.1f req_worst_pin=%s req_least_ps=%.1f rsp_pins=%d rsp_worst_ps=%.1f rsp_worst_pin=%s rsp_least_ps=%.1f unconstrained=%d" \
-      $name $req_count $req_worst $req_pin $req_least $rsp_count $rsp_worst $rsp_pin $rsp_least $unconstrained]
   }
 }
 
