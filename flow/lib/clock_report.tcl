@@ -144,7 +144,9 @@ if {[info exists cfg(port_skew_pct)]} {
       lappend port_pins $pin
     }
   }
-  set times [lmap pin $port_pins {get_property $pin arrival_max_rise}]
+  # Each register's clock arrival is taken halfway between its early and
+  # late arrival, which the derates part
+  set times [lmap pin $port_pins {expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}}]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set worst 0.0
   set worst_pin ""
