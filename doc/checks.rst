@@ -26,8 +26,24 @@ runs the checks on this page.
 It runs every part even when an earlier one fails, and ends with one
 verdict.
 ``make handoff`` collects the hand-off views of both levels (GDS, LEF,
-Liberty for each corner, netlist, SPEF for each corner, SDC, pin order and
-partition budgets) in ``build/handoff/``.
+Liberty for each corner, netlist, SPEF for each corner, SDC for each mode
+and corner, pin order and partition budgets) in ``build/handoff/``.
+``make check-handoff`` opens each view from that folder and the kit alone,
+and times each level in both modes at SS, TT and FF from the hand-off SDC.
+Each figure must equal, to 0.01 ps, what the project's SDC gave in the
+same session when the views were written.
+The check fails when a text file of the folder (the SPEF files by their
+header) names a path outside the folder and the kit, which is
+``$FLOW_HOME/platforms/asap7``.
+A path here is a name that starts at ``/``, at ``~`` or at a variable, or
+that climbs with ``..``.
+Names within the checkout, such as ``constraints/pag_func.sdc``, say where
+a file came from and are allowed.
+Set ``HANDOFF_LOGS`` to keep the sessions' logs elsewhere than beside the
+folder.
+``scripts/check_handoff_selftest.sh HANDOFF_DIR SCRATCH_DIR`` shows that
+the check fails on a copy of the folder with a bad pin order, a missing
+Liberty file and a path outside it.
 
 ``make signoff-own`` runs the checks one after the other, keeps each log in
 ``build/own_checks/logs/`` and lists the verdicts, ending with
@@ -141,11 +157,11 @@ slvt/pag_bank, slvt/pag  each level's ``final.v``               at most 35 % of 
 pin_order/pag            ``build/pag/final.odb``, else          every signal pin is on the edge and layer of
                          ``placed.odb``                         ``flow/pag/pin_order.csv``, in its order along the edge
 channels/pag             the same                               each of the four channels between banks is at most 12 um
-ports/u_bank0 to 3       the same, SS and FF                    At SS, the latest arrival at every ``req_`` pin and the
-                                                                time from every ``rsp_`` pin to its capture register are
-                                                                at most 520 ps. At FF, the earliest arrival at a ``req_``
-                                                                pin is at least 35 ps, and the earliest time from an
-                                                                ``rsp_`` pin less the hold time is at least 0 ps.
+ports/u_bank0 to 3, in   the same, SS and FF, with              every signal pin of the bank has a row in
+func and in scan_shift   ``constraints/pag_func.sdc`` and       ``constraints/pag_bank_budgets.csv``, and every pin
+                         ``constraints/pag_scan_shift.sdc``     with a budget in the mode meets it: the setup figure at
+                                                                SS is at most the row's max, and the hold figure at FF
+                                                                is at least the row's min
 clock/pag_bank/SS and FF ``build/pag_bank/final.odb`` with its  every register has a clock arrival, and the insertion
                          SPEF, else ``cts.odb``                 delay and skew of registers and macros are reported
 clock/pag/SS and FF      ``build/pag/final.odb``, else          each bank's mean register arrival (the top's arrival at
@@ -155,11 +171,69 @@ clock/pag/SS and FF      ``build/pag/final.odb``, else          each bank's mean
 
 The port budgets are measured with ideal clocks, because both budgets count
 from the clock edge at the registers on each side.
-The time from an ``rsp_`` pin to its capture register is the period less
-the setup uncertainty and less the required time at the pin.
 The clock arrival difference between hub and bank, which the budgets allow
 40 ps for, is judged by the clock items instead.
-Pins that no path reaches are counted as untimed in the report.
+Each mode takes its own SDC at both corners, four sessions in all.
+
+An input pin's setup figure is its latest arrival, and its hold figure its
+earliest.
+An output pin's setup figure is the time from the pin to its capture
+register, which is the period less the setup uncertainty and less the
+required time at the pin.
+Its hold figure is the earliest such time less the hold time.
+A bus bit such as ``req_tb_key[76]`` takes the row of its bus, and the
+check also fails when a row's bit count or direction differs from the
+bank's pins.
+
+A row with an empty budget, such as ``clk`` and ``scan_en``, is not judged.
+The report lists it with the reason from its note column.
+Three more kinds of pin are listed and not judged, each under its reason.
+
+=================== ======================================= =============================================
+Listed as           Pins                                    Found from
+=================== ======================================= =============================================
+tied, not judged    an input that the top holds at 0 or 1,  the pin's logic value in OpenSTA, or a TIEHI
+                    in both modes, such as the request bits or TIELO cell on its net, and the report
+                    that the hub ties                       gives the value
+false path in MODE  a check without a path that a false     the SDC as the session holds it, written back
+by the SDC, not     path of the mode's SDC covers at the    with ``write_sdc`` to ``pag_func_ss.sdc`` and
+judged              pin, such as ``scan_in`` setup in func  so on in the output folder, whose
+                                                            ``set_false_path`` commands name the pin with
+                                                            ``-setup``, ``-hold`` or neither
+no path with        in scan_shift, a pin without any path   the func figures of the same bank, and the
+scan_en at 1, not   that has a path in func, such as the    report gives the count and ``ports.csv`` the
+judged; sign-off    functional ``req_`` and ``rsp_`` pins   names
+times it
+=================== ======================================= =============================================
+
+A pin under a false path still has its other check judged.
+Pins lose their path with ``scan_en`` at 1 because OpenSTA passes no
+rising edge through a clock gate whose test enable is held at 1, and
+checks no setup or hold on the ``D`` pin of a scan flop with ``SE`` at 1.
+Sign-off times those paths in func.
+
+A pin that has a budget and no figure fails when none of these reasons
+holds.
+That covers a pin that no path reaches and no constant holds, which the
+report calls untimed (in scan_shift it adds when the pin has no path in
+func either), and a pin with a hold path but no setup path that no false
+path names.
+When the func sessions cannot run, every pin without a path in
+scan_shift fails.
+
+For each bank and mode you get the pins judged, the pins listed per
+reason, the pins failing, the worst setup figure and the least hold
+figure of each class (``req_``, ``rsp_`` and each other row) with the pin
+that gives it, the rows without a budget, the other untimed pins and
+every failing pin.
+A pin with one check judged counts as judged, so ``scan_in`` in func is
+counted both as judged and as listed.
+A class whose pins are all listed for a check shows ``listed`` in place
+of its figure.
+``ports.csv`` in the output folder holds every pin's figures, budgets and
+verdicts, with the reason in place of the verdict for a listed check.
+``scripts/check_targets_selftest.py`` tries the judgement on a made-up
+bank without OpenROAD.
 
 Flat timing
 -----------
@@ -230,6 +304,9 @@ scan                the bank's ``final.v`` with SE of one scan flop            F
                     low
 targets             ``pin_order.csv`` with ``s_axi_awaddr[7]`` and             FAIL: pin_order/pag, west edge place 10
                     ``s_axi_awaddr[6]`` swapped
+targets, ports      release 1.0's layout (runs pag_bank-17 and pag-19),        FAIL: ``rst_n`` setup at SS in func, 533.3
+                    whose banks' ``rst_n`` arrives late against its 520 ps     ps at u_bank0, 640.9 at u_bank2 and 548.4 at
+                    setup budget                                               u_bank3
 flat timing         the bank's SPEF at SS and FF without its first 20 nets     FAIL: 20 nets without parasitics in every
                                                                                session
 flat timing, ports  the block's SPEF at FF (run ``pag-12``) without the net of FAIL: func at FF, 1 net without parasitics
@@ -238,3 +315,16 @@ flat timing,        the clean build's routed block (run ``pag-18``) on a bank  F
 path classes        netlist that keeps the ports and holds one register,       in all six sessions; the round trips, hold
                     ``req_cm0_valid`` to ``rsp_ready``                         and parasitics fail as well
 =================== ========================================================== ==============================================
+
+On release 1.0's layout the ports items fail only on ``rst_n`` setup in
+func, at u_bank0, u_bank2 and u_bank3.
+Every bank lists the same pins.
+In func that is the six request bits that the hub ties to 0 or 1
+(``req_cm1_bytes[16]``, ``req_cm1_packets``, ``req_ex1_bytes[16]`` and
+``req_ex1_packets``) and ``scan_in`` setup behind the false path of
+``constraints/pag_func.sdc``, with 663 pins judged.
+In scan_shift it is the same six bits and 647 pins with no path with
+``scan_en`` at 1, with 16 pins judged.
+The latest ``scan_in`` bit of each bank arrives there at 3133.5 to 3343.5
+ps, within its 5000 ps, since the top's shift SDC gives its own scan
+inputs 3000 ps.

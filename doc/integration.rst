@@ -287,10 +287,29 @@ Liberty           the block's timing at SS, TT and FF                 the chip's
 netlist           the block with its four bank instances, and the     the chip's flat timing, LVS and simulation
                   partition
 SPEF              extracted parasitics of the top and the partition   the chip's flat timing with the block's own wires
-SDC               constraints for ``func`` and ``scan_shift``         the block's modes and budgets in the chip's timing
+SDC               constraints for ``func`` and ``scan_shift`` at SS,  the block's modes and budgets in the chip's timing
+                  TT and FF
 pin order         the order of the south and west pins above          the chip's pin assignment and channel planning
 budgets           the bank partition's port budgets                   re-closing the top around a changed partition
 ================= =================================================== =====================================================
+
+Each SDC file, such as ``pag/pag_func_ss.sdc``, holds every value that
+the project's SDC computes, resolved for its corner.
+It sources no script, sets no variable and names no file.
+The port delays count from the clock pin of one register, given with
+``-reference_pin``: the register nearest the mean clock arrival on the
+routed level at that corner.
+Use the file of the corner that you time, read the level's SPEF of that
+corner before it, and propagate the clocks after it.
+Timed this way, each level gives the same setup and hold slack as the
+project's own SDC, and ``MANIFEST.txt`` lists those figures.
+
+Read the kit's sequential Liberty files with the ``when`` condition of
+each ``ICG`` cell's falling-only ``CLK`` to ``GCLK`` arc removed, as the
+block's sign-off does.
+Otherwise OpenSTA turns off the gate's rising arc wherever ``scan_en``
+holds the gate open, and leaves every register behind a clock gate
+untimed in ``scan_shift`` mode.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~

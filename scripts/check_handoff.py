@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Open each view of a hand-off folder once, as a user of the hand-off would.
 
-Reads only the hand-off folder and the ASAP7 kit under $FLOW_HOME. Prints
+Reads only the hand-off folder and the ASAP7 kit under $FLOW_HOME, and
+fails where a text file of the folder names a path outside both. Prints
 one PASS or FAIL line an item and ends with HANDOFF CHECK PASS or
 HANDOFF CHECK FAIL. A missing file, an unparsed line or a tool error is a
 FAIL. Needs KLayout's Python module, OpenROAD and OpenSTA.
@@ -9,6 +10,7 @@ FAIL. Needs KLayout's Python module, OpenROAD and OpenSTA.
 
 import argparse
 import csv
+import json
 import os
 import re
 import subprocess
@@ -25,6 +27,7 @@ from budgets import COLUMNS as BUDGET_COLUMNS  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 SESSION_LIMIT_S = 1800
 CORNERS = ("ss", "tt", "ff")
+MODES = ("func", "scan_shift")
 PARTITION = "pag_bank"
 # SRAM macros by level, and the 56 of the block with its four partitions
 MACROS = {"pag_bank": ["fakeregfile_128x64", "fakeram7_64x256"], "pag": ["fakeregfile_32x46"]}
@@ -32,13 +35,19 @@ PARTITIONS_IN_BLOCK = 4
 MACROS_IN_BLOCK = 56
 # Cells without a timing view that a routed netlist may hold
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)\w*_ASAP7_75t_\w+$")
+SDC_FILES = {level: [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+             for level in ("pag", PARTITION)}
 EXPECTED_FILES = {
     "pag": ["final.gds", "final.v", "final_ss.spef", "final_tt.spef", "final_ff.spef", "pag.lef", "pag_ss.lib",
-            "pag_tt.lib", "pag_ff.lib", "pag_func.sdc", "pag_scan_shift.sdc", "pin_order.csv"],
+            "pag_tt.lib", "pag_ff.lib", *SDC_FILES["pag"], "pin_order.csv"],
     "pag_bank": ["final.gds", "final.v", "final_ss.spef", "final_tt.spef", "final_ff.spef", "pag_bank.lef",
-                 "pag_bank_ss.lib", "pag_bank_tt.lib", "pag_bank_ff.lib", "pag_bank_func.sdc",
-                 "pag_bank_scan_shift.sdc", "pag_bank_budgets.csv"],
+                 "pag_bank_ss.lib", "pag_bank_tt.lib", "pag_bank_ff.lib", *SDC_FILES["pag_bank"],
+                 "pag_bank_budgets.csv"],
 }
+# A path is a word that starts at the root, at a home folder, at a
+# variable or above the folder that holds it
+PATH_WORD = re.compile(r"""(?:^|(?<=[\s"'=({\[,;:]))(/[\w.+-]+(?:/[\w.+*-]*)+|~/\S*|\$\{?\w+\}?/\S*|\.\./\S*)""", re.M)
+SPEF_HEADER_END = re.compile(r"^\*(NAME_MAP|PORTS|D_NET)\b")
 
 results = []
 
@@ -263,7 +272,8 @@ def session(args, tool, log_name, **environment):
     command = ([tool, "-no_init", "-exit"] if tool == "openroad" else
                [tool, "-no_init", "-no_splash", "-exit", "-threads", str(args.threads)])
     command.append(str(ROOT / "scripts" / "check_handoff.tcl"))
-    env = dict(os.environ, HANDOFF=str(args.folder), THREADS=str(args.threads), PARTITION="", MACROS="")
+    env = dict(os.environ, HANDOFF=str(args.folder), THREADS=str(args.threads), PARTITION="", MACROS="",
+               SDC="", MENDED=str(Path(args.logs) / "kit"))
     env.update(environment)
     started = time.time()
     try:
@@ -399,16 +409,20 @@ def netlist_counts(path):
 def check_timing(args, level, mode, corner, tool, state):
     item = f"timing/{level}/{mode}/{corner.upper()}"
     partition = PARTITION if level == "pag" else ""
+    sdc = f"{level}_{mode}_{corner}.sdc"
     for path in (args.folder / level / "final.v", args.folder / level / f"final_{corner}.spef",
-                 args.folder / level / f"{level}_{mode}.sdc"):
+                 args.folder / level / sdc):
         need(path)
     found, _, seconds = session(args, tool, f"timing_{level}_{mode}_{corner}.log", TASK="timing", LEVEL=level,
                                 MODE=mode, CORNER=corner, MACROS=" ".join(MACROS[level]), PARTITION=partition)
     fields = {}
     instances = {}
+    references = {}
     for name, values in found:
         if name == "instances":
             instances[values["master"]] = int(values["count"])
+        elif name == "reference":
+            references[values["clock"]] = values["pin"]
         elif name == "unannotated_port":
             fields.setdefault("ports", []).append(values["name"])
         else:
@@ -430,34 +444,82 @@ def check_timing(args, level, mode, corner, tool, state):
         faults.append(f"cells without a timing view: {', '.join(stray[:5])}")
     if instances != wanted:
         faults.append(f"instances {instances}, the netlist text has {wanted}")
+    if references:
+        faults.append(f"{sdc} still asks for a reference pin")
+    # The figures of the project's SDC, which the hand-off step kept
+    project = state.get("sdc_record", {}).get(level, {}).get(mode, {}).get(corner)
+    if project is None:
+        faults.append("no figures of the project's SDC in logs/handoff.json")
+        against = ""
+    else:
+        against = f" (project's SDC {project['setup_ps']:+.2f} / {project['hold_ps']:+.2f} ps)"
+        if abs(project["setup_ps"] - setup) > 0.005 or abs(project["hold_ps"] - hold) > 0.005:
+            faults.append("the figures differ from the project's SDC")
     reads = "LEFs, Liberty" if tool == "openroad" else "Liberty"
-    record(not faults, item, f"{tool}: setup {setup:+.2f} ps, hold {hold:+.2f} ps; "
+    record(not faults, item, f"{tool}: setup {setup:+.2f} ps, hold {hold:+.2f} ps{against}; "
            f"read {reads}, final.v ({fields['netlist']['instances']} instances), final_{corner}.spef "
-           f"({loaded} loaded nets unannotated), {level}_{mode}.sdc; "
+           f"({loaded} loaded nets unannotated), {sdc}; "
            + ", ".join(f"{count} {master}" for master, count in instances.items())
            + f"; {seconds} s" + (": " + "; ".join(faults) if faults else ""))
 
 
-def check_sdc_sources(args, state):
+def allowed_roots(folder):
+    kit = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+    roots = {str(folder), os.path.realpath(folder), str(kit), os.path.realpath(kit),
+             "$FLOW_HOME/platforms/asap7", "${FLOW_HOME}/platforms/asap7"}
+    return tuple(root.rstrip("/") + "/" for root in roots)
+
+
+def text_lines(path):
+    """The lines of a text file to search; a SPEF file's header only."""
+    with open(path, errors="replace") as source:
+        for line in source:
+            if path.suffix == ".spef" and SPEF_HEADER_END.match(line):
+                return
+            yield line
+
+
+def check_paths(args, state):
+    roots = allowed_roots(args.folder)
+    searched = 0
+    found = {}
+    for path in sorted(args.folder.rglob("*")):
+        if not path.is_file():
+            continue
+        with open(path, "rb") as source:
+            if b"\0" in source.read(8192):
+                continue
+        searched += 1
+        for number, line in enumerate(text_lines(path), 1):
+            for match in PATH_WORD.finditer(line):
+                word = match[1].rstrip(".,;:)]}'\"")
+                if not word.startswith(roots):
+                    name = str(path.relative_to(args.folder))
+                    count, first = found.get(name, (0, f"line {number} {word}"))
+                    found[name] = (count + 1, first)
+    # One entry a file, SDC files first
+    listed = sorted(found.items(), key=lambda item: (not item[0].endswith(".sdc"), item[0]))
+    record(not found, "paths", f"{searched} text files (SPEF headers only) searched; "
+           + (f"{len(found)} name paths outside the hand-off folder and the kit: "
+              + "; ".join(f"{name} {count}x, first {first}" for name, (count, first) in listed)
+              if found else "none names a path outside the hand-off folder and the kit"))
+
+
+def check_sdc_resolved(args, state):
     faults = []
-    outside = set()
-    for level in (PARTITION, "pag"):
-        for mode in ("func", "scan_shift"):
-            path = need(args.folder / level / f"{level}_{mode}.sdc")
+    for level, names in SDC_FILES.items():
+        for name in names:
+            path = need(args.folder / level / name)
             for number, line in enumerate(path.read_text().splitlines(), 1):
-                match = re.match(r"^\s*source\s+(\S+)", line)
-                if match:
-                    target = Path(match[1])
-                    if not target.is_absolute():
-                        target = path.parent / target
-                    outside.add(str(target))
-                    if not target.is_file():
-                        faults.append(f"{path.name} line {number} sources {target}, which is missing")
-    named = [name for name in sorted(outside) if name not in state.get("manifest", "")]
-    faults += [f"{name} is not named in the manifest" for name in named]
-    record(not faults, "sdc/sources", "the SDC files source " + (", ".join(sorted(outside)) or "no file")
-           + ", outside the hand-off folder; present here and named in the manifest"
-           if not faults else "; ".join(faults))
+                if line.lstrip().startswith("#"):
+                    continue
+                # Braced words are taken as they stand, so a $ in a name is no variable
+                bare = re.sub(r"\{[^{}]*\}", "{}", line)
+                if re.match(r"^\s*(source|set|if|proc|foreach|for|while|namespace)\b", bare) or "$" in bare:
+                    faults.append(f"{level}/{name} line {number}: {line.strip()[:60]}")
+    total = sum(len(names) for names in SDC_FILES.values())
+    record(not faults, "sdc/resolved", f"{total} SDC files hold no source, variable or Tcl control"
+           if not faults else f"{len(faults)} lines are Tcl left unresolved: " + "; ".join(faults[:5]))
 
 
 def check_gds(args, state):
@@ -535,6 +597,10 @@ def main():
     os.chdir(ROOT)
     print(f"Hand-off check of {args.folder}; session logs in {args.logs}", flush=True)
     state = {"lef": {}, "netlist_counts": {}}
+    try:
+        state["sdc_record"] = json.loads((args.folder / "logs" / "handoff.json").read_text()).get("sdc", {})
+    except (OSError, ValueError):
+        state["sdc_record"] = {}
 
     if not args.folder.is_dir():
         record(False, "folder", f"{args.folder} does not exist")
@@ -548,15 +614,16 @@ def main():
         guarded("lef and liberty", lambda: check_views(args, state))
         guarded("pin_order/pag", lambda: check_pin_order(args.folder, state))
         guarded("budgets/pag_bank", lambda: check_budgets(args.folder, state))
-        guarded("sdc/sources", lambda: check_sdc_sources(args, state))
+        guarded("paths", lambda: check_paths(args, state))
+        guarded("sdc/resolved", lambda: check_sdc_resolved(args, state))
         guarded("gds", lambda: check_gds(args, state))
         # One session at a time: the partition, then the block
         for level in (PARTITION, "pag"):
-            for mode, corner, tool in (("func", "ss", "openroad"), ("func", "tt", "openroad"),
-                                       ("func", "ff", "openroad"), ("scan_shift", "ss", "openroad")):
-                guarded(f"timing/{level}/{mode}/{corner.upper()}",
-                        lambda level=level, mode=mode, corner=corner, tool=tool:
-                        check_timing(args, level, mode, corner, tool, state))
+            for mode in MODES:
+                for corner in CORNERS:
+                    guarded(f"timing/{level}/{mode}/{corner.upper()}",
+                            lambda level=level, mode=mode, corner=corner:
+                            check_timing(args, level, mode, corner, "openroad", state))
 
     failed = [item for item, ok in results if not ok]
     if failed or not results:

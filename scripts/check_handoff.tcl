@@ -1,6 +1,7 @@
-# Sessions of the hand-off check, in OpenROAD or OpenSTA. Every file comes
-# from the hand-off folder, but the kit's cells and macros, which come from
-# $FLOW_HOME/platforms/asap7 through flow/lib/platform.tcl.
+# Sessions of the hand-off step and its check, in OpenROAD or OpenSTA.
+# Every file comes from the hand-off folder, but the kit's cells and
+# macros, which come from $FLOW_HOME/platforms/asap7 through
+# flow/lib/platform.tcl, and the SDC named in SDC.
 #
 # Environment:
 #   TASK     views: read the levels' LEFs (OpenROAD) and the Liberty files
@@ -8,6 +9,12 @@
 #            timing: time one level in one mode at one corner
 #   HANDOFF  the hand-off folder
 #   LEVEL, MODE, CORNER (timing)
+#   SDC      the SDC to time with (timing; default the hand-off's own for
+#            the mode and corner)
+#   MENDED   folder for the mended copies of the kit's sequential Liberty
+#            files (timing)
+#   CENSUS   0 to skip counting the instances by master (timing), as the
+#            hand-off step does
 #   MACROS   the level's macros (timing), the partition's and the block's (views)
 #   PARTITION the hardened partition that the level holds, or empty
 #   THREADS  thread count (OpenROAD)
@@ -55,6 +62,39 @@ proc strict {args} {
   }
 }
 
+# The kit's sequential cells as sign-off reads them. Drop the condition
+# of each clock gate's falling-only arc, because OpenSTA otherwise turns
+# off the gate's default arc wherever the condition holds: a gate held
+# open by scan_en in scan_shift would pass no rising edge, and every
+# register behind it would go untimed.
+proc mended_libs {corner vts} {
+  set libs {}
+  foreach lib [platform_libs $corner $vts] {
+    if {![string match *_SEQ_* [file tail $lib]]} {
+      lappend libs $lib
+      continue
+    }
+    set mended $::env(MENDED)/[regsub {\.gz$} [file tail $lib] {}]
+    if {![file exists $mended]} {
+      set channel [open $lib rb]
+      if {[string match *.gz $lib]} {
+        zlib push gunzip $channel
+      }
+      set text [read $channel]
+      close $channel
+      set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+      puts "CHECK mended file=[file tail $lib] arcs=$count"
+      file mkdir $::env(MENDED)
+      set channel [open $mended.tmp wb]
+      puts -nonewline $channel $text
+      close $channel
+      file rename -force $mended.tmp $mended
+    }
+    lappend libs $mended
+  }
+  return $libs
+}
+
 if {$::env(TASK) eq "views"} {
   read_lef [platform_tech_lef]
   foreach level {pag_bank pag} {
@@ -99,7 +139,7 @@ if {$in_openroad} {
     read_lef $handoff/$partition/$partition.lef
   }
 }
-foreach lib [platform_libs $corner $vts] {
+foreach lib [mended_libs $corner $vts] {
   read_liberty $lib
 }
 foreach macro $::env(MACROS) {
@@ -113,25 +153,27 @@ link_design $level
 
 # Instances by master; a master without a timing view may only be a
 # filler or tap cell
-set masters [dict create]
-set untimed [dict create]
-foreach inst [get_cells *] {
-  set master [get_property $inst ref_name]
-  dict incr masters $master
-}
-dict for {master count} $masters {
-  if {[llength [get_lib_cells -quiet */$master]] == 0} {
-    dict set untimed $master $count
+if {![info exists ::env(CENSUS)] || $::env(CENSUS)} {
+  set masters [dict create]
+  set untimed [dict create]
+  foreach inst [get_cells *] {
+    set master [get_property $inst ref_name]
+    dict incr masters $master
   }
-}
-foreach macro [concat $::env(MACROS) $partition] {
-  puts "CHECK instances master=$macro count=[expr {[dict exists $masters $macro] ? [dict get $masters $macro] : 0}]"
-}
-puts "CHECK netlist instances=[llength [get_cells *]] ports=[llength [get_ports *]]\
-  untimed=[join [lmap {master count} $untimed {string cat $master:$count}] ,]"
-if {$in_openroad} {
-  set block [ord::get_db_block]
-  puts "CHECK database instances=[llength [$block getInsts]] nets=[llength [$block getNets]]"
+  dict for {master count} $masters {
+    if {[llength [get_lib_cells -quiet */$master]] == 0} {
+      dict set untimed $master $count
+    }
+  }
+  foreach macro [concat $::env(MACROS) $partition] {
+    puts "CHECK instances master=$macro count=[expr {[dict exists $masters $macro] ? [dict get $masters $macro] : 0}]"
+  }
+  puts "CHECK netlist instances=[llength [get_cells *]] ports=[llength [get_ports *]]\
+    untimed=[join [lmap {master count} $untimed {string cat $master:$count}] ,]"
+  if {$in_openroad} {
+    set block [ord::get_db_block]
+    puts "CHECK database instances=[llength [$block getInsts]] nets=[llength [$block getNets]]"
+  }
 }
 
 # Parasitics before the SDC, whose port delays count from the register
@@ -169,8 +211,21 @@ foreach line [split $annotation "\n"] {
 puts "CHECK spef unannotated_with_loads=$loaded unannotated_without_loads=$unloaded"
 
 set ::clock_tree_built 1
-strict read_sdc $handoff/$level/${level}_$::env(MODE).sdc
+set sdc $handoff/$level/${level}_$::env(MODE)_$corner.sdc
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+  set sdc $::env(SDC)
+}
+strict read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Register clock pins that at_mean_arrival chose, where the SDC asked
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock pin
+    puts "CHECK reference clock=$clock pin=$pin"
+  }
+}
+
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 report_worst_slack -max -digits 2

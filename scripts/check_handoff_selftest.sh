@@ -1,9 +1,10 @@
 #!/bin/bash
 # Show that the hand-off check fails on bad input. A copy of a hand-off
-# folder, made of hard links, gets two pins of its pin order swapped and
-# one Liberty file removed; the check must then end in HANDOFF CHECK FAIL
-# with a FAIL line on the pin order, on that Liberty file and on the
-# manifest. The hand-off folder itself is not changed.
+# folder, made of hard links, gets two pins of its pin order swapped, one
+# Liberty file removed and a path outside the folder named in one SDC
+# file; the check must then end in HANDOFF CHECK FAIL with a FAIL line on
+# the pin order, on that Liberty file, on the paths and on the manifest.
+# The hand-off folder itself is not changed.
 #
 # Usage: scripts/check_handoff_selftest.sh HANDOFF_DIR SCRATCH_DIR
 set -uo pipefail
@@ -43,16 +44,23 @@ diff <(grep '^south,[23],' "$source_dir/pag/pin_order.csv") <(grep '^south,[23],
 rm "$bad/pag_bank/pag_bank_tt.lib"
 echo "selftest: removed $bad/pag_bank/pag_bank_tt.lib"
 
+# Name the signoff tool's helper in a comment, written anew as above
+sdc=$bad/pag/pag_func_ss.sdc
+{ cat "$sdc" && echo "# Budgets as in /opt/signoff/sdc.tcl"; } > "$sdc.new" || { echo "SELFTEST FAIL: cannot write $sdc"; exit 1; }
+mv "$sdc.new" "$sdc"
+echo "selftest: named /opt/signoff/sdc.tcl in $sdc"
+
 log=$(dirname "$bad")/bad_handoff_check.log
 "$here/check_handoff.sh" "$bad" | tee "$log"
 status=${PIPESTATUS[0]}
 
 missing=()
-for pattern in '^FAIL  pin_order/pag ' '^FAIL  liberty/pag_bank_tt.lib ' '^FAIL  manifest ' '^HANDOFF CHECK FAIL'; do
+for pattern in '^FAIL  pin_order/pag ' '^FAIL  liberty/pag_bank_tt.lib ' '^FAIL  paths ' '^FAIL  manifest ' \
+    '^HANDOFF CHECK FAIL'; do
   grep -q "$pattern" "$log" || missing+=("$pattern")
 done
 if ((status == 0 || ${#missing[@]})); then
   echo "SELFTEST FAIL: the check exited with $status; lines not found: ${missing[*]:-none}"
   exit 1
 fi
-echo "SELFTEST PASS: the check failed on the swapped pins, the missing Liberty file and the manifest"
+echo "SELFTEST PASS: the check failed on the swapped pins, the missing Liberty file, the outside path and the manifest"

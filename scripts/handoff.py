@@ -1,17 +1,23 @@
 #!/usr/bin/env python3
 """Hand-off views of the block and the partition, copied from the built levels.
 
-Copies each level's GDS, LEF, Liberty, routed netlist, SPEF and SDC, with
-the pin order (block) and the port budgets (partition), into one folder a
-level. It runs no flow stage. It derives three things:
+Copies each level's GDS, LEF, Liberty, routed netlist and SPEF, with the
+pin order (block) and the port budgets (partition), into one folder a
+level, and writes each level's SDC for every mode and corner. It runs no
+flow stage. It derives four things:
   - the block's GDS is checked to carry the partition's layout, as
     flow/lib/stream_gds.py merges it in, with no cell drawn twice; it is
     copied as sign-off judged it, never merged here;
   - each Liberty file gets a comment block at its top that marks the
     figures resting on the SRAM macros' typical-only models, found with
     OpenSTA on the level's routed netlist and SPEF, and is read back;
+  - one SDC a mode and corner, the project's SDC with every value
+    resolved: the register clock pins that its port delays count from
+    are found with OpenROAD on the level's routed netlist and SPEF, as
+    scripts/check_handoff.tcl times it, and the figures of that session
+    are kept for the hand-off check to compare;
   - MANIFEST.txt, written by scripts/handoff_manifest.py.
-Needs KLayout's Python module, OpenSTA (sta) and $FLOW_HOME.
+Needs KLayout's Python module, OpenSTA (sta), OpenROAD and $FLOW_HOME.
 """
 
 import argparse
@@ -22,6 +28,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tempfile
 from itertools import zip_longest
 from pathlib import Path
 
@@ -59,12 +66,20 @@ def sources(level, level_dir):
     files.append((f"{level}.lef", level_dir / "views" / f"{level}.lef", "lef"))
     files += [(f"{level}_{corner}.lib", level_dir / "views" / f"{level}_{corner}.lib", f"lib_{corner}")
               for corner in CORNERS]
-    files += [(f"{level}_{mode}.sdc", ROOT / "constraints" / f"{level}_{mode}.sdc", f"sdc_{mode}") for mode in MODES]
     if level == "pag":
         files.append(("pin_order.csv", ROOT / "flow" / "pag" / "pin_order.csv", "pin_order"))
     else:
         files.append(("pag_bank_budgets.csv", ROOT / "constraints" / "pag_bank_budgets.csv", "budgets"))
     return files
+
+
+def project_sdc(level, mode):
+    return ROOT / "constraints" / f"{level}_{mode}.sdc"
+
+
+def scrubbed(text, work):
+    """A session's output with the hand-off and checkout folders left out of its paths."""
+    return text.replace(str(work) + os.sep, "").replace(str(ROOT) + os.sep, "")
 
 
 def stage_times(level_dir):
@@ -155,7 +170,7 @@ def sram_pins(args, work, level, corner, level_dirs, record):
         raise HandoffError(f"OpenSTA took over {SESSION_LIMIT_S} s, see {shown(log)}")
     except FileNotFoundError:
         raise HandoffError(f"{args.sta} not found")
-    log.write_text(done.stdout)
+    log.write_text(scrubbed(done.stdout, work))
     lines = done.stdout.splitlines()
     finished = [line for line in lines if line.startswith("SRAMPATHS DONE")]
     if done.returncode != 0 or len(finished) != 1:
@@ -261,7 +276,7 @@ def read_back(args, work, record):
     command = [args.sta, "-no_init", "-no_splash", "-exit", str(ROOT / "scripts" / "handoff_read_liberty.tcl")]
     done = subprocess.run(command, env=environment, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                           text=True, timeout=SESSION_LIMIT_S)
-    log.write_text(done.stdout)
+    log.write_text(scrubbed(done.stdout, work))
     read = {}
     for line in done.stdout.splitlines():
         match = LIBERTY_LINE.fullmatch(line)
@@ -287,10 +302,148 @@ def read_back(args, work, record):
         f"{name} {found['bits']} pins {found['arcs']} arc sets" for name, found in sorted(read.items())))
 
 
+# Resolved SDC files, one a level, mode and corner
+CHECK_LINE = re.compile(r"CHECK (\w+)((?: \w+=\S*)*)")
+VARIABLE = re.compile(r"(\{\*\})?\$(\w+)")
+CHOSEN = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]$")
+SETTING = re.compile(r"^set (\w+) (\[.*\])$")
+CLOCK_DRIVER_GUARD = "if {![info exists ::views_without_clock_driver]} {"
+HELPER = "/opt/signoff/sdc.tcl"
+
+
+def time_with_project_sdc(args, work, level, mode, corner, kit, record):
+    """Time a level with the project's SDC; the chosen reference pins and the slacks."""
+    log = work / "logs" / f"sdc_{level}_{mode}_{corner}.log"
+    environment = dict(os.environ, TASK="timing", HANDOFF=str(work), LEVEL=level, MODE=mode, CORNER=corner,
+                       SDC=str(project_sdc(level, mode)), MENDED=str(kit), THREADS=str(args.threads), CENSUS="0",
+                       MACROS=" ".join(MACROS[level]), PARTITION=PARTITION if level == "pag" else "")
+    command = [args.openroad, "-no_init", "-exit", str(ROOT / "scripts" / "check_handoff.tcl")]
+    say(f"{level} {mode} at {corner.upper()}: OpenROAD with {shown(project_sdc(level, mode))}, log {shown(log)}")
+    try:
+        done = subprocess.run(command, env=environment, cwd=ROOT, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                              text=True, timeout=SESSION_LIMIT_S)
+    except subprocess.TimeoutExpired:
+        raise HandoffError(f"OpenROAD took over {SESSION_LIMIT_S} s, see {shown(log)}")
+    except FileNotFoundError:
+        raise HandoffError(f"{args.openroad} not found")
+    log.write_text(scrubbed(done.stdout, work))
+    if done.returncode != 0 or "CHECK DONE" not in done.stdout:
+        raise HandoffError(f"OpenROAD stopped with {done.returncode} before the end, see {shown(log)}")
+    references = {}
+    timing = None
+    for line in done.stdout.splitlines():
+        match = CHECK_LINE.fullmatch(line)
+        if match and match[1] in ("reference", "timing"):
+            fields = dict(pair.split("=", 1) for pair in match[2].split())
+            if match[1] == "reference":
+                references[fields["clock"]] = fields["pin"]
+            else:
+                timing = fields
+    if timing is None:
+        raise HandoffError(f"no timing line in {shown(log)}")
+    record["sdc"].setdefault(level, {}).setdefault(mode, {})[corner] = {
+        "references": references, "setup_ps": float(timing["setup_ps"]), "hold_ps": float(timing["hold_ps"]),
+        "log": f"logs/{log.name}"}
+    say(f"{level} {mode} at {corner.upper()}: setup {float(timing['setup_ps']):+.2f} ps, hold "
+        f"{float(timing['hold_ps']):+.2f} ps; port delays count from "
+        + (", ".join(f"{pin} ({clock})" for clock, pin in sorted(references.items())) or "the clock edge"))
+    return references
+
+
+def resolved_sdc(level, mode, corner, references):
+    """The project's SDC of a mode with its variables, helper and guard resolved for one corner."""
+    source = project_sdc(level, mode)
+    lines = source.read_text().replace("\\\n", " ").split("\n")
+    values = {}
+    body = []
+    guarded = False
+
+    def expand(line, number):
+        def value(match):
+            if match[2] not in values:
+                raise HandoffError(f"{shown(source)} line {number}: no value for ${match[2]}")
+            return values[match[2]]
+        return VARIABLE.sub(value, line)
+
+    for number, line in enumerate(lines[1:], 2):
+        stripped = line.strip()
+        if stripped.startswith("#") or not stripped:
+            body.append(line)
+            continue
+        if stripped == CLOCK_DRIVER_GUARD:
+            # The guard only holds while the timing views are written, so
+            # the hand-off keeps its body; its comment is about the views
+            while body and body[-1].startswith("#"):
+                body.pop()
+            body.append("# Clock port driver")
+            guarded = True
+            continue
+        if guarded and stripped == "}":
+            guarded = False
+            continue
+        if stripped.startswith("source "):
+            if stripped.split(None, 1)[1] != HELPER:
+                raise HandoffError(f"{shown(source)} line {number} sources {stripped.split(None, 1)[1]}")
+            continue
+        chosen = CHOSEN.match(stripped)
+        if chosen:
+            clock = chosen[2]
+            values[chosen[1]] = f"-clock {clock}" + (f" -reference_pin [get_pins {{{references[clock]}}}]"
+                                                     if clock in references else "")
+            continue
+        setting = SETTING.match(stripped)
+        if setting:
+            values[setting[1]] = expand(setting[2], number)
+            continue
+        if re.match(r"^(if|for|foreach|while|proc|set|source)\b|^\}", stripped):
+            raise HandoffError(f"{shown(source)} line {number} is Tcl that the hand-off cannot resolve: {stripped}")
+        body.append(expand(stripped if guarded else line, number))
+    if guarded:
+        raise HandoffError(f"{shown(source)} ends inside the clock driver guard")
+
+    # Blank lines where the resolved lines stood collapse into one
+    text = []
+    for line in body:
+        if not line.strip() and (not text or not text[-1].strip()):
+            continue
+        text.append(line.rstrip())
+    while text and not text[-1].strip():
+        text.pop()
+    head = [
+        f"{lines[0]}, at {corner.upper()}",
+        "",
+        f"# Written by scripts/handoff.py from constraints/{source.name}, with every",
+        f"# value resolved at {corner.upper()}. Read the level's SPEF of this corner first, then",
+        "# this file, then propagate the clocks.",
+    ]
+    if references:
+        head += ["#", "# Port delays count from the clock pin of the register nearest the mean",
+                 "# clock arrival on the routed level at this corner:"]
+        head += [f"#   {clock}: {pin}" for clock, pin in sorted(references.items())]
+    head.append("")
+    return "\n".join(head + text) + "\n"
+
+
+def write_sdcs(args, work, level_dirs, record):
+    with tempfile.TemporaryDirectory(prefix="handoff_kit_") as kit:
+        for level in (PARTITION, "pag"):
+            for mode in MODES:
+                for corner in CORNERS:
+                    references = time_with_project_sdc(args, work, level, mode, corner, Path(kit), record)
+                    name = f"{level}_{mode}_{corner}.sdc"
+                    target = work / level / name
+                    temporary = target.with_name(target.name + ".part")
+                    temporary.write_text(resolved_sdc(level, mode, corner, references))
+                    temporary.rename(target)
+                    source = project_sdc(level, mode)
+                    record["files"][f"{level}/{name}"] = {"source": shown(source), "role": f"sdc_{mode}_{corner}",
+                                                          "level": level, "source_modified": modified(source)}
+
+
 # The SDC that each level's timing views were written with, against the
-# SDC handed off: final_views.tcl drops the set_driving_cell lines
+# project's SDC: final_views.tcl drops the set_driving_cell lines
 def compare_view_sdc(level, level_dirs, record):
-    handed = (ROOT / "constraints" / f"{level}_func.sdc").read_text().replace("\\\n", " ")
+    handed = project_sdc(level, "func").read_text().replace("\\\n", " ")
     expected = [line for line in handed.split("\n") if not re.match(r"^\s*set_driving_cell\b", line)]
     written = (level_dirs[level] / "views" / f"{level}_final_views.sdc").read_text().split("\n")
     strip = lambda lines: [line.rstrip() for line in lines if line.strip()]  # noqa: E731
@@ -334,6 +487,7 @@ def main():
     parser.add_argument("--out", default="build/handoff", help="the hand-off folder, written afresh")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--openroad", default="openroad")
     args = parser.parse_args()
     # Paths count from where the step was started; the sessions run in the
     # repository, which the flow's Tcl files are named from
@@ -347,6 +501,8 @@ def main():
                for _, source, _ in sources(level, folder) if not source.is_file()]
     missing += [shown(folder / "views" / f"{level}_final_views.sdc") for level, folder in level_dirs.items()
                 if not (folder / "views" / f"{level}_final_views.sdc").is_file()]
+    missing += [shown(project_sdc(level, mode)) for level in level_dirs for mode in MODES
+                if not project_sdc(level, mode).is_file()]
     if missing:
         raise HandoffError("missing " + ", ".join(missing))
 
@@ -358,7 +514,7 @@ def main():
               "command": " ".join([shown(Path(__file__).resolve())] + sys.argv[1:]), "git": git_state(),
               "level_dirs": {level: shown(folder) for level, folder in level_dirs.items()},
               "macros": MACROS, "files": {}, "stage_times": {}, "sram": {PARTITION: {}, "pag": {}}, "view_sdc": {},
-              "spef_corners": {}}
+              "spef_corners": {}, "sdc": {}}
 
     # Copy every view but the block's GDS and the Liberty files
     for level, folder in level_dirs.items():
@@ -378,6 +534,7 @@ def main():
             sram_pins(args, work, level, corner, level_dirs, record)
             mark_liberty(work, level, corner, level_dirs, record)
     read_back(args, work, record)
+    write_sdcs(args, work, level_dirs, record)
 
     (work / "logs" / "handoff.json").write_text(json.dumps(record, indent=1) + "\n")
     handoff_manifest.write(work)

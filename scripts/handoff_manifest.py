@@ -35,7 +35,8 @@ ROLES = {
              "flow/lib/final_views.tcl (write_extracted_spef)"),
     "lib": ("timing view of the {what} at {corner}, func mode; figures through SRAM macros marked as estimates",
             "final_views_{corner}", "flow/lib/final_views.tcl (write_timing_model); comment block by scripts/handoff.py"),
-    "sdc": ("constraints of the {what} in {mode} mode", None, "written by hand, committed as {source}"),
+    "sdc": ("constraints of the {what} in {mode} mode at {corner}, every value resolved", None,
+            "scripts/handoff.py from {source}, with the reference pins that it chose at {corner}"),
     "pin_order": ("order, edge and layer of the block's pins", None,
                   "scripts/pin_order.py from rtl/pag.sv, committed as {source}"),
     "budgets": ("port budgets of the partition, both modes", None,
@@ -47,6 +48,7 @@ LOGS = {
     "liberty_read_back.log": "OpenSTA reading every hand-off Liberty file back",
     "sram_paths_": "OpenSTA session that found the Liberty figures through SRAM macro pins",
     "sram_pins_": "partition pins passed to the block's session as resting on a macro",
+    "sdc_": "OpenROAD session that timed the level with the project's SDC and found its reference pins",
 }
 
 
@@ -80,13 +82,16 @@ def describe(name, entry, record):
         raise ManifestError(f"{name} is in the folder but not in {RECORD}")
     role = entry["role"]
     corner = mode = ""
-    if "_" in role and role.split("_", 1)[0] in ("spef", "lib", "sdc"):
+    if role.startswith("sdc_"):
+        mode, corner = role[4:].rsplit("_", 1)
+        role, corner = "sdc", corner.upper()
+    elif "_" in role and role.split("_", 1)[0] in ("spef", "lib"):
         role, detail = role.split("_", 1)
         corner = detail.upper()
         mode = detail
     purpose, stage, writer = ROLES[role]
     purpose = purpose.format(what=WHAT[entry["level"]], corner=corner, mode=mode)
-    writer = writer.format(source=entry["source"])
+    writer = writer.format(source=entry["source"], corner=corner)
     if stage is None:
         return purpose, writer
     stage = stage.format(corner=corner.lower())
@@ -185,10 +190,10 @@ def write(folder):
     for level, compared in record["view_sdc"].items():
         if compared["same"]:
             out.append(f"  {level}'s Liberty files were written with {compared['file']}, which is")
-            out.append(f"  {level}_func.sdc of this folder without its set_driving_cell lines.")
+            out.append(f"  constraints/{level}_func.sdc without its set_driving_cell lines.")
         else:
             out.append(f"  {level}'s Liberty files were written with {compared['file']}, which differs from")
-            out.append(f"  {level}_func.sdc of this folder without its set_driving_cell lines:")
+            out.append(f"  constraints/{level}_func.sdc without its set_driving_cell lines:")
             out += [f"    only here:  {line}" for line in compared["only_in_handoff"]]
             out += [f"    only there: {line}" for line in compared["only_in_views"]]
     for level, same in record["spef_corners"].items():
@@ -197,11 +202,20 @@ def write(folder):
                       " one rules file (rcx_patterns.rules, flow/lib/stage.tcl)." if same
                       else "differ beyond their *DATE line."))
     out += [
-        "  Each SDC sources /opt/signoff/sdc.tcl, which ships with the signoff tool and is not in",
-        "  this folder, for at_mean_arrival: port delays count from the register clock pin nearest",
-        "  the mean clock arrival. Read the SPEF first, set clock_tree_built to 1, then read the SDC",
-        "  and propagate the clocks.",
+        "  Each SDC is the project's SDC of its mode with every value resolved for one corner.",
+        "  Its port delays count from the register clock pin that the project's SDC chose as",
+        "  nearest the mean clock arrival at that corner. Read the SPEF of the corner first,",
+        "  then the SDC, then propagate the clocks. Read the kit's sequential Liberty files with",
+        "  the condition of each ICG cell's falling-only CLK to GCLK arc removed, as sign-off",
+        "  does: OpenSTA otherwise stops every rising edge at a gate that scan_en holds open,",
+        "  and leaves the registers behind it untimed in scan_shift mode.",
+        "  The project's SDC timed each level in OpenROAD as follows (setup and hold slack):",
     ]
+    for level, modes in record["sdc"].items():
+        for mode, corners in modes.items():
+            out.append(f"    {level} {mode}: " + ", ".join(
+                f"{corner.upper()} {found['setup_ps']:+.2f} / {found['hold_ps']:+.2f} ps"
+                for corner, found in corners.items()))
     power = record["liberty_read_back"].get("power_pins", [])
     if power:
         out.append("  The Liberty files list the supply pins " + ", ".join(power)
