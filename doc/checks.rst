@@ -146,6 +146,9 @@ Floorplan, Vt and budgets
 ``scripts/check_targets.py`` reads the databases with OpenROAD through
 ``scripts/check_targets.tcl``, one session for each level, task and
 corner, and counts cells with ``scripts/count_cells.py``.
+Every session reads the kit's sequential Liberty files mended as in the
+flat timing below, into ``kit/`` in its output folder (``OUT_DIR``; for
+the ECO stage's clock sessions, that stage's ``reports/``).
 An item whose database does not exist yet fails as "not built".
 
 ======================== ====================================== ==========================================================
@@ -201,16 +204,17 @@ judged              pin, such as ``scan_in`` setup in func  so on in the output 
                                                             ``set_false_path`` commands name the pin with
                                                             ``-setup``, ``-hold`` or neither
 no path with        in scan_shift, a pin without any path   the func figures of the same bank, and the
-scan_en at 1, not   that has a path in func, such as the    report gives the count and ``ports.csv`` the
-judged; sign-off    functional ``req_`` and ``rsp_`` pins   names
-times it
+scan_en at 1, not   that has a path in func                 report gives the count and ``ports.csv`` the
+judged; timed in                                            names
+func
 =================== ======================================= =============================================
 
 A pin under a false path still has its other check judged.
-Pins lose their path with ``scan_en`` at 1 because OpenSTA passes no
-rising edge through a clock gate whose test enable is held at 1, and
-checks no setup or hold on the ``D`` pin of a scan flop with ``SE`` at 1.
-Sign-off times those paths in func.
+With the kit as shipped, 647 pins of each bank had no path with
+``scan_en`` at 1, because OpenSTA passed no rising edge through a clock
+gate held open by its test enable.
+The mended kit times them, and the report gives each bank's count of
+pins still in this class, none on release 1.0's layout.
 
 A pin that has a budget and no figure fails when none of these reasons
 holds.
@@ -248,6 +252,18 @@ register nearest the mean register arrival on those parasitics, and
 propagates the clocks.
 It also sets the 10 % derate on the banks' macros, which the block's SDC
 does not carry.
+The sessions read the kit's sequential Liberty files as sign-off and
+``make check-handoff`` read them: the run first writes copies to
+``kit/`` in the output folder with the condition ``(ENA) + (!ENA * SE)``
+dropped from each clock gate's falling-only ``CLK`` to ``GCLK`` arc.
+OpenSTA otherwise turns off the gate's rising arc wherever that condition
+holds, so that in scan_shift, with ``scan_en`` at 1, the registers behind
+every clock gate went untimed.
+The func figures are the same either way.
+On release 1.0's layout, scan_shift hold reads +4.7, +9.1 and +1.0 ps at
+SS, TT and FF, against +1.7, +11.0 and +1.2 ps from the kit as shipped,
+whose fewer clocked registers moved the mean arrival that the port
+delays count from.
 The check passes when setup and hold slack are at least 0 ps in all six
 sessions and every driver of a loaded net has parasitics.
 A driver is a cell's output pin or an input port; a name in the
@@ -323,8 +339,10 @@ In func that is the six request bits that the hub ties to 0 or 1
 (``req_cm1_bytes[16]``, ``req_cm1_packets``, ``req_ex1_bytes[16]`` and
 ``req_ex1_packets``) and ``scan_in`` setup behind the false path of
 ``constraints/pag_func.sdc``, with 663 pins judged.
-In scan_shift it is the same six bits and 647 pins with no path with
-``scan_en`` at 1, with 16 pins judged.
+In scan_shift it is the same six bits, with 663 pins judged and none
+without a path with ``scan_en`` at 1 (647 in each bank before the kit
+was mended, with 16 judged); the least ``rsp_`` hold there is 0.7 ps at
+u_bank1 (``rsp_dr_key[33]``), against its 0 ps.
 The latest ``scan_in`` bit of each bank arrives there at 3133.5 to 3343.5
 ps, within its 5000 ps, since the top's shift SDC gives its own scan
 inputs 3000 ps.

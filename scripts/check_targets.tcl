@@ -2,9 +2,66 @@
 
 source flow/lib/stage.tcl
 
+# The corner's cells, the sequential ones mended into folder as sign-off
+# reads them. Drop the condition of each clock gate's falling-only arc,
+# because OpenSTA otherwise turns off the gate's rising arc wherever the
+# condition holds: with scan_en at 1 no clock would pass an open gate.
+proc mended_libs {corner vts folder} {
+  set libs {}
+  foreach lib [platform_libs $corner $vts] {
+    if {![string match *_SEQ_* [file tail $lib]]} {
+      lappend libs $lib
+      continue
+    }
+    set mended $folder/[regsub {\.gz$} [file tail $lib] {}]
+    if {![file exists $mended]} {
+      set channel [open $lib rb]
+      if {[string match *.gz $lib]} {
+        zlib push gunzip $channel
+      }
+      set text [read $channel]
+      close $channel
+      set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+      # A kit without the arc would time as before, unnoticed
+      if {$count == 0} {
+        error "no clock gate arc to mend in $lib"
+      }
+      # Write through a file of this process only, since the ECO stage runs
+      # two sessions on one folder side by side
+      file mkdir $folder
+      set channel [open $mended.[pid].tmp wb]
+      puts -nonewline $channel $text
+      close $channel
+      file rename -force $mended.[pid].tmp $mended
+      puts "Mended $count clock gate arcs of [file tail $lib] into $mended"
+    }
+    lappend libs $mended
+  }
+  return $libs
+}
+
+# Read the kit and the macros for one corner as load_libraries does, but
+# the sequential cells mended
+proc load_mended_libraries {corner folder} {
+  global cfg
+  read_lef [platform_tech_lef]
+  foreach lef [platform_cell_lefs $cfg(vts)] {
+    read_lef $lef
+  }
+  foreach lef [macro_lefs $cfg(macros)] {
+    read_lef $lef
+  }
+  foreach lib [mended_libs $corner $cfg(vts) $folder] {
+    read_liberty $lib
+  }
+  foreach lib [macro_libs $cfg(macros)] {
+    read_liberty $lib
+  }
+}
+
 set task $::env(TASK)
 set corner [string tolower $::env(CORNER)]
-load_libraries $corner
+load_mended_libraries $corner $::env(OUT_DIR)/kit
 read_db $::env(DESIGN)
 set block [ord::get_db_block]
 

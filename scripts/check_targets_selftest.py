@@ -155,6 +155,16 @@ verdict, faults = judge("the same bank without func figures", "scan_shift", shif
 expect("without func figures an untimed pin fails", ("req_key", "untimed", "req_key[0]") in faults
        and not verdict["shift_untimed"])
 
+# Rule 3 with the clock gates mended: the same pins timed in shift
+gated = ("req_key[0]", "req_key[2]", "req_key[4]", "rsp_sum[0]")
+mended_pins = [dict(entry, setup_ps="400.0", hold_ps="50.0") if entry["name"] in gated else entry
+               for entry in shift_pins]
+verdict, faults = judge("the same bank, mended", "scan_shift", shift_budgets, mended_pins, func_timed)
+expect("pins timed in shift are judged, not listed", not verdict["shift_untimed"]
+       and all(state(verdict, name, "setup") == "pass" for name in gated))
+expect("mended bank lists tied pins only", check_targets.listed_counts(verdict) == [("tied", 2)])
+expect("only req_id fails in the mended shift", {where for _, _, where in faults} == {"req_id"})
+
 if failed:
     print(f"CHECK TARGETS SELFTEST FAIL: {len(failed)} cases")
     sys.exit(1)

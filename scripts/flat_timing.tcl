@@ -30,13 +30,50 @@ proc sdc_file {level mode} {
   return constraints/${level}_$mode.sdc
 }
 
+# The corner's cells, the sequential ones mended into folder as sign-off
+# reads them. Drop the condition of each clock gate's falling-only arc,
+# because OpenSTA otherwise turns off the gate's rising arc wherever the
+# condition holds: with scan_en at 1 no clock would pass an open gate.
+proc mended_libs {corner vts folder} {
+  set libs {}
+  foreach lib [platform_libs $corner $vts] {
+    if {![string match *_SEQ_* [file tail $lib]]} {
+      lappend libs $lib
+      continue
+    }
+    set mended $folder/[regsub {\.gz$} [file tail $lib] {}]
+    if {![file exists $mended]} {
+      set channel [open $lib rb]
+      if {[string match *.gz $lib]} {
+        zlib push gunzip $channel
+      }
+      set text [read $channel]
+      close $channel
+      set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+      # A kit without the arc would time as before, unnoticed
+      if {$count == 0} {
+        error "no clock gate arc to mend in $lib"
+      }
+      # Write through a temporary file
+      file mkdir $folder
+      set channel [open $mended.[pid].tmp wb]
+      puts -nonewline $channel $text
+      close $channel
+      file rename -force $mended.[pid].tmp $mended
+      puts "flat_timing: mended $count clock gate arcs of [file tail $lib] into $mended"
+    }
+    lappend libs $mended
+  }
+  return $libs
+}
+
 # Time one mode at one corner in this session
 if {[info exists ::env(MODE)]} {
   set mode $::env(MODE)
   set corner $::env(CORNER)
 
-  # Read the corner's cells, every macro and the netlists
-  foreach lib [platform_libs $corner {LVT RVT SLVT}] {
+  # Read the corner's cells, mended, every macro and the netlists
+  foreach lib [mended_libs $corner {LVT RVT SLVT} $out/kit] {
     read_liberty $lib
   }
   set macros {fakeregfile_32x46 fakeregfile_128x64 fakeram7_64x256}
@@ -329,6 +366,12 @@ foreach file $inputs {
 if {[llength $failures] > 0} {
   puts "FLAT TIMING FAIL ($level): [join [lsort -unique $failures] {; }]"
   exit 1
+}
+
+# Mend the kit afresh for this run
+file delete -force $out/kit
+foreach corner $corners {
+  mended_libs $corner {LVT RVT SLVT} $out/kit
 }
 
 set trips {}
