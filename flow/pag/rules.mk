@@ -8,7 +8,8 @@ TOP_SDC ?= constraints/pag_func.sdc
 TOP_THREADS ?= 12
 
 # The banks' views are read as they stand: make views-bank first. They are
-# hashed with the settings, so that new views restart the top.
+# hashed with the settings, so that new views restart the top. The first
+# stages' stamps also hold TOP_THREADS, the thread count they run at.
 TOP_SETTINGS = flow/pag/setup.tcl build/pag_bank/views/pag_bank.lef build/pag_bank/views/pag_bank_ss.lib
 
 # The top runs the flow's stages, but its own power grid
@@ -26,7 +27,7 @@ report-top: $(TOP_DIR)/reports/summary.txt
 
 # Synthesis, with the banks as black boxes from their timing view
 $(TOP_DIR)/stamps/synth: $(TOP_RTL) flow/pag/setup.tcl flow/lib/synth.tcl flow/lib/platform.tcl FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_SETTINGS) flow/lib/synth.tcl flow/lib/platform.tcl,$(TOP_RTL))
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SETTINGS) flow/lib/synth.tcl flow/lib/platform.tcl,$(TOP_RTL) top threads $(TOP_THREADS))
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 	$(call run_stage,pag,$(TOP_DIR),synth,env LEVEL=pag OUT_DIR=$(TOP_DIR) RTL_FILES='$(TOP_RTL)' $(YOSYS) -c flow/lib/synth.tcl)
@@ -34,40 +35,40 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth
 
 # Floorplan: banks, delay-line macros and pins
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/synth.v $(TOP_SDC) flow/pag/setup.tcl FORCE
-	$(call stamp,$@,$(TOP_DIR)/synth.v $(TOP_SDC) $(SESSION) $(TOP_SETTINGS) flow/lib/floorplan.tcl flow/lib/floorplan_procs.tcl flow/pag/floorplan.tcl flow/pag/pin_order.csv)
+	$(call stamp,$@,$(TOP_DIR)/synth.v $(TOP_SDC) $(SESSION) $(TOP_SETTINGS) flow/lib/floorplan.tcl flow/lib/floorplan_procs.tcl flow/pag/floorplan.tcl flow/pag/pin_order.csv,top threads $(TOP_THREADS))
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/stamps/floorplan
 	$(call run_stage,pag,$(TOP_DIR),floorplan,$(call top_openroad,flow/lib/floorplan.tcl))
 
 # Power grid of the top's own
 $(TOP_DIR)/stamps/pdn: $(TOP_DIR)/floorplan.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/floorplan.odb $(SESSION) $(TOP_SETTINGS) flow/pag/pdn.tcl)
+	$(call stamp,$@,$(TOP_DIR)/floorplan.odb $(SESSION) $(TOP_SETTINGS) flow/pag/pdn.tcl,top threads $(TOP_THREADS))
 
 $(TOP_DIR)/pdn.odb: $(TOP_DIR)/stamps/pdn
 	$(call run_stage,pag,$(TOP_DIR),pdn,$(call top_openroad,flow/pag/pdn.tcl))
 
 # Scan flops, global and detailed placement
 $(TOP_DIR)/stamps/scan: $(TOP_DIR)/pdn.odb FORCE
-	$(call stamp,$@,$(TOP_DIR)/pdn.odb $(SESSION) $(TOP_SETTINGS) flow/lib/scan.tcl)
+	$(call stamp,$@,$(TOP_DIR)/pdn.odb $(SESSION) $(TOP_SETTINGS) flow/lib/scan.tcl,top threads $(TOP_THREADS))
 
 $(TOP_DIR)/scan.odb: $(TOP_DIR)/stamps/scan
 	$(call run_stage,pag,$(TOP_DIR),scan,$(call top_openroad,flow/lib/scan.tcl))
 
 $(TOP_DIR)/stamps/global_place: $(TOP_DIR)/scan.odb $(TOP_SDC) FORCE
-	$(call stamp,$@,$(TOP_DIR)/scan.odb $(TOP_SDC) $(SESSION) $(TOP_SETTINGS) flow/lib/global_place.tcl)
+	$(call stamp,$@,$(TOP_DIR)/scan.odb $(TOP_SDC) $(SESSION) $(TOP_SETTINGS) flow/lib/global_place.tcl,top threads $(TOP_THREADS))
 
 $(TOP_DIR)/global_place.odb: $(TOP_DIR)/stamps/global_place
 	$(call run_stage,pag,$(TOP_DIR),global_place,$(call top_openroad,flow/lib/global_place.tcl))
 
 $(TOP_DIR)/stamps/place: $(TOP_DIR)/global_place.odb $(TOP_SDC) FORCE
-	$(call stamp,$@,$(TOP_DIR)/global_place.odb $(TOP_SDC) $(SESSION) $(TOP_SETTINGS) flow/lib/place.tcl)
+	$(call stamp,$@,$(TOP_DIR)/global_place.odb $(TOP_SDC) $(SESSION) $(TOP_SETTINGS) flow/lib/place.tcl,top threads $(TOP_THREADS))
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/stamps/place
 	$(call run_stage,pag,$(TOP_DIR),place,$(call top_openroad,flow/lib/place.tcl))
 
 # Timing at SS with estimated parasitics, and the floorplan targets
 $(TOP_DIR)/stamps/report: $(TOP_DIR)/placed.odb $(TOP_SDC) FORCE
-	$(call stamp,$@,$(TOP_DIR)/placed.odb $(TOP_SDC) $(SESSION) $(TOP_SETTINGS) flow/lib/report.tcl scripts/count_cells.py scripts/check_floorplan.tcl,$(MAX_SLVT_PCT))
+	$(call stamp,$@,$(TOP_DIR)/placed.odb $(TOP_SDC) $(SESSION) $(TOP_SETTINGS) flow/lib/report.tcl scripts/count_cells.py scripts/check_floorplan.tcl,$(MAX_SLVT_PCT) top threads $(TOP_THREADS))
 
 $(TOP_DIR)/reports/summary.txt: $(TOP_DIR)/stamps/report
 	$(call run_stage,pag,$(TOP_DIR),report,$(call top_openroad,flow/lib/report.tcl,STAGE=placed))
