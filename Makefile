@@ -183,6 +183,19 @@ $(2)/patched.odb: $(2)/stamps/patch
 	$$(call run_stage,$(1),$(2),patch_measure_tt,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=measure CORNER=tt PATCH_FROM=swapped))
 	$$(call run_stage,$(1),$(2),patch,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=patch PATCH_FROM=swapped))
 
+# A second patch round on the first round's own extraction, for a level
+# whose patch also repairs timing (FILL_FROM_level is patched2): the first
+# round's clock edits move hold after its repair, as on run pag_bank-19's
+# layout (-1.84 ps at FF behind a moved leaf buffer).
+$(2)/stamps/patch2: $(2)/patched.odb $(3) FORCE
+	$$(call stamp,$$@,$(2)/patched.odb $(2)/reports/patch_drc.rpt $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/patch.tcl $(4))
+
+$(2)/patched2.odb: $(2)/stamps/patch2
+	$$(call run_stage,$(1),$(2),patch2_extract,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=extract PATCH_FROM=patched PATCH_TO=patched2))
+	$$(call run_stage,$(1),$(2),patch2_measure_ss,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=measure CORNER=ss PATCH_FROM=patched PATCH_TO=patched2))
+	$$(call run_stage,$(1),$(2),patch2_measure_tt,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=measure CORNER=tt PATCH_FROM=patched PATCH_TO=patched2))
+	$$(call run_stage,$(1),$(2),patch2,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=patch PATCH_FROM=patched PATCH_TO=patched2))
+
 # A level may repair the routed database in a stage of its own first
 # (FILL_FROM_level names its database)
 $(2)/stamps/fill: $(2)/$(or $(FILL_FROM_$(1)),routed).odb FORCE

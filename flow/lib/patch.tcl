@@ -11,6 +11,7 @@
 # ECO_STEP=extract  writes the extracted wires of $PATCH_FROM
 # ECO_STEP=measure  lists the misses at CORNER (ss: slew, tt: clock pins)
 # ECO_STEP=patch    makes the edits, routes and saves the patched stage
+#                   (PATCH_TO names it, patched by default)
 #
 # The patch step also sizes the cells on the late paths into a block's
 # input pins where they come later than the block's setup budget, with
@@ -23,7 +24,14 @@ source flow/lib/backend.tcl
 
 set from $::env(PATCH_FROM)
 set spef $out/${from}_patch.spef
-set block_list $out/reports/patch_misses_
+
+# A second round names its database, its lists and its router report
+# apart, and reads the first round's router report for its misses
+set to [expr {[info exists ::env(PATCH_TO)] ? $::env(PATCH_TO) : "patched"}]
+set prefix [expr {$to eq "patched" ? "patch" : $to}]
+set block_list $out/reports/${prefix}_misses_
+set route_markers $out/reports/[expr {$from eq "patched" ? "patch_drc.rpt" : "eco_drc.rpt"}]
+set route_report $out/reports/${prefix}_drc.rpt
 
 # The kit's slew limit holds at SS, and sign-off's clock-pin slew limit of
 # 60 ps at TT. The flow's extraction reads the wires a little differently
@@ -560,7 +568,7 @@ puts "[llength $changed] cells changed, [llength [lsort -unique $neighbours]] ce
 # that miss; a trial keepout 12 um long moved it to just past its end.
 set tech [ord::get_db_tech]
 set keepouts {}
-set file [open $out/reports/eco_drc.rpt]
+set file [open $route_markers]
 set report [read $file]
 close $file
 foreach {all sources x1 y1 x2 y2 layer_name} [regexp -all -inline \
@@ -630,7 +638,8 @@ if {[dict size $touched] == 0} {
   foreach keepout $keepouts {
     odb::dbObstruction_destroy $keepout
   }
-  save_stage patched
+  close [open $route_report w]
+  save_stage $to
   exit
 }
 
@@ -700,7 +709,7 @@ while {1} {
   set route_log $out/reports/patch_route_$attempts.txt
   # tee takes its command as it stands, with no substitution: the values
   # go in here
-  set command [list detailed_route -droute_end_iter $route_rounds -output_drc $out/reports/patch_drc.rpt -verbose 1]
+  set command [list detailed_route -droute_end_iter $route_rounds -output_drc $route_report -verbose 1]
   if {![catch {tee -file $route_log $command} message]} {
     break
   }
@@ -760,7 +769,7 @@ proc count_markers {file} {
   return $count
 }
 set overflow [count_markers $out/reports/patch_congestion.rpt]
-set markers [count_markers $out/reports/patch_drc.rpt]
+set markers [count_markers $route_report]
 set summary [open $out/reports/patch_route.txt w]
 puts $summary "incremental global route: $overflow congested grid cells"
 puts $summary "detailed route: $markers router markers"
@@ -779,7 +788,7 @@ if {![design_is_routed]} {
   design_is_routed -verbose
   error "nets are left unrouted"
 }
-save_stage patched
+save_stage $to
 
 # The router's check around each net that was routed again, on a grid of
 # 2 um, for the log (sign-off's routing check judges the layout). In the

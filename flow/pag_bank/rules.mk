@@ -5,9 +5,9 @@ BANK_RTL ?= rtl/pag_pkg.sv rtl/pag_clock_gate.sv rtl/pag_ram_128x64.sv rtl/pag_r
   $(sort $(wildcard rtl/pag_bank*.sv))
 BANK_SDC ?= constraints/pag_bank_func.sdc
 
-# Fill the database of the repair, the Vt swap on extracted wires and the
-# local patch on the final route's extraction
-FILL_FROM_pag_bank := patched
+# Fill the database of the repair, the Vt swap on extracted wires and two
+# rounds of the local patch, each on the extraction of the route before it
+FILL_FROM_pag_bank := patched2
 
 $(eval $(call level_flow,pag_bank,$(BANK_DIR),$(BANK_RTL),$(BANK_SDC)))
 $(eval $(call back_flow,pag_bank,$(BANK_DIR),$(BANK_SDC),constraints/pag_bank_budgets.csv))
@@ -42,7 +42,7 @@ global-route-bank: $(BANK_DIR)/global_route.odb
 route-bank: $(BANK_DIR)/routed.odb
 eco-bank: $(BANK_DIR)/eco.odb
 swap-bank: $(BANK_DIR)/swapped.odb
-patch-bank: $(BANK_DIR)/patched.odb
+patch-bank: $(BANK_DIR)/patched2.odb
 fill-bank: $(BANK_DIR)/final.odb
 gds-bank: $(BANK_DIR)/final.gds
 
