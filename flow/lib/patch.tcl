@@ -697,6 +697,18 @@ foreach net [$block getNets] {
   }
 }
 puts "[dict size $rules] kept nets without their rules for the route"
+
+# Stop before the route where a net to route has no guides, which the
+# router would leave unrouted
+set unguided {}
+dict for {name net} $touched {
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided $name
+  }
+}
+if {[llength $unguided] > 0} {
+  error "[llength $unguided] nets to route have no guides: [lrange $unguided 0 9]"
+}
 # The router can stop on a pin without an access point (DRT-1231) on a
 # cell that the patch did not touch, as in run pag-18 (the SE pin of a
 # capture register of bank 2, after 1.4 minutes). As in the ECO stage,
@@ -783,6 +795,21 @@ foreach keepout $keepouts {
 }
 dict for {name rule} $rules {
   [$block findNet $name] setNonDefaultRule $rule
+}
+
+# Give the kept nets their guides back. A second round routes the
+# neighbours of its changed cells again, and their guides come only from
+# here, since the incremental global route sees no change on them: the
+# first try of the bank's second round left 6 such nets unrouted.
+dict for {name saved} $kept_guides {
+  set net [$block findNet $name]
+  if {[llength [$net getGuides]] > 0} {
+    continue
+  }
+  foreach guide $saved {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+  }
 }
 if {![design_is_routed]} {
   design_is_routed -verbose
