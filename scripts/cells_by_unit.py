@@ -24,7 +24,8 @@ How each cell finds its unit, in this order:
    stitching (scan_retime_out_<N>, scan_in_buffer_<N>, scan_out_buffer_<N>)
    form the row "scan chain ends".
 2. Clock tree. The cells that clock tree synthesis adds (clkbuf_*,
-   clkload<N>, clkleaf<N>, delaybuf_*) form the row "clock tree", since
+   clkload<N>, clkleaf<N>, delaybuf_*, and the clock gates' copies
+   clkgate_copy_<N>) form the row "clock tree", since
    one tree clocks the registers of many units.
 3. Register output. The flip-flops that the flow maps to (DFFHQNx1 after
    synthesis, SDFHx1 after scan insertion) have only an inverted output,
@@ -133,9 +134,9 @@ CLOCK_UNIT = "clock tree"
 UNNAMED_UNIT = "logic not named by a unit"
 
 # Names of cells that the tools add, without RTL hierarchy
-CLOCK_NAME = re.compile(r"^(clkbuf_\S+|clkload\d+|clkleaf\d+|delaybuf_\S+)$")
+CLOCK_NAME = re.compile(r"^(clkbuf_\S+|clkload\d+|clkleaf\d+|delaybuf_\S+|clkgate_copy_\d+)$")
 SCAN_NAME = re.compile(r"^(scan_retime_out_\d+|scan_in_buffer_\d+|scan_out_buffer_\d+)$")
-TOOL_NAME = re.compile(r"^(_\d+_|split|(hold|budget_hold|place|wire|load_slew|rebuffer|eco_slew|patch_slew|input|output|split"
+TOOL_NAME = re.compile(r"^(_\d+_|split|(hold|budget_hold|budget_chain|place|wire|load_slew|rebuffer|eco_slew|patch_slew|input|output|split"
                        r"|fanout|max_cap|max_length|rsz|clone)\d+)$")
 HOLD_NAME = re.compile(r"^(budget_)?hold\d+$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
