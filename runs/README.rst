@@ -124,6 +124,15 @@ pag-19 (top, clean 2)  2026-12-27 same clone, stamps of    routed,  +12.1    0  
                                   the budget; SIGNOFF
                                   PASS, --release too;
                                   own checks pass
+pag_bank-18 (hosts)    2026-12-27 fresh clone of 21dbf2e;  tree     n/a      n/a    n/a    n/a      n/a   n/a            n/a
+                                  tree stage runs with
+                                  environments of
+                                  different sizes
+pag_bank-19 (clean 3)  2026-12-28 clone of 263aaef; stamps routed   +47.0    0      +2.5   0        0     50.2 %         14,857, 16,953,
+                                  of 5264374; SIGNOFF               (SS)            (FF)                                 740 hold
+                                  PASS
+pag-20 (top, clean 3)  2026-12-28 same clone, on           in       n/a      n/a    n/a    n/a      n/a   n/a            n/a
+                                  pag_bank-19              progress
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -251,3 +260,11 @@ Records:
   checks; 30 with ``--release``), every own check passes, hand-off check
   passes. Release 1.0 carries this layout.
   ``pag-19-signoff.txt`` and ``pag-19-flat-timing.txt`` are excerpts.
+- ``pag_bank-18-hosts.rst``: where a second build of release 1.0 parted
+  from it: at the tree stage's mirroring, whose result followed the size
+  of the process environment, not the host; the later stages repeat byte
+  for byte under different environments and thread counts.
+- ``pag_bank-19-clean.rst``: the bank of release 1.1's clean build:
+  **SIGNOFF PASS** (28 checks) after two fixes of the new patch rounds;
+  setup +47.0 ps at SS, hold +2.5 ps at FF, port-register skew 21.0 ps,
+  740 hold buffers against 1,537.

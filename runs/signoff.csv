@@ -25,15 +25,15 @@ pag_bank,bench_records_per_cycle_low_threshold,1.638
 pag_bank,bench_records_per_cycle_min_interval,1.572
 pag_bank,bench_workload_end_ns,24248
 pag_bank,bench_workload_start_ns,8831
-pag_bank,cell_area_um2,2593.81
+pag_bank,cell_area_um2,2536.91
 pag_bank,core_area_um2,17022.9
 pag_bank,die_area_um2,17378.4
 pag_bank,excepted_endpoints,0
 pag_bank,exceptions,2
-pag_bank,hold_slack_ns,0.004567
+pag_bank,hold_slack_ns,0.002523
 pag_bank,period_ns,0.941
-pag_bank,power_mw,98.9249
-pag_bank,setup_slack_ns,0.010876
-pag_bank,synth_cells,14768
-pag_bank,timed_endpoints,14884
-pag_bank,wire_length_um,178540
+pag_bank,power_mw,98.7819
+pag_bank,setup_slack_ns,0.047003
+pag_bank,synth_cells,14857
+pag_bank,timed_endpoints,14942
+pag_bank,wire_length_um,176238
