@@ -126,6 +126,9 @@ cts            220 s     1.4 GB   views          40 s      1.0 GB
 global_route   258 s     1.6 GB   sign-off       8 min
 ============== ========= ======== ============== ========= ========
 
+The route picture is ``pag_bank-19-routed.png``
+(``flow/lib/route_image.py`` on ``final.def``).
+
 Not run here
 ------------
 
