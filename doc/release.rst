@@ -1,5 +1,59 @@
-Polybasite-PAG release 1.0
-==========================
+Polybasite-PAG releases
+=======================
+
+A release is named by its commit on main, the only branch that reaches
+every clone.
+
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 makes the build repeat on any machine of its kind, fixes the
+bank's weak spots at their cause, judges every budgeted partition pin and
+gives a hand-off that stands alone. It is not released yet: its clean
+build is running, and the README's status gives the stage it has reached.
+
+What changed, and why:
+
+- A second build of release 1.0 on another machine did not sign off at
+  the bank. The two builds parted at the tree stage's mirroring
+  (``optimize_mirroring``), whose result follows the size of the process
+  environment (run ``pag_bank-18``). The flow now mirrors cells by a
+  fixed order of its own, and every stamp lists the level's settings, the
+  sign-off SDC helper and the thread count.
+- The bank's reset register reached the memories' address pins through
+  the sweep select (a -6.48 ps setup path at SS in the second build) and
+  the counters' scrub select and read enables. Those selects now come
+  from kept flops of their own, cycle for cycle the same.
+- The exact table's gated registers trailed the others by up to 57.6 ps
+  at SS, where a gate's root net crossed the key memory's channel and
+  was routed round the memory. A clock gate now gets a copy for its
+  registers in each memory channel, a late gate moves up the tree, and
+  the flow stops where port registers spread more than 5 % of the period
+  from their mean at SS, TT or FF on extracted wires.
+- The bank's ECO repaired hold to a blanket 5 ps and then routed every
+  net again, and nothing read the result. The bank now takes the patch
+  stage, which repairs its setup and hold on the final extraction and
+  routes only the changed nets.
+- The own targets check read only the ``req_`` and ``rsp_`` pins in
+  ``func``. It now reads every row of the budgets at every bank in both
+  modes, and fails on release 1.0's layout at ``rst_n`` (640.9, 548.4 and
+  533.3 ps against 520 at ``u_bank2``, ``u_bank3``, ``u_bank0``). The
+  patch stage sizes for every budgeted pin, bus bits included, and
+  drives a pin that sizing leaves late from a buffer chain of its own.
+- The hand-off SDC files sourced the sign-off tool's helper from outside
+  the hand-off folder. They are now written per mode and corner with
+  every value resolved, and the hand-off check fails on any path outside
+  the folder and the kit. It read ``scan_shift`` hold at SS as +23.17 ps
+  where sign-off read +4.7 ps, in the same mode and corner: the kit's
+  clock gates, as OpenSTA reads them, pass no clock when held open by
+  ``scan_en``. The check, the flat timing and the targets check now read
+  them as sign-off does.
+- The chain inputs of the bank get 5000 ps outside in ``scan_shift``,
+  since the top feeds them from its own scan inputs, which its shift SDC
+  gives 3000 ps.
+
+Release 1.0
+-----------
 
 Release 1.0 is commit ``21dbf2e`` on main, whose design, constraints and
 flow are those of commit ``2f726b7``.
@@ -21,7 +75,7 @@ it, up to ``21dbf2e``, change documents and run records only.
   the views.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 - ``make signoff`` in the clone: both levels to GDS with their views,
   ``signoff run`` whole at each level (``--record``), and
@@ -34,7 +88,7 @@ What was run
   ``HOME``.
 
 Verdicts
---------
+~~~~~~~~
 
 ============ ================================= ================================= =====================
 Level        ``signoff run`` (whole)           ``signoff run --release``         Own checks
@@ -58,7 +112,7 @@ the rest, and sign-off's record of figures (``runs/signoff.csv``) holds
 those that ``--release`` compared.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff`` writes them under ``build/handoff/``, with
 ``MANIFEST.txt`` giving each file's size, hash, use and generator; none is
@@ -92,7 +146,7 @@ Not read: the views inside a chip's own flow, and the SRAM macros' layout,
 which the kit does not have (their cells are empty in both GDS files).
 
 Round trips
------------
+~~~~~~~~~~~
 
 The own flat timing check counts 12 register stages from the ingress
 registers through each bank and back to the egress registers, in every
@@ -100,7 +154,7 @@ bank (``u_bank0`` to ``u_bank3``), equal to the bench's latency of 12
 cycles and within the 18 that the requirements allow.
 
 Open items
-----------
+~~~~~~~~~~
 
 Nothing that a check judges is open. These stand, each with its reason in
 the README's open items and the run records:
@@ -133,3 +187,21 @@ the README's open items and the run records:
 - Three mutants survive at the top and five in the bank's unit draw, for
   the reasons in the testbench notes; counter saturation is covered by the
   bank's unit bench, not at the top.
+
+Found after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The build does not repeat under another environment: a second build of
+  ``21dbf2e`` on another machine failed the bank's sign-off (setup
+  -6.48 ps at SS, port-register skew 72.2 ps against 47.05), from a
+  different mirroring in the tree stage (run ``pag_bank-18``).
+- The hand-off SDC files source ``/opt/signoff/sdc.tcl``, and the hand-off
+  check's ``scan_shift`` timing left every register behind an open clock
+  gate untimed, which is why it read +23.17 ps of hold at SS.
+- The own flat timing check had the same hole in ``scan_shift``: 14,030
+  of 19,764 clock pins of the block had no clock at SS there. With the
+  clock gates read as sign-off reads them, release 1.0's layout gives
+  ``scan_shift`` hold +4.7, +9.1 and +1.0 ps at SS, TT and FF, still
+  passing.
+- The own targets check, reading every budgeted pin, fails on release
+  1.0's layout at the banks' ``rst_n``.

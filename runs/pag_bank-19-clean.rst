@@ -77,12 +77,12 @@ Setup WNS, scan_shift, SS  +6.71 ns                      +4.83 ns (chain inputs 
                                                          5000 ps outside)
 Hold WNS, both modes       +10.9 / +11.1 / +4.6 ps       +11.5 / +7.5 / +2.5 ps
 (SS / TT / FF)
-Port-register skew, SS     23.6 ps                       21.0 ps (flow: 24.4, 15.0
-(limit 47.05)                                            and 9.6 at SS, TT, FF)
+Port-register skew,        23.6 / 18.8 / 16.5 ps         21.0 / 14.6 / 10.8 ps (the
+SS / TT / FF (limit 47.05)                               flow's: 24.4, 15.0, 9.6)
 Gated registers, latest    360.1 ps (hold gate)          314.3 ps (hold gate)
 at SS, extracted
 Clock-pin slew, TT         37.0 ps                       32.4 ps
-IR drop, VDD               0.70 %                        0.71 %
+IR drop, VDD / VSS         0.70 / 0.68 %                 0.71 / 0.67 %
 Power, TT, workload        98.9 mW                       98.8 mW
 Cells: synthesized,        14,768, 15,357, 17,735        14,857, 15,426, 16,953
 placed, routed

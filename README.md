@@ -21,32 +21,51 @@ notes in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**Release 1.0** is the commit tagged `v1.0`, whose design, constraints and
-flow are those of `2f726b7`; see [doc/release.rst](doc/release.rst).
-Both levels are signed off from one clean build: `make signoff` in a fresh
-clone of `dc9b64a`, with `build/` a new, empty link and the Makefile's
-12 threads, no stage held with `-o` and no database copied in. The clone
-pulled each later commit and went on from the first stage whose inputs
-had changed (it spanned two sessions); every stage's stamp matches the
-stages of commit `2f726b7`, and the commits after it change documents
-and records only.
+**Release 1.0** is commit `21dbf2e` on main, whose design, constraints
+and flow are those of `2f726b7` (a release is named by its commit, since
+only main reaches a clone); see [doc/release.rst](doc/release.rst). Both
+levels were signed off from one clean build (`make signoff` in a fresh
+clone, `build/` a new, empty link, the Makefile's 12 threads, no stage
+held with `-o` and no database copied in): the bank, run `pag_bank-17`,
+**SIGNOFF PASS** (28 checks, 29 with `--release`); the top, run `pag-19`,
+**SIGNOFF PASS** (29 checks, 30 with `--release`); **OWN CHECKS PASS**;
+**HANDOFF CHECK PASS** (22 items). The figures below are that build's.
 
-- The bank, run `pag_bank-17`: **SIGNOFF PASS** (28 checks) and with
-  `signoff run --release` (29, the record compared). See
-  [runs/pag_bank-17-clean.rst](runs/pag_bank-17-clean.rst).
-- The top, run `pag-19`, on that bank: **SIGNOFF PASS** (29
-  checks) and with `--release` (30, the record compared). Run `pag-18`'s layout up to
-  the Vt swap (see [runs/pag-18-clean.rst](runs/pag-18-clean.rst)), then
-  a patch stage that also sizes the one late path into a bank's request
-  pin for its setup budget, which run `pag-18` missed by 8.4 ps. See
-  [runs/pag-19-budget.rst](runs/pag-19-budget.rst).
-- The own checks (`make signoff-own`) on that build: **OWN CHECKS PASS**: reset with unknown values (RTL and
-  netlist), scan shift through every chain of both levels, the targets
-  (port budgets in all four banks, clock balance, utilization, Vt share,
-  pin order, channels) and flat timing across both levels, with each
-  bank's round trip of 12 register stages.
-- Hand-off: `make handoff` wrote every view and `make check-handoff`
-  opened each one from the hand-off folder and the kit alone: **HANDOFF CHECK PASS**, 22 items.
+Found after release 1.0, and fixed in the flow since:
+
+- A second build of `21dbf2e` on another machine of the same kind failed
+  the bank's sign-off (setup -6.48 ps at SS, port-register skew 72.2 ps
+  against 47.05). The builds parted at the tree stage's mirroring, whose
+  result follows the size of the process environment, not the host
+  ([runs/pag_bank-18-hosts.rst](runs/pag_bank-18-hosts.rst)). Release 1.0's
+  sign-off holds for its own layout, not for the recipe on another
+  machine.
+- The own targets check, reading every budgeted pin, fails on release
+  1.0's layout at the banks' `rst_n` (640.9, 548.4 and 533.3 ps against
+  520 at SS at `u_bank2`, `u_bank3`, `u_bank0`).
+- The hand-off SDC files source the sign-off tool's `sdc.tcl` from
+  outside the hand-off folder, and the hand-off check and the own flat
+  timing check left the registers behind open clock gates untimed in
+  `scan_shift` (flat `scan_shift` hold with them timed: +4.7, +9.1 and
+  +1.0 ps at SS, TT and FF, still passing).
+
+**Release 1.1** is in progress: its clean build, `make signoff` in a fresh
+clone of `263aaef` that pulls each later commit and goes on from the
+first stage whose inputs changed, is running. What it changes is in
+[doc/release.rst](doc/release.rst); the stage it has reached is below.
+
+| Level | Run | Stage reached | Verdict |
+|---|---|---|---|
+| `pag_bank` | `pag_bank-19` (stamps of `5264374`) | GDS, views, sign-off, `--release` | **SIGNOFF PASS**, 28 checks; 29 with `--release`, the record compared |
+| `pag` | `pag-20`, on that bank | in the flow (see [runs/README.rst](runs/README.rst)) | not yet judged |
+
+The bank of release 1.1 ([runs/pag_bank-19-clean.rst](runs/pag_bank-19-clean.rst)):
+setup WNS +47.0, +183.2 and +233.3 ps at SS, TT and FF, hold +11.5, +7.5
+and +2.5 ps in both modes, port-register skew 21.0 ps at SS, IR drop
+0.71 % (VDD) and 0.67 % (VSS), 98.8 mW, 16,953 routed cells with 740 hold
+buffers (release 1.0: 17,735 and 1,537). Until the top is signed off,
+release 1.1 is not released, and the own checks and the hand-off check
+have not run on it.
 
 The figures below name their runs, and [runs/README.rst](runs/README.rst)
 gives each run's commits.
@@ -55,14 +74,15 @@ gives each run's commits.
 |---|---|
 | Specification, interface, design review, integration notes | written; the specification's measured sizes and the integration notes' clock insertion and power from the clean build |
 | Reference model and directed cases | written, self-test in CI |
-| RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; frozen at `0f94e1d` but for the skid FIFO's gates (`375d00a`, see below) |
+| RTL, both levels, `EXACT_WAYS` = 1 | complete, all bench runs pass; frozen at `0f94e1d` but for the skid FIFO's gates (`375d00a`) and the bank's registered memory selects (`f9d7ca7`, see below) |
 | Testbench, 12 runs | passes, mutants and coverage above the bars at both levels, all three in CI |
 | Constraints, both levels and both modes | written, `signoff --early` passes at both levels; partition budgets generated and checked in CI |
 | Bank to GDS | clean build, run `pag_bank-17`: SIGNOFF PASS (28 checks), and with `--release` (29); utilization 50.51 % |
 | Top to GDS | clean build, run `pag-19`: SIGNOFF PASS (29 checks), and with `--release` (30, the record compared) |
-| Own checks (`make signoff-own`) | on runs `pag_bank-17` and `pag-19`: all pass: reset X, scan shift, targets, flat timing with a round trip of 12 in every bank |
-| Hand-off views (`make handoff`, `make check-handoff`) | written and opened from the clean build: HANDOFF CHECK PASS, 22 items |
-| Release 1.0 | tag `v1.0`, [doc/release.rst](doc/release.rst) |
+| Own checks (`make signoff-own`) | on runs `pag_bank-17` and `pag-19`: all passed as they then stood; the targets check as it now stands fails there on the banks' `rst_n` |
+| Hand-off views (`make handoff`, `make check-handoff`) | release 1.0's: HANDOFF CHECK PASS, 22 items, as the check then stood; written again from that build with resolved SDC files: 27 items pass |
+| Release 1.0 | commit `21dbf2e`, [doc/release.rst](doc/release.rst) |
+| Release 1.1 | in progress, see above |
 
 ## Targets and results
 
@@ -110,60 +130,54 @@ layouts.
 
 ## Open items
 
-No check is open at either level: sign-off passes whole at both, every
-own check passes, and the pending file is gone with its last two rows
-(the clock balance and the south banks' response minimum, which pass on
-the clean build). What is left, with the runs that read it:
+Release 1.0 has no check open as its checks then stood. Since then the
+own targets check, reading every budgeted pin, fails on its layout at the
+banks' `rst_n`, and a second build of its commit failed the bank's
+sign-off (see Status). These are fixed in the flow for release 1.1, and
+stand proven only once its clean build passes:
 
-- Hold buffers: the top's ECO repairs hold to 5 ps over the SDC's
-  uncertainty on every endpoint, since it routes every net again; in
-  run `pag-18` it added 1,900 hold buffers (run `pag-16`'s ECO: 727), of
-  4,641 in the top. The block has 113,127 routed cells against the
-  estimate of about 97,000 placed (96,512 placed here). A margin only
-  where the route moves hold, or a route that keeps the untouched wires,
-  would need fewer.
-- The top's ECO still routes every net again: 86 minutes at 12 threads in
-  run `pag-18`, its longest stage.
-- The partition budgets' setup side is met by the patch stage's sizing
-  after the route (one inverter in run `pag-19`), not where it arises:
-  the placement and tree stages read only the hold side.
-- The patch stage's budget sizing (`flow/lib/patch.tcl`) looks the
-  budgets up by the bank pin's full name, so it reads only the scalar
-  pins and skips every bus bit (`req_ex0_key[16]` and the like), which
-  the tree stage and the SDC helpers match by the name without its
-  index. Its hold guard is also absolute: with the bus bits in, the
-  pins already under their hold budget plus 3 ps (`u_bank0`'s
-  `req_tb_key[76]` at 35.9 ps) would bar every change. In run `pag-19`
-  the one late pin was scalar, and the own targets check, which reads
-  every pin, finds every request pin within its setup budget and the
-  hold minima unchanged from run `pag-18` (35.9, 36.9, 61.0, 59.3 ps).
-  Both need fixing together (the index stripped, and a change barred only
-  where it takes a pin below the floor or further below it); a change to
-  that file runs the patch stage and every later one again, so it waits
-  for the next build.
-- The banks' reset input (`rst_n`) reads over its 520 ps budget at SS
-  with ideal clocks: 640.9, 548.4 and 533.3 ps at `u_bank2`, `u_bank3`
-  and `u_bank0` on run `pag-18`'s wires, which run `pag-19` keeps. The
-  own targets check judges only the request and response pins, so no
-  check fails on it; sign-off's slack on that path is +306.0 ps, since
-  the bank registers its reset at the pin. Sizing alone took it to
-  557.6 ps in a trial session; the rest is a long wire, which wants a
-  repeater.
-- In the bank, the exact table's write and hold gates' registers clock
-  +29.5 and +57.6 ps after the ungated ones at SS on the extracted wires
-  of runs `pag_bank-16` and `pag_bank-17` (+41.7 and +41.4 in run
-  `pag_bank-15`). Splitting the leaf net that fed both gates was not
-  enough: the hold gate's own root net reaches its southern leaf
-  buffers, 11 um away, through 138 um of routed wire. Port-register skew
-  passes with 23.4 ps to spare, since those registers are not on port
-  paths.
+- The tree stage's mirroring followed the process environment; the flow
+  now mirrors by a fixed order (run `pag_bank-18`).
+- The bank's reset register reached the memories' pins; the selects now
+  come from kept flops of their own.
+- The exact table's gated registers trailed the ungated ones by up to
+  57.6 ps at SS on extracted wires (runs `pag_bank-16`, `pag_bank-17`),
+  behind a root net routed round the key memory; a clock gate now gets a
+  copy for its registers in a memory channel, and the flow stops on
+  port-register skew over 5 % of the period at any corner.
+- The bank's ECO repaired hold to 5 ps on every endpoint, and nothing read
+  the route after it; the bank now takes the patch stage on the final
+  extraction.
+- The patch stage's budget sizing read only scalar pins and had an
+  absolute hold guard; it now reads every row, bus bits included, and bars
+  only a change that takes a pin further under its floor. A pin that
+  sizing leaves late gets a buffer chain of its own (the banks' `rst_n`:
+  sizing alone reached 557.6 ps at `u_bank2`, the chain 483 ps on
+  placement estimates in a trial on run `pag-18`'s layout).
+- The hand-off SDC files are written resolved, and the hand-off, flat
+  timing and targets checks read the kit's clock gates as sign-off does.
+
+Still open, with the runs that read them:
+
+- Hold buffers at the top: its ECO repairs hold to 5 ps over the SDC's
+  uncertainty on every endpoint, since nothing repairs hold after its
+  full route (in run `pag_bank-16` such a route moved 41 endpoints by up
+  to 3.8 ps); in run `pag-18` it added 1,900 hold buffers, of 4,641 in
+  the top. The block has 113,127 routed cells against the estimate of
+  about 97,000 placed (96,512 placed).
+- The top's ECO routes every net again: 86 minutes at 12 threads in run
+  `pag-18`, its longest stage.
+- The partition budgets' setup side is met by the patch stage after the
+  route, not where it arises: the placement and tree stages read only the
+  hold side.
 - The hold margins at FF are thin though met: +1.0 ps at the top (a skid
-  FIFO's head register to the tracker) and +4.6 ps in the bank.
+  FIFO's head register to the tracker) and +4.6 ps in the bank (release
+  1.0).
 - One set of RC rules serves every corner, so the three SPEF files of
-  each level are the same extraction; the hand-off SDC files source
-  `/opt/signoff/sdc.tcl` from outside the hand-off folder.
-- The SRAM macros have no layout in the kit: they are empty cells in both
-  GDS files, as sign-off's LVS notes.
+  each level are the same extraction.
+- The SRAM macros have typical-only timing views, no power in Liberty and
+  no layout in the kit: they are empty cells in both GDS files, as
+  sign-off's LVS notes, and their timing, power and IR drop are estimates.
 - The top's own cells (30,169) exceed the planned 17,000, inside the locked
   ceiling of 34,000.
 - Three mutants survive at the top and five in the bank's own draw; no
@@ -173,11 +187,13 @@ the clean build). What is left, with the runs that read it:
   a short top-level run. The bank's unit bench (`tests/pag_bank_tb.sv`)
   covers it with preloaded words, and the forwarding run raises one count
   past 2^34.
+- The flow's own stages read the kit's clock gates as shipped; they time
+  `func` only, with `scan_en` left free, where that reading is right.
 - A detailed route of the top takes 20 to 29 GB (the patch stage's route
   peaked at 28.7 GB), and the router check of the bank's fill stage
-  25 GB (run `pag_bank-16`: 25.1 GB): two of them do not fit side by side
-  on a 47 GB machine. `make signoff` runs the bank's sign-off beside the
-  top's build, after the bank's fill.
+  25 GB: two of them do not fit side by side on a 47 GB machine.
+  `make signoff` runs the bank's sign-off beside the top's build, after
+  the bank's fill.
 
 RTL freeze was declared at commit `0f94e1d`, whose last change registers
 the delay line's write port (run `pag-10`'s 104 ps setup miss on the
@@ -187,7 +203,11 @@ there by 20.2 ps after its ECO and trial `pag-14` by 81.9 ps at global
 route, and splitting the gates made it worse. The function checks gave
 the same figures before and after it (1.669 and 1.572 records per cycle,
 latency 12), and coverage and mutants passed. The signed-off layouts of
-both levels carry the RTL of `375d00a`; no RTL change has followed it.
+both levels of release 1.0 carry the RTL of `375d00a`. Release 1.1
+changes the bank's RTL once more (`f9d7ca7`): the sweep select, the
+counters' read enable and their scrub select come from kept flops of
+their own, which hold the old value in every cycle (proved by induction);
+the bench, mutants and coverage give the same figures.
 
 The partition outline is 220.008 x 78.99 um (core 17,023 um2), chosen
 from run `pag_bank-15`'s cells: 51.50 % there, and 52.04 % on the same
