@@ -330,7 +330,17 @@ flat timing, ports  the block's SPEF at FF (run ``pag-12``) without the net of F
 flat timing,        the clean build's routed block (run ``pag-18``) on a bank  FAIL: no setup and no hold path inside a bank
 path classes        netlist that keeps the ports and holds one register,       in all six sessions; the round trips, hold
                     ``req_cm0_valid`` to ``rsp_ready``                         and parasitics fail as well
+flow, port-register release 1.0's routed bank (run ``pag_bank-17``) at SS,     FAIL: 2 of 669 registers more than 18.8 ps
+skew                with the limit set to 2 % of the period in place of 5 %    from their mean (``write_key[49]`` at 25.6),
+                                                                               and the session stops
+flow, patch guides  the bank's first patch round of release 1.1's build, which FAIL: 6 nets to route have no guides, named
+                    had taken the guides off its untouched nets, as the second before the route, in 30 s
+                    round's input
 =================== ========================================================== ==============================================
+
+The last two are checks inside the flow's stages (``flow/lib/clock_report.tcl``
+at the routed level's final views, and the patch stage before its route),
+which stop the flow.
 
 On release 1.0's layout the ports items fail only on ``rst_n`` setup in
 func, at u_bank0, u_bank2 and u_bank3.
