@@ -11,6 +11,10 @@ Release 1.1 makes the build repeat on any machine of its kind, fixes the
 bank's weak spots at their cause, judges every budgeted partition pin and
 gives a hand-off that stands alone. It is not released yet: its clean
 build is running, and the README's status gives the stage it has reached.
+So far the bank is signed off (run ``pag_bank-19``: SIGNOFF PASS, 28
+checks, and 29 with ``--release``), and the top (run ``pag-20``) is routed
+and in its ECO. The own checks, the hand-off and ``.ci/run`` on the
+release commit follow the top's sign-off.
 
 What changed, and why:
 

@@ -268,3 +268,7 @@ Records:
   **SIGNOFF PASS** (28 checks) after two fixes of the new patch rounds;
   setup +47.0 ps at SS, hold +2.5 ps at FF, port-register skew 21.0 ps,
   740 hold buffers against 1,537.
+- ``pag-20-clean.rst``: the top of release 1.1's clean build, in progress:
+  routed with no overflow and 4 router markers, which the ECO's full route
+  meets again; routed setup +0.3 ps at SS and 202 hold endpoints against
+  run pag-18's -16.1 ps and 458; 1,806 hold buffers in the ECO.

@@ -57,7 +57,7 @@ first stage whose inputs changed, is running. What it changes is in
 | Level | Run | Stage reached | Verdict |
 |---|---|---|---|
 | `pag_bank` | `pag_bank-19` (stamps of `5264374`) | GDS, views, sign-off, `--release` | **SIGNOFF PASS**, 28 checks; 29 with `--release`, the record compared |
-| `pag` | `pag-20`, on that bank | in the flow (see [runs/README.rst](runs/README.rst)) | not yet judged |
+| `pag` | `pag-20`, on that bank | routed (overflow 0), ECO running ([runs/pag-20-clean.rst](runs/pag-20-clean.rst)) | not yet judged |
 
 The bank of release 1.1 ([runs/pag_bank-19-clean.rst](runs/pag_bank-19-clean.rst)):
 setup WNS +47.0, +183.2 and +233.3 ps at SS, TT and FF, hold +11.5, +7.5
