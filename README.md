@@ -189,6 +189,16 @@ Still open, with the runs that read them:
   past 2^34.
 - The flow's own stages read the kit's clock gates as shipped; they time
   `func` only, with `scan_en` left free, where that reading is right.
+- Repeated code: the mending of the kit's clock-gate arcs stands in three
+  scripts (`scripts/check_targets.tcl`, `scripts/flat_timing.tcl`,
+  `scripts/check_handoff.tcl`), and the targets check repeats the flow's
+  library loading. One shared procedure belongs in a file of its own; the
+  targets check is an input of the top's ECO stage, so the change waits
+  for a build that runs that stage again.
+- The patch's clock-pin list counts the memories' clock pins, which
+  sign-off does not judge (79 ps at TT in the bank), so each patch round
+  moves those buffers to their pins' centre and the legalizer sets them
+  back.
 - A detailed route of the top takes 20 to 29 GB (the patch stage's route
   peaked at 28.7 GB), and the router check of the bank's fill stage
   25 GB: two of them do not fit side by side on a 47 GB machine.
