@@ -54,7 +54,7 @@ endef
 openroad = env LEVEL=$1 OUT_DIR=$2 SDC_FILE=$4 THREADS=$(THREADS) $5 $(OPENROAD) -no_init -exit flow/lib/$3.tcl
 
 # Every stage's session reads these; the SDCs source the sign-off tool's
-# helper for their port delays
+# procedures for their port delays
 SESSION := flow/lib/platform.tcl flow/lib/stage.tcl /opt/signoff/sdc.tcl
 
 # The database that a level's early views are written from: the placed

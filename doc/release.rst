@@ -23,7 +23,7 @@ What changed, and why:
   (``optimize_mirroring``), whose result follows the size of the process
   environment (run ``pag_bank-18``). The flow now mirrors cells by a
   fixed order of its own, and every stamp lists the level's settings, the
-  sign-off SDC helper and the thread count.
+  sign-off tool's ``sdc.tcl`` and the thread count.
 - The bank's reset register reached the memories' address pins through
   the sweep select (a -6.48 ps setup path at SS in the second build) and
   the counters' scrub select and read enables. Those selects now come
@@ -44,7 +44,7 @@ What changed, and why:
   533.3 ps against 520 at ``u_bank2``, ``u_bank3``, ``u_bank0``). The
   patch stage sizes for every budgeted pin, bus bits included, and
   drives a pin that sizing leaves late from a buffer chain of its own.
-- The hand-off SDC files sourced the sign-off tool's helper from outside
+- The hand-off SDC files sourced the sign-off tool's ``sdc.tcl`` from outside
   the hand-off folder. They are now written per mode and corner with
   every value resolved, and the hand-off check fails on any path outside
   the folder and the kit. It read ``scan_shift`` hold at SS as +23.17 ps

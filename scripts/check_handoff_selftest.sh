@@ -44,7 +44,7 @@ diff <(grep '^south,[23],' "$source_dir/pag/pin_order.csv") <(grep '^south,[23],
 rm "$bad/pag_bank/pag_bank_tt.lib"
 echo "selftest: removed $bad/pag_bank/pag_bank_tt.lib"
 
-# Name the signoff tool's helper in a comment, written anew as above
+# Name the signoff tool's sdc.tcl in a comment, written anew as above
 sdc=$bad/pag/pag_func_ss.sdc
 { cat "$sdc" && echo "# Budgets as in /opt/signoff/sdc.tcl"; } > "$sdc.new" || { echo "SELFTEST FAIL: cannot write $sdc"; exit 1; }
 mv "$sdc.new" "$sdc"

@@ -308,7 +308,7 @@ VARIABLE = re.compile(r"(\{\*\})?\$(\w+)")
 CHOSEN = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]$")
 SETTING = re.compile(r"^set (\w+) (\[.*\])$")
 CLOCK_DRIVER_GUARD = "if {![info exists ::views_without_clock_driver]} {"
-HELPER = "/opt/signoff/sdc.tcl"
+SIGNOFF_SDC = "/opt/signoff/sdc.tcl"
 
 
 def time_with_project_sdc(args, work, level, mode, corner, kit, record):
@@ -351,7 +351,7 @@ def time_with_project_sdc(args, work, level, mode, corner, kit, record):
 
 
 def resolved_sdc(level, mode, corner, references):
-    """The project's SDC of a mode with its variables, helper and guard resolved for one corner."""
+    """The project's SDC of a mode with its variables, the sign-off procedures and the guard resolved for one corner."""
     source = project_sdc(level, mode)
     lines = source.read_text().replace("\\\n", " ").split("\n")
     values = {}
@@ -382,7 +382,7 @@ def resolved_sdc(level, mode, corner, references):
             guarded = False
             continue
         if stripped.startswith("source "):
-            if stripped.split(None, 1)[1] != HELPER:
+            if stripped.split(None, 1)[1] != SIGNOFF_SDC:
                 raise HandoffError(f"{shown(source)} line {number} sources {stripped.split(None, 1)[1]}")
             continue
         chosen = CHOSEN.match(stripped)
