@@ -115,7 +115,7 @@ layouts.
 | LVS, top | clean | passes | run `pag-19` |
 | Static IR drop, top | at most 2.0 % per rail | VDD 1.70 % at bank 0, VSS 1.73 % at bank 3 | run `pag-19` |
 | Clock balance, banks against hub | within 40 ps | SS -22.3 to +1.4 ps; FF +8.6 to +28.6 ps | run `pag-19`, own targets check |
-| Partition port budgets, all four banks | `req_` and `rsp_` at most 520 ps at SS; at least 35 and 0 ps at FF | `req_` 303.3 to 484.3 ps, `rsp_` 122.4 to 249.3 ps at SS; `req_` 35.9 to 61.0 ps, `rsp_` 0.4 to 26.7 ps at FF | run `pag-19`, own targets check |
+| Partition port budgets, all four banks | every row of the budgets, both modes: at most 520 ps at SS in `func` (`scan_in` 5000 in `scan_shift`); at least 35 and 0 ps at FF | `req_` 303.3 to 484.3 ps, `rsp_` 122.4 to 249.3 ps at SS; `req_` 35.9 to 61.0 ps, `rsp_` 0.4 to 26.7 ps at FF; `rst_n` 456.3 to 640.9 ps at SS, over at three banks | run `pag-19`, own targets check as it now stands |
 | Scan shift through every chain | every bit | 10 chains of the routed top and 2 of the bank flushed without error | run `pag-19`, `scripts/scan_shift_sim.sh` |
 | Cells, bank | at most 40,000 | 14,768 synthesized, 20,577 routed before fill (2,830 taps included), 1,537 of them hold buffers (run `pag_bank-15`: 22,950 and 3,989) | run `pag_bank-17` |
 | Cells, top | at most 34,000 synthesized | 30,169 synthesized, 35,084 placed, 42,187 routed, of which 4,641 hold buffers; block 113,127 routed (10,789 hold buffers), 96,512 placed (estimate about 97,000) | runs `pag-18`, `pag-19`, `scripts/cells_by_unit.py` |
