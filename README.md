@@ -195,6 +195,14 @@ Still open, with the runs that read them:
   library loading. One shared procedure belongs in a file of its own; the
   targets check is an input of the top's ECO stage, so the change waits
   for a build that runs that stage again.
+- The own targets check lists rather than judges three kinds of bank pin,
+  and each rule has a weak side: a pin counts as tied for any constant at
+  it, a tie cell's or case analysis's; a false path counts when the SDC
+  names the bank pin, without matching the exception's other points; and
+  a pin without a path in `scan_shift` but with one in `func` is put down
+  to `scan_en` without tracing it (none such remains on release 1.0's
+  layout with the clock gates mended). It reads the SDC back from
+  `write_sdc` and expects names in braces.
 - The patch's clock-pin list counts the memories' clock pins, which
   sign-off does not judge (79 ps at TT in the bank), so each patch round
   moves those buffers to their pins' centre and the legalizer sets them
