@@ -128,11 +128,13 @@ proc port_registers {skip_ports} {
       lappend outputs $port
     }
   }
-  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-    dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] 1
-  }
-  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-    dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] 1
+  # A port on a path from port to port has no instance: it is left out
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                 [get_fanin -to $outputs -startpoints_only -flat]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      dict set found [[$iterm getInst] getName] 1
+    }
   }
   return $found
 }
