@@ -5,6 +5,23 @@ source flow/lib/backend.tcl
 load_extracted eco $out/eco.spef
 report_corner_slack "repaired, extracted"
 
+# The worst hold slack at a corner over every path group
+proc worst_hold_at {corner} {
+  set worst 0.0
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  return $worst
+}
+
+# The hold slack that the ECO's full route left, which the patch stage
+# repairs on its own extraction (run pag-20: -1.9 ps at SS, a delay-line
+# memory's read data into an egress register)
+set hold_before [dict create]
+foreach corner $::flow_corners {
+  dict set hold_before $corner [worst_hold_at $corner]
+}
+
 # Return the faster twin of a logic cell, with the same footprint, or ""
 proc faster_master {inst} {
   set name [[$inst getMaster] getName]
@@ -99,10 +116,16 @@ for {set round 1} {$round <= $cfg(vt_swap_rounds)} {incr round} {
   report_corner_slack "swapped, hold restored"
 }
 
-# Stop on a hold miss that is left
+# Stop where the swap leaves hold worse than the ECO's route left it, below
+# zero. A miss that the route left stays for the patch stage's repair.
 foreach corner $::flow_corners {
-  if {[worst_slack_at $corner min] < 0} {
-    error "hold misses at $corner after the swap"
+  set before [dict get $hold_before $corner]
+  set after [worst_hold_at $corner]
+  if {$after < 0 && $after < $before} {
+    error [format "hold at %s is %.1f ps after the swap, %.1f ps before it" $corner $after $before]
+  }
+  if {$after < 0} {
+    puts [format "Hold at %s is %.1f ps as the ECO's route left it, for the patch stage" $corner $after]
   }
 }
 save_stage swapped
