@@ -336,11 +336,15 @@ skew                with the limit set to 2 % of the period in place of 5 %    f
 flow, patch guides  the bank's first patch round of release 1.1's build, which FAIL: 6 nets to route have no guides, named
                     had taken the guides off its untouched nets, as the second before the route, in 30 s
                     round's input
+flow, Vt swap hold  release 1.1's top after its ECO (run ``pag-20``), with the FAIL: hold at SS is -1.9 ps after the swap,
+                    hold that the ECO's route left read as 0.0 ps in place of  0.0 ps before it, and the session stops
+                    the measured -1.9 ps at SS (a copy of the stage's script)
 =================== ========================================================== ==============================================
 
-The last two are checks inside the flow's stages (``flow/lib/clock_report.tcl``
-at the routed level's final views, and the patch stage before its route),
-which stop the flow.
+The last three are checks inside the flow's stages (``flow/lib/clock_report.tcl``
+at the routed level's final views, the patch stage before its route, and
+the Vt swap, which stops where it leaves hold below zero and worse than
+it found it), which stop the flow.
 
 On release 1.0's layout the ports items fail only on ``rst_n`` setup in
 func, at u_bank0, u_bank2 and u_bank3.
