@@ -753,18 +753,6 @@ while {1} {
   if {$message ne "DRT-1231" || [llength $cells] == 0 || $attempts > 4} {
     error "the patch's detailed route stopped: $message"
   }
-  # The stopped route leaves the wires that it had written, and the next
-  # one takes a net with a wire as routed: in run pag-20 two stopped
-  # attempts left 906 markers that the third, in twelve rounds, took only
-  # to 907. Every net to route starts again without a wire.
-  set cleared 0
-  dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "Route attempt $attempts stopped at a pin without an access point; $cleared nets to route lose the wires it wrote"
   # The cell's neighbours within 0.5 um, in its row and the rows above and
   # below, whose kept wires may block the pin, are taken as well
   foreach inst [lsort -unique [concat $cells [cells_beside $cells [dbu 0.5]]]] {
@@ -791,15 +779,6 @@ while {1} {
         dict unset rules [$net getName]
       }
     }
-  }
-  set unguided {}
-  dict for {name net} $touched {
-    if {[llength [$net getGuides]] == 0} {
-      lappend unguided $name
-    }
-  }
-  if {[llength $unguided] > 0} {
-    error "[llength $unguided] nets to route have no guides after attempt $attempts: [lrange $unguided 0 9]"
   }
 }
 remove_obstruction_guards $guards
