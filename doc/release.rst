@@ -9,12 +9,14 @@ Release 1.1 (in progress)
 
 Release 1.1 makes the build repeat on any machine of its kind, fixes the
 bank's weak spots at their cause, judges every budgeted partition pin and
-gives a hand-off that stands alone. It is not released yet: its clean
-build is running, and the README's status gives the stage it has reached.
-So far the bank is signed off (run ``pag_bank-19``: SIGNOFF PASS, 28
-checks, and 29 with ``--release``), and the top (run ``pag-20``) is routed
-and in its ECO. The own checks, the hand-off and ``.ci/run`` on the
-release commit follow the top's sign-off.
+gives a hand-off that stands alone. It is not released: the block is not
+signed off. The bank is (run ``pag_bank-19``: SIGNOFF PASS, 28 checks,
+and 29 with ``--release``). The top (run ``pag-20``) has its ECO and Vt
+swap, and its patch stage's route does not finish clean: it stops on a
+pin without an access point, and a retry in the same session keeps the
+stopped attempt's markers. The README's status gives the figures. The
+fill, the views, the top's sign-off, the own checks, the hand-off and
+``.ci/run`` on a release commit follow once that route is clean.
 
 What changed, and why:
 
@@ -52,6 +54,15 @@ What changed, and why:
   clock gates, as OpenSTA reads them, pass no clock when held open by
   ``scan_en``. The check, the flat timing and the targets check now read
   them as sign-off does.
+- The top's ECO keeps 5 ps of hold over its margins for the full route
+  after it, and in run ``pag-20`` that route moved one delay-line read
+  path 6.9 ps, to -1.9 ps at SS. The Vt swap stopped on that miss, which
+  it had not made; it now stops only on hold that it makes worse, and the
+  top's patch stage repairs hold on its own extraction, as the bank's
+  does.
+- The tree stage's clock report stopped at the top on the ports of
+  port-to-port paths, so the top's port-register skew was not measured
+  in the flow; it now leaves those ports out.
 - The chain inputs of the bank get 5000 ps outside in ``scan_shift``,
   since the top feeds them from its own scan inputs, which its shift SDC
   gives 3000 ps.

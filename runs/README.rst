@@ -268,7 +268,12 @@ Records:
   **SIGNOFF PASS** (28 checks) after two fixes of the new patch rounds;
   setup +47.0 ps at SS, hold +2.5 ps at FF, port-register skew 21.0 ps,
   740 hold buffers against 1,537.
-- ``pag-20-clean.rst``: the top of release 1.1's clean build, in progress:
-  routed with no overflow and 4 router markers, which the ECO's full route
-  meets again; routed setup +0.3 ps at SS and 202 hold endpoints against
-  run pag-18's -16.1 ps and 458; 1,806 hold buffers in the ECO.
+- ``pag-20-clean.rst``: the top of release 1.1's clean build, not signed
+  off: routed with no overflow; the ECO (1,806 hold buffers) and its full
+  route with no marker, after which one delay-line read path missed hold
+  by 1.9 ps at SS; the Vt swap's stop on that miss and its fix (the top's
+  patch repairs hold); the patch route's stops on a pin without an access
+  point, whose retries in the same session carried the stopped attempt's
+  markers (907 left after twelve rounds), and a change that did not touch
+  the cause, taken back. The tree stage's clock report at the top and its
+  fix are there too.

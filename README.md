@@ -49,15 +49,17 @@ Found after release 1.0, and fixed in the flow since:
   `scan_shift` (flat `scan_shift` hold with them timed: +4.7, +9.1 and
   +1.0 ps at SS, TT and FF, still passing).
 
-**Release 1.1** is in progress: its clean build, `make signoff` in a fresh
-clone of `263aaef` that pulls each later commit and goes on from the
-first stage whose inputs changed, is running. What it changes is in
-[doc/release.rst](doc/release.rst); the stage it has reached is below.
+**Release 1.1** is in progress and **not released**: the block is not
+signed off. Its clean build is `make signoff` in a fresh clone of
+`263aaef` that pulls each later commit and goes on from the first stage
+whose inputs changed. What it changes is in
+[doc/release.rst](doc/release.rst); the stage it has reached is below
+(build state at commit `1a3900f`).
 
 | Level | Run | Stage reached | Verdict |
 |---|---|---|---|
-| `pag_bank` | `pag_bank-19` (stamps of `5264374`) | GDS, views, sign-off, `--release` | **SIGNOFF PASS**, 28 checks; 29 with `--release`, the record compared |
-| `pag` | `pag-20`, on that bank | routed (overflow 0), ECO running ([runs/pag-20-clean.rst](runs/pag-20-clean.rst)) | not yet judged |
+| `pag_bank` | `pag_bank-19` (stamps of `5264374`; its swap and patch rounds ran again on `b37ba51` and `4b3dd7c` and wrote byte-equal databases) | GDS, views, sign-off, `--release` | **SIGNOFF PASS**, 28 checks (run again on the same layout: 28); 29 with `--release`, the record compared |
+| `pag` | `pag-20`, on that bank ([runs/pag-20-clean.rst](runs/pag-20-clean.rst)) | ECO and Vt swap done; the patch stage's route does not finish clean: it stops on a pin without an access point, and its retries in the same session carry the stopped attempt's markers (907 left) | not judged: no fill, views or sign-off |
 
 The bank of release 1.1 ([runs/pag_bank-19-clean.rst](runs/pag_bank-19-clean.rst)):
 setup WNS +47.0, +183.2 and +233.3 ps at SS, TT and FF, hold +11.5, +7.5
@@ -66,6 +68,14 @@ and +2.5 ps in both modes, port-register skew 21.0 ps at SS, IR drop
 buffers (release 1.0: 17,735 and 1,537). Until the top is signed off,
 release 1.1 is not released, and the own checks and the hand-off check
 have not run on it.
+
+The top of run `pag-20` after its ECO's full route (no router marker):
+setup WNS +1.8, +129.6 and +194.6 ps at SS, TT and FF, hold -1.9 ps at SS
+(a delay-line read into an egress register) and -0.2 ps at FF (a bank
+input read with its 5 ps margin), on the flow's extraction. The top's
+patch stage now repairs those (+3.0 and +2.4 ps with 4 buffers on its
+extraction), and sizing met `u_bank3/rst_n`'s budget (530.1 to 477.9 ps
+at SS with ideal clocks) with no chain; its route is the open step.
 
 The figures below name their runs, and [runs/README.rst](runs/README.rst)
 gives each run's commits.
@@ -82,7 +92,7 @@ gives each run's commits.
 | Own checks (`make signoff-own`) | on runs `pag_bank-17` and `pag-19`: all passed as they then stood; the targets check as it now stands fails there on the banks' `rst_n` |
 | Hand-off views (`make handoff`, `make check-handoff`) | release 1.0's: HANDOFF CHECK PASS, 22 items, as the check then stood; written again from that build with resolved SDC files: 27 items pass |
 | Release 1.0 | commit `21dbf2e`, [doc/release.rst](doc/release.rst) |
-| Release 1.1 | in progress, see above |
+| Release 1.1 | in progress, not released: the bank signed off, the top's patch route open (see above) |
 
 ## Targets and results
 
@@ -207,6 +217,20 @@ Still open, with the runs that read them:
   sign-off does not judge (79 ps at TT in the bank), so each patch round
   moves those buffers to their pins' centre and the legalizer sets them
   back.
+- The patch stage's route at the top stops on a pin without an access
+  point (DRT-1231, the SE pin of `g_bank[0].u_capture.cm_bytes[54]` in
+  run `pag-20`, in all three attempts), and its retry in the same session
+  starts with the stopped attempt's markers (226, then 906; 907 left after
+  twelve rounds). The markers are not wires of the nets it routes (none
+  had a wire at the retry); the likely cause, not proven, is the router's
+  state within the session. A retry in a fresh session, from a database
+  written before the route, is the planned fix.
+- The flow's `worst_slack_at` (`flow/lib/backend.tcl`) takes the first
+  path that `find_timing_paths -group_path_count 1` returns, one for each
+  of `clk` and `clk_axi`; unless those come sorted by slack, a worse path
+  of the second group is missed (found by reading, not measured). The Vt
+  swap's hold stop now takes the worst over every group; the flow's slack
+  lines still use the procedure, which is in every stage's stamp.
 - A detailed route of the top takes 20 to 29 GB (the patch stage's route
   peaked at 28.7 GB), and the router check of the bank's fill stage
   25 GB: two of them do not fit side by side on a 47 GB machine.
