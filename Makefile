@@ -175,7 +175,7 @@ $(2)/swapped.odb: $(2)/stamps/swap
 # route left, with every other wire kept. A level takes it when
 # FILL_FROM_level is patched.
 $(2)/stamps/patch: $(2)/swapped.odb $(3) FORCE
-	$$(call stamp,$$@,$(2)/swapped.odb $(2)/reports/eco_drc.rpt $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/patch.tcl $(4))
+	$$(call stamp,$$@,$(2)/swapped.odb $(2)/reports/eco_drc.rpt $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/patch.tcl $(4) $(PATCH_INPUTS_$(1)))
 
 $(2)/patched.odb: $(2)/stamps/patch
 	$$(call run_stage,$(1),$(2),patch_extract,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=extract PATCH_FROM=swapped))
@@ -188,7 +188,7 @@ $(2)/patched.odb: $(2)/stamps/patch
 # round's clock edits move hold after its repair, as on run pag_bank-19's
 # layout (-1.84 ps at FF behind a moved leaf buffer).
 $(2)/stamps/patch2: $(2)/patched.odb $(3) FORCE
-	$$(call stamp,$$@,$(2)/patched.odb $(2)/reports/patch_drc.rpt $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/patch.tcl $(4))
+	$$(call stamp,$$@,$(2)/patched.odb $(2)/reports/patch_drc.rpt $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/patch.tcl $(4) $(PATCH_INPUTS_$(1)))
 
 $(2)/patched2.odb: $(2)/stamps/patch2
 	$$(call run_stage,$(1),$(2),patch2_extract,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=extract PATCH_FROM=patched PATCH_TO=patched2))

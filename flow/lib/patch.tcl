@@ -21,6 +21,9 @@
 # cfg(patch_hold_margin) it also repairs the level's own setup and hold.
 
 source flow/lib/backend.tcl
+if {[file exists flow/$::env(LEVEL)/patch.tcl]} {
+  source flow/$::env(LEVEL)/patch.tcl
+}
 
 set from $::env(PATCH_FROM)
 set spef $out/${from}_patch.spef
@@ -450,19 +453,14 @@ if {[info exists cfg(blocks)] && [llength $cfg(blocks)] > 0} {
 
 # 0b. Setup and hold of the level's own paths on its extracted wires, at
 # SS and FF with the tree's clocks and the flow's hold margins, as sign-off
-# reads them, for a level whose ECO leaves no margin of its own for the
-# route after it. Setup is met by sizing alone, and hold by buffers. This
-# too runs before the incremental global route.
-#
-# A level whose ECO keeps cfg(eco_hold_extra) over its margins for the
-# full route after it (the top) repairs hold here as well, since that
-# route can move an endpoint by more: in run pag-20 a delay-line memory's
-# read data into an egress register came back at -1.9 ps at SS, 6.9 ps
-# under the ECO's repaired figure. It repairs hold alone, to its margins
-# and top_patch_hold_margin for the changed nets' new wires, as the bank
-# does, and leaves setup as the ECO and the Vt swap left it.
-set top_patch_hold_margin 2
-if {[info exists cfg(patch_hold_margin)] || $cfg(eco_hold_extra) > 0} {
+# reads them, on a level that sets cfg(patch_hold_margin): its ECO's full
+# route can leave hold short (the top's settings in flow/pag/patch.tcl
+# give a case). Hold is met by buffers, to the margins and
+# cfg(patch_hold_margin) for the changed nets' new wires; a level that
+# also sets cfg(patch_setup_margin) first repairs setup by sizing alone,
+# and the hold repair keeps that setup margin. This too runs before the
+# incremental global route.
+if {[info exists cfg(patch_hold_margin)]} {
   timing_setup
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
@@ -471,15 +469,14 @@ if {[info exists cfg(patch_hold_margin)] || $cfg(eco_hold_extra) > 0} {
   read_flow_sdc
   set_propagated_clock [all_clocks]
   report_corner_slack "Timing before repair"
-  if {[info exists cfg(patch_hold_margin)]} {
-    repair_timing -setup -setup_margin $cfg(patch_setup_margin) -skip_buffering -skip_gate_cloning \
+  set setup_margin 0
+  if {[info exists cfg(patch_setup_margin)]} {
+    set setup_margin $cfg(patch_setup_margin)
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
       -skip_pin_swap -repair_tns 100
-    repair_timing -hold -hold_margin $cfg(patch_hold_margin) -setup_margin $cfg(patch_setup_margin) \
-      -max_buffer_percent $cfg(hold_buffer_percent)
-  } else {
-    repair_timing -hold -hold_margin $top_patch_hold_margin -setup_margin 0 \
-      -max_buffer_percent $cfg(hold_buffer_percent)
   }
+  repair_timing -hold -hold_margin $cfg(patch_hold_margin) -setup_margin $setup_margin \
+    -max_buffer_percent $cfg(hold_buffer_percent)
   report_corner_slack "Timing after repair"
 }
 

@@ -93,6 +93,8 @@ ECO_INPUTS_pag = flow/pag/eco.tcl scripts/check_targets.tcl build/pag_bank/final
 # the banks, after a local patch of the nets that the repair's full route
 # left over a limit
 FILL_FROM_pag := patched
+# The top's settings of the patch stage
+PATCH_INPUTS_pag = flow/pag/patch.tcl
 
 $(eval $(call back_flow,pag,$(TOP_DIR),$(TOP_SDC),$(TOP_SETTINGS) $(TOP_BANK_FINAL) constraints/pag_bank_budgets.csv))
 
