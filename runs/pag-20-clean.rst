@@ -84,7 +84,9 @@ Attempts
    miss at SS, though the swap had not made it. Fix (``b37ba51``): the
    swap stops only where it leaves hold below zero and worse than it found
    it, and the top's patch stage repairs hold on its own extraction to its
-   margins and 2 ps, as the bank's does. The bank's swap and its two
+   margins and 2 ps, as the bank's does (the top's setting,
+   ``cfg(patch_hold_margin)`` of 2 ps, moved to ``flow/pag/patch.tcl`` in
+   ``3042722``, with the same commands at each level). The bank's swap and its two
    patch rounds ran again on that commit and wrote byte-equal databases.
 2. The patch sized one buffer for the budget of ``u_bank3/rst_n`` (530.1
    to 477.9 ps at SS with ideal clocks; no chain was needed), repaired
@@ -124,6 +126,9 @@ a fresh session reads that database, routes those cells' nets again as
 well, and routes once more. The fill, the views, sign-off whole and with
 ``--release``, the own checks, ``make handoff`` and ``make check-handoff``
 have not run on this top.
+
+No layout picture is committed for this run: the top has no final
+database yet, and the README's block picture is still run pag-19's.
 
 Wall time (12 threads): ECO 4,982 s (26.3 GB), Vt swap about 100 s, each
 patch attempt about 45 to 70 minutes, most of it in the route.

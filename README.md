@@ -170,10 +170,14 @@ stand proven only once its clean build passes:
 Still open, with the runs that read them:
 
 - Hold buffers at the top: its ECO repairs hold to 5 ps over the SDC's
-  uncertainty on every endpoint, since nothing repairs hold after its
-  full route (in run `pag_bank-16` such a route moved 41 endpoints by up
-  to 3.8 ps); in run `pag-18` it added 1,900 hold buffers, of 4,641 in
-  the top. The block has 113,127 routed cells against the estimate of
+  uncertainty on every endpoint (in run `pag_bank-16` a full route moved
+  41 endpoints by up to 3.8 ps); in run `pag-18` it added 1,900 hold
+  buffers, of 4,641 in the top, and 1,806 in run `pag-20`. Since
+  `b37ba51` the top's patch repairs hold after that route as well, so the
+  extra 5 ps could go, but `flow/pag/clock.tcl` (whose comment on it,
+  "since the patch repairs no hold", is now out of date) is in every back
+  stage's stamp, and the change waits for a build of the top from its
+  tree. The block has 113,127 routed cells against the estimate of
   about 97,000 placed (96,512 placed).
 - The top's ECO routes every net again: 86 minutes at 12 threads in run
   `pag-18`, its longest stage.
