@@ -171,8 +171,10 @@ A fix marked open is not yet in the specification.
        carries ``insert``, but G is not in the table. An insert launched
        at ``D + 2`` reads on the edge where the single-port macro writes.
      - low
-     - Open. The register stays busy until its key is written, so inserts
-       to one bank are at least three cycles apart.
+     - Open. The register is busy from the edge that takes a request until
+       the edge that launches it. It launches at the next edge, or four
+       edges after the previous launch into its bank, whichever is later,
+       so the next insert reads the set after the previous write.
      - test=heavy
    * - F3
      - The edge at which a drain clears a key word is not stated. If it

@@ -188,9 +188,11 @@ insert and a lookup of the same set          The insert reads the set at ``D + 2
 insert, lookup of another set in its macro   The lookup stalls at ``D`` and ``D + 2`` as above, because the
                                              key macro has one port. Its answer is not affected.
 two inserts for one bank                     An insert that is due while the bank's insert register is busy
-                                             is dropped, and its record carries ``insert_dropped``. The
-                                             register stays busy until the key is written at ``D + 4``, so
-                                             the next insert reads the set after that write.
+                                             (from the edge that took the previous request to the edge that
+                                             launches it) is dropped, and its record carries
+                                             ``insert_dropped``. A register launches at the next edge, or at
+                                             ``D + 4`` after the previous launch ``D``, so the next insert
+                                             reads the set after the previous write.
 insert of a key that is present              The bank drops it. This happens when two records of one group
                                              both missed and both passed an insert. Both records carry
                                              ``insert``, and the group holds one slot.

@@ -301,22 +301,29 @@ The hub asks for an insert only for a record that was absent with a free
 way and whose estimate is at or above the threshold.
 The request is taken when the record leaves on its egress lane, from the
 key in the delay line.
-The request is taken in the cycle in which the record is loaded into the
-egress register.
+Each egress lane has a queue of two words, the egress register and one
+word behind it.
+The request is taken at the edge at which the record enters this queue.
+That is the edge that loads the egress register, unless the record waited
+behind a word held there.
 Each bank has one insert register in the hub.
-If it is busy, or the interval is ending (from the cycle in which the
-ingress stops until the epoch flips), the insert is dropped and the record
-carries ``insert_dropped``.
-If both lanes load records that need an insert into one bank's free
-register in the same cycle, lane 0 wins and lane 1's record is dropped.
+If at that edge the register is busy, or the interval is ending (from the
+cycle in which the ingress stops until the epoch flips), the insert is
+dropped and the record carries ``insert_dropped``.
+If both lanes take requests for one bank's free register at one edge,
+lane 0 wins and lane 1's record is dropped.
 A group that was inserted and never hit drains with SUM and COUNT of zero.
 A record always leaves, whether its insert was passed on or not.
-A record of an earlier interval never passes an insert, because its home
-bank and set came from the seed of its own interval; it carries
-``insert_dropped``.
-An insert register is free again four cycles after its insert was
-launched, once the bank has written the key word, so a second insert into
-one bank never reads a set before the first has written it.
+A record whose request is taken from the stop of its own interval on
+carries ``insert_dropped``, also after the flip, because its home bank and
+set came from that interval's seed.
+A record that entered the queue before the stop can carry ``insert`` and
+leave after the flip.
+An insert register is busy from the edge that takes a request until the
+edge that launches its insert.
+It launches at the next edge, or four edges after the previous launch into
+its bank, whichever is later, so a second insert into one bank never reads
+a set before the first has written it.
 
 The bank reads the set, drops the insert if the key is already present or
 no way is free, and otherwise writes the key with its valid bit into the

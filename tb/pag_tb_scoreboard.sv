@@ -276,7 +276,7 @@ package pag_tb_scoreboard;
                           lane, id, markers[lane]));
         end
 
-        // a record loaded after the flip belongs to an earlier interval and passes no insert
+        // flag any insert on a record that appeared after the flip
         if (markers[1 - lane] > markers[lane] && marker_left[1 - lane][markers[lane]] <= appeared &&
             flags[FLAG_INSERT] !== 1'b0) begin
           error($sformatf("lane %0d record %0d of interval %0d passed an insert after the flip",

@@ -197,6 +197,12 @@ Still open, with the runs that read them:
 - Three mutants survive at the top and five in the bank's own draw; no
   legal traffic at the ports can reveal them, for the reasons listed in
   [tb/README.rst](tb/README.rst).
+- The scoreboard (`tb/pag_tb_scoreboard.sv`) fails a record that carries
+  `insert` and appears on its lane after the other lane's marker of its
+  interval has left. The specification allows one there: a record that
+  entered its egress queue before the ingress stopped can carry `insert`
+  and leave after the flip. Every bench run passes, so none has produced
+  that case (found by reading, not run).
 - Saturation of the 40-bit counters and of SUM and COUNT is out of reach of
   a short top-level run. The bank's unit bench (`tests/pag_bank_tb.sv`)
   covers it with preloaded words, and the forwarding run raises one count
