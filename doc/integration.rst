@@ -85,8 +85,11 @@ Reset                 Minimum length                 Effect
 ``s_axi_aresetn``     4 cycles of ``s_axi_aclk``     Clears the AXI slave, returns the shadows to
                                                      their defaults and cancels a pending apply. The
                                                      core keeps counting with its active settings.
-both                  low together at one ``clk``    Everything above, and the active settings return
-                      edge                           to their defaults.
+both                  low together at two            Everything above, and the active settings return
+                      consecutive ``clk`` edges      to their defaults. At one shared edge alone, they
+                                                     return to their defaults only if that edge is
+                                                     also an ``s_axi_aclk`` edge. Otherwise the two
+                                                     resets act as separate resets.
 ===================== ============================== ==================================================
 
 At power-on, assert both resets together for at least 8 cycles of

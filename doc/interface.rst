@@ -257,8 +257,10 @@ AXI reset and an AXI transfer                The slave holds ``awready``, ``wrea
                                              transfer that was accepted and not yet answered gets no
                                              response, and a write already taken is overwritten by the
                                              shadow defaults. The core counts on with its active settings.
-both resets at one ``clk`` edge              Everything that each reset does alone, and the active settings
-                                             return to their defaults. This is the power-on case. Resets
-                                             that are never low together at a ``clk`` edge act as two
-                                             separate resets.
+both resets low together                     Everything that each reset does alone, and the active settings
+                                             return to their defaults when both pins are low together at two
+                                             consecutive ``clk`` edges. This is the power-on case. At one
+                                             shared edge alone, they return to their defaults only if that
+                                             edge is also an ``s_axi_aclk`` edge. Otherwise the two resets
+                                             act as separate resets.
 ============================================ =============================================================

@@ -567,8 +567,9 @@ With every slot valid, the drain sends 1,024 slots through two egress lanes
 at one word per lane and cycle, which takes 512 cycles.
 That rate needs the banks to be drained side by side, because one bank
 gives only two slots every two cycles.
-An empty table still takes 256 cycles, the time to read 128 key words in
-each bank at one operation every two cycles.
+The drain takes 512 cycles at every interval end, with an empty table too,
+because it issues one key-word operation per cycle and reserves room for
+both halves of each word.
 The flush of the hash stages, the skid FIFOs and the bank pipelines and the
 markers add about 20 cycles, which gives the stop of about 530 cycles
 stated under Interval end.
