@@ -121,7 +121,8 @@ The record format and the three kinds of egress word (record, drained slot
 and interval marker) with their flags are given under Record and egress
 formats in the specification.
 If you hold one egress lane low, the other lane goes on, and the held
-lane's ingress stops once its 32-entry delay line is full.
+lane's ingress stops once its 32-entry delay line is full, with 34 of its
+records in the block, counting its egress register and the word behind it.
 
 Intervals and markers
 ---------------------

@@ -60,6 +60,7 @@ Registers
 ---------
 
 All registers are 32 bits wide, at byte addresses in the AXI4-Lite space.
+Address bits 1:0 are ignored.
 Unmapped addresses read zero and ignore writes.
 Writes honour ``s_axi_wstrb``.
 Both responses are always OKAY.
@@ -71,14 +72,18 @@ Offset  Name            Access Description
 0x04    ``CONTROL``     RW     bit 0 ``APPLY``: write 1 to request an apply at the next epoch
                                flip; reads 1 while the apply is pending. Writing 0 does nothing
 0x08    ``THRESH_LO``   RW     threshold bits 31:0
-0x0C    ``THRESH_HI``   RW     threshold bits 39:32 in bits 7:0
+0x0C    ``THRESH_HI``   RW     threshold bits 39:32 in bits 7:0; bits 31:8 read 0 and ignore
+                               writes
 0x10    ``INTERVAL``    RW     interval length in ``clk`` cycles; below 8,192 acts as 8,192
 0x14    ``SEED0``       RW     seed bits 31:0
 0x18    ``SEED1``       RW     seed bits 63:32
 0x1C    ``SEED2``       RW     seed bits 95:64
 0x20    ``SEED3``       RW     seed bits 127:96
 0x24    ``STATUS``      RO     bit 0 epoch; bit 1 ingress open (out of reset, swept, not at an
-                               interval end); bit 2 interval end in progress
+                               interval end); bit 2 interval end in progress. Bit 2 rises when
+                               the ingress stops. It falls at the edge at which the epoch
+                               flips, when bit 1 rises again. Bit 1 stays high while a lane
+                               waits for room for its marker
 0x28    ``INTERVALS``   RO     interval number, the count of epoch flips since the core reset
 ======= =============== ====== ================================================================
 
@@ -129,7 +134,9 @@ Port                    Dir   Width Description
 ``rsp_dr_sum``          out   40    drained slot SUM
 ``rsp_dr_count``        out   24    drained slot COUNT
 ``rsp_ready``           out   1     the initialization sweep has finished
-``rsp_swept``           out   1     every count-min word was updated since the last epoch change
+``rsp_swept``           out   1     every count-min word was updated since the last epoch change.
+                                    The initialization sweep counts as a sweep, so ``rsp_swept``
+                                    is high after it until the next epoch change
 ======================= ===== ===== ==========================================================
 
 ``rsp_cmL_bytes`` and ``rsp_exL_answer`` belong to the request launched at

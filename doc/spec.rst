@@ -352,6 +352,7 @@ lookup needs a key macro that an insert holds       that lane stalls
 
 Priority alternates between the lanes after every stall that it decides,
 so neither lane starves.
+Lane 0 has priority at the first clash after a core reset.
 Because a bank's pipeline has a fixed length, records of one lane leave the
 banks in dispatch order, and the same number of cycles after dispatch in
 every bank.
@@ -368,6 +369,9 @@ A lane accepts a record only while it has a free entry for it, and
 ``inL_ready`` is registered from credits that cover the hash stages, the
 skid FIFO and the delay line.
 Egress backpressure therefore never stops the bank pipelines.
+The credits also count the lane's records between the ingress register
+and dispatch, at most four, so a dispatch stall can hold ``inL_ready`` low
+for a cycle while the delay line has free entries.
 
 Each egress lane sends its entries in the order they were written.
 An absorbed entry is freed without leaving.
