@@ -54,7 +54,8 @@ signed off. Its clean build is `make signoff` in a fresh clone of
 `263aaef` that pulls each later commit and goes on from the first stage
 whose inputs changed. What it changes is in
 [doc/release.rst](doc/release.rst); the stage it has reached is below
-(build state at commit `1a3900f`).
+(build state at commit `1a3900f`). That build's folder is no longer
+on the machine, so the top's next attempt starts from a new clean build.
 
 | Level | Run | Stage reached | Verdict |
 |---|---|---|---|
