@@ -569,6 +569,40 @@ foreach net $budget_nets {
 }
 puts "[llength $changed] cells changed, [llength [lsort -unique $neighbours]] cells beside them"
 
+# The markers of a router report, as {kind sources x1 y1 x2 y2 layer}. A
+# report whose markers do not all parse stops the stage.
+proc read_markers {file} {
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set markers {}
+  foreach {all kind sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
+    {^violation type: (.*)\n\s*srcs:(.*)\n(?:\s*comment:.*\n)?\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+    $text] {
+    lappend markers [list [string trim $kind] [string trim $sources] $x1 $y1 $x2 $y2 $layer]
+  }
+  set count [regexp -all -line {^violation type:} $text]
+  if {$count != [llength $markers]} {
+    error "$file: [llength $markers] of $count markers read"
+  }
+  return $markers
+}
+
+# The signal nets that a marker's sources name
+proc marker_nets {sources} {
+  set nets {}
+  foreach {all name} [regexp -all -inline {(?:^|\s)net:(\S+)} $sources] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name of a router marker"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # 3. A net that the ECO's route left against an obstruction is routed again
 # with a keepout along that side of the obstruction, 0.4 um wide, for as
 # long as this route runs; so is every other net with a guide on that layer
@@ -577,14 +611,19 @@ puts "[llength $changed] cells changed, [llength [lsort -unique $neighbours]] ce
 # reached its M7 track in the channel beside u_bank0 by an M6 jog 37 nm
 # from the M6 reserved past the bank's edge, and the ECO's 60 rounds left
 # that miss; a trial keepout 12 um long moved it to just past its end.
+#
+# A marker between nets alone (a short or a spacing miss between two
+# wires, with no obstruction among its sources) has its signal nets
+# routed again.
 set tech [ord::get_db_tech]
 set keepouts {}
-set file [open $route_markers]
-set report [read $file]
-close $file
-foreach {all sources x1 y1 x2 y2 layer_name} [regexp -all -inline \
-  {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $report] {
+foreach marker [read_markers $route_markers] {
+  lassign $marker kind sources x1 y1 x2 y2 layer_name
   if {![string match *obstruction* $sources]} {
+    foreach net [marker_nets $sources] {
+      puts "Routing [$net getName] again, a net of the $kind marker at $x1 $y1 on $layer_name"
+      dict set touched [$net getName] $net
+    }
     continue
   }
   set layer [$tech findLayer $layer_name]
@@ -720,21 +759,109 @@ dict for {name net} $touched {
 if {[llength $unguided] > 0} {
   error "[llength $unguided] nets to route have no guides: [lrange $unguided 0 9]"
 }
+# Route a net again after a route: a kept net gets its guides and its
+# rule back and loses its wire, a net routed here loses its wire and keeps
+# its guides. A kept net without saved guides keeps its wire, since the
+# router would leave it unrouted. Returns 1 where the net is routed again.
+proc route_net_again {net area reason} {
+  global touched kept_guides areas rules
+  set name [$net getName]
+  if {![dict exists $touched $name]} {
+    if {![dict exists $kept_guides $name] || [llength [dict get $kept_guides $name]] == 0} {
+      puts "Net $name, $reason, has no guides to route it again by and keeps its wire"
+      return 0
+    }
+    foreach guide [dict get $kept_guides $name] {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
+    }
+    dict set touched $name $net
+    if {[dict exists $rules $name]} {
+      $net setNonDefaultRule [dict get $rules $name]
+      dict unset rules $name
+    }
+  }
+  if {[llength [$net getGuides]] == 0} {
+    error "net $name, $reason, has no guides to route it again by"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![dict exists $areas $name]} {
+    dict set areas $name $area
+  }
+  puts "Routing $name again, $reason"
+  return 1
+}
+
 # The router can stop on a pin without an access point (DRT-1231) on a
 # cell that the patch did not touch, as in run pag-18 (the SE pin of a
 # capture register of bank 2, after 1.4 minutes). As in the ECO stage,
 # the nets of that cell and of its neighbours are routed again as well:
 # their guides come back from the global route, their wires go, and the
 # route runs again, a few times at most.
+#
+# A route that ends with markers between nets alone (no obstruction among
+# their sources) has those markers' signal nets routed again, and the
+# route runs again, twice at most; markers between nets that are left
+# after that stop the stage, with the database written as
+# ${to}_markers.odb for a look. Markers against an obstruction (the
+# keepouts and guard strips of this route, and the reserves over the
+# banks) are counted in the summary and judged by sign-off. Two settings
+# serve only to see this stop act on a bad input: PATCH_FIRST_ROUTE_ROUNDS
+# gives the first route fewer rounds, and PATCH_MARKER_RETRIES sets how
+# many times the route runs again (2 when unset).
+set first_rounds [expr {[info exists ::env(PATCH_FIRST_ROUTE_ROUNDS)] ? $::env(PATCH_FIRST_ROUTE_ROUNDS) : $route_rounds}]
+set marker_retries [expr {[info exists ::env(PATCH_MARKER_RETRIES)] ? $::env(PATCH_MARKER_RETRIES) : 2}]
 set guards [add_obstruction_guards M6]
+set runs 0
 set attempts 0
+set retries 0
+set rounds $first_rounds
 while {1} {
-  set route_log $out/reports/patch_route_$attempts.txt
+  set route_log $out/reports/patch_route_$runs.txt
+  incr runs
+  file delete $route_report
   # tee takes its command as it stands, with no substitution: the values
   # go in here
-  set command [list detailed_route -droute_end_iter $route_rounds -output_drc $route_report -verbose 1]
+  set command [list detailed_route -droute_end_iter $rounds -output_drc $route_report -verbose 1]
   if {![catch {tee -file $route_log $command} message]} {
-    break
+    if {![file exists $route_report]} {
+      error "the patch's detailed route wrote no report $route_report"
+    }
+    set between {}
+    foreach marker [read_markers $route_report] {
+      if {![string match *obstruction* [lindex $marker 1]]} {
+        lappend between $marker
+      }
+    }
+    puts "Patch route [expr {$runs - 1}]: [llength $between] markers between nets"
+    if {[llength $between] == 0} {
+      break
+    }
+    set again 0
+    if {$retries < $marker_retries} {
+      foreach marker $between {
+        lassign $marker kind sources x1 y1 x2 y2 layer_name
+        foreach net [marker_nets $sources] {
+          incr again [route_net_again $net [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]] \
+            "a net of the $kind marker at $x1 $y1 on $layer_name"]
+        }
+      }
+    }
+    if {$again == 0} {
+      set lines {}
+      foreach marker [lrange $between 0 9] {
+        lassign $marker kind sources x1 y1 x2 y2 layer_name
+        lappend lines "$kind on $layer_name at $x1 $y1: $sources"
+      }
+      save_stage ${to}_markers
+      error "the patch's detailed route left [llength $between] markers between nets after $retries routes again\
+        (database ${to}_markers): [join $lines {; }]"
+    }
+    incr retries
+    set rounds $route_rounds
+    continue
   }
   set file [open $route_log]
   set text [read $file]
@@ -753,28 +880,14 @@ while {1} {
   # The cell's neighbours within 0.5 um, in its row and the rows above and
   # below, whose kept wires may block the pin, are taken as well
   foreach inst [lsort -unique [concat $cells [cells_beside $cells [dbu 0.5]]]] {
+    set box [$inst getBBox]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      # A net without saved guides keeps its wire, since the router would
-      # leave it unrouted
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]] ||
-          ![dict exists $kept_guides [$net getName]] || [llength [dict get $kept_guides [$net getName]]] == 0} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
         continue
       }
-      puts "Routing [$net getName] again, a net of [$inst getName], at a pin without an access point"
-      foreach guide [dict get $kept_guides [$net getName]] {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set touched [$net getName] $net
-      dict set areas [$net getName] [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] [[$inst getBBox] xMax] [[$inst getBBox] yMax]]
-      if {[dict exists $rules [$net getName]]} {
-        $net setNonDefaultRule [dict get $rules [$net getName]]
-        dict unset rules [$net getName]
-      }
+      route_net_again $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        "a net of [$inst getName], at a pin without an access point"
     }
   }
 }
@@ -795,9 +908,9 @@ set overflow [count_markers $out/reports/patch_congestion.rpt]
 set markers [count_markers $route_report]
 set summary [open $out/reports/patch_route.txt w]
 puts $summary "incremental global route: $overflow congested grid cells"
-puts $summary "detailed route: $markers router markers"
+puts $summary "detailed route: $markers router markers, none between nets alone, after $retries routes again"
 close $summary
-puts "Patch route: $overflow congested grid cells, $markers router markers"
+puts "Patch route: $overflow congested grid cells, $markers router markers after $retries routes again"
 if {$overflow > 0} {
   error "the incremental global route left $overflow congested grid cells"
 }
