@@ -802,17 +802,19 @@ proc route_net_again {net area reason} {
 # route runs again, a few times at most.
 #
 # A route that ends with markers between nets alone (no obstruction among
-# their sources) has those markers' signal nets routed again, and the
-# route runs again, twice at most; markers between nets that are left
-# after that stop the stage, with the database written as
+# their sources) stops the stage, with the database written as
 # ${to}_markers.odb for a look. Markers against an obstruction (the
 # keepouts and guard strips of this route, and the reserves over the
-# banks) are counted in the summary and judged by sign-off. Two settings
-# serve only to see this stop act on a bad input: PATCH_FIRST_ROUTE_ROUNDS
-# gives the first route fewer rounds, and PATCH_MARKER_RETRIES sets how
-# many times the route runs again (2 when unset).
+# banks) are counted in the summary and judged by sign-off.
+# PATCH_MARKER_RETRIES=N routes the markers' signal nets again and runs
+# the route again, N times at most, before the stop. It is 0 unless set:
+# in a scratch run on the bank (run pag_bank-20, first route of one
+# round), a route again in the same session ended with the 38 markers
+# between nets that the first route had left. PATCH_FIRST_ROUTE_ROUNDS
+# gives the first route fewer rounds, which serves only to see the stop
+# act on a bad input.
 set first_rounds [expr {[info exists ::env(PATCH_FIRST_ROUTE_ROUNDS)] ? $::env(PATCH_FIRST_ROUTE_ROUNDS) : $route_rounds}]
-set marker_retries [expr {[info exists ::env(PATCH_MARKER_RETRIES)] ? $::env(PATCH_MARKER_RETRIES) : 2}]
+set marker_retries [expr {[info exists ::env(PATCH_MARKER_RETRIES)] ? $::env(PATCH_MARKER_RETRIES) : 0}]
 set guards [add_obstruction_guards M6]
 set runs 0
 set attempts 0
