@@ -339,12 +339,17 @@ flow, patch guides  the bank's first patch round of release 1.1's build, which F
 flow, Vt swap hold  release 1.1's top after its ECO (run ``pag-20``), with the FAIL: hold at SS is -1.9 ps after the swap,
                     hold that the ECO's route left read as 0.0 ps in place of  0.0 ps before it, and the session stops
                     the measured -1.9 ps at SS (a copy of the stage's script)
+flow, patch markers the bank's swapped layout of run ``pag_bank-20``, with     FAIL: 38 markers between nets after 0 routes
+                    its patch's first route given one round                    again (4 shorts, 18 end-of-line keep-outs,
+                    (``PATCH_FIRST_ROUTE_ROUNDS=1``) and no route again        11 rechecks, 4 end-of-line spacings, 1 metal
+                    (``PATCH_MARKER_RETRIES=0``)                               spacing), and the session stops after 28
+                                                                               minutes at 4 threads
 =================== ========================================================== ==============================================
 
-The last three are checks inside the flow's stages (``flow/lib/clock_report.tcl``
-at the routed level's final views, the patch stage before its route, and
-the Vt swap, which stops where it leaves hold below zero and worse than
-it found it), which stop the flow.
+The last four are checks inside the flow's stages (``flow/lib/clock_report.tcl``
+at the routed level's final views, the patch stage before its route and
+after it, and the Vt swap, which stops where it leaves hold below zero
+and worse than it found it), which stop the flow.
 
 On release 1.0's layout the ports items fail only on ``rst_n`` setup in
 func, at u_bank0, u_bank2 and u_bank3.

@@ -20,6 +20,13 @@ fill, the views, the top's sign-off, the own checks, the hand-off and
 
 What changed, and why:
 
+- A build of ``ec03fc4`` on two other machines reached the top's
+  sign-off with one M7 short between two of the top's nets: no stage
+  stopped on a router marker. The
+  patch stage now routes again the nets of each marker between nets that
+  the ECO's route leaves, and stops on any marker between nets that its
+  own route leaves. This has not yet run on a top layout.
+
 - A second build of release 1.0 on another machine did not sign off at
   the bank. The two builds parted at the tree stage's mirroring
   (``optimize_mirroring``), whose result follows the size of the process

@@ -133,6 +133,8 @@ pag_bank-19 (clean 3)  2026-12-28 clone of 263aaef; stamps routed   +47.0    0  
                                   PASS
 pag-20 (top, clean 3)  2026-12-28 same clone, on           in       n/a      n/a    n/a    n/a      n/a   n/a            n/a
                                   pag_bank-19              progress
+pag_bank-20 (clean 4)  2026-12-29 clone of ec03fc4, pulled routed   +47.0    0      +2.5   0        0     50.2 %         14,857, 16,953,
+                                  dfa3274; SIGNOFF PASS             (SS)            (FF)                                 740 hold
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -277,3 +279,10 @@ Records:
   markers (907 left after twelve rounds), and a change that did not touch
   the cause, taken back. The tree stage's clock report at the top and its
   fix are there too.
+- ``pag_bank-20-patch-markers.rst``: the patch stage that routes again the
+  nets of a router marker between nets and stops on one that is left,
+  after a build of ``ec03fc4`` elsewhere reached the top's sign-off with
+  an M7 short: the bank of a new clean build through its patch rounds,
+  byte-equal to run pag_bank-19's, and two scratch runs of the stage on
+  that bank, one of them the stop's bad-input run. No top layout has run
+  the new stage yet.

@@ -62,6 +62,18 @@ on the machine, so the top's next attempt starts from a new clean build.
 | `pag_bank` | `pag_bank-19` (stamps of `5264374`; its swap and patch rounds ran again on `b37ba51` and `4b3dd7c` and wrote byte-equal databases) | GDS, views, sign-off, `--release` | **SIGNOFF PASS**, 28 checks (run again on the same layout: 28); 29 with `--release`, the record compared |
 | `pag` | `pag-20`, on that bank ([runs/pag-20-clean.rst](runs/pag-20-clean.rst)) | ECO and Vt swap done; the patch stage's route does not finish clean: it stops on a pin without an access point, and its retries in the same session carry the stopped attempt's markers (907 left) | not judged: no fill, views or sign-off |
 
+A build of `ec03fc4` on two other machines reached the top's sign-off
+and failed it on one short that no pending row covers: M7, between
+`g_bank[2].u_capture.rsp_dr_count[10]` and `net18313` at (181.008,
+95.600) um (`pag:lvs:shorts`: 1; `pag:routing:shorts`: 1;
+`pag:routing:rules/Short/M7`: 3 markers). No stage stopped on a router
+marker: the patch stage stopped only on global-route overflow. Since
+`dfa3274` and `73af48a` the patch routes again the nets of each marker between nets
+that the ECO's route left, and stops, naming them, on any marker between
+nets that its own route leaves. That change has run on the bank only
+(see the open items); it has not yet run on a top layout, so the short
+is still open.
+
 The bank of release 1.1 ([runs/pag_bank-19-clean.rst](runs/pag_bank-19-clean.rst)):
 setup WNS +47.0, +183.2 and +233.3 ps at SS, TT and FF, hold +11.5, +7.5
 and +2.5 ps in both modes, port-register skew 21.0 ps at SS, IR drop
@@ -93,7 +105,7 @@ gives each run's commits.
 | Own checks (`make signoff-own`) | on runs `pag_bank-17` and `pag-19`: all passed as they then stood; the targets check as it now stands fails there on the banks' `rst_n` |
 | Hand-off views (`make handoff`, `make check-handoff`) | release 1.0's: HANDOFF CHECK PASS, 22 items, as the check then stood; written again from that build with resolved SDC files: 27 items pass |
 | Release 1.0 | commit `21dbf2e`, [doc/release.rst](doc/release.rst) |
-| Release 1.1 | in progress, not released: the bank signed off, the top's patch route open (see above) |
+| Release 1.1 | in progress, not released: the bank signed off, the top's patch route and its M7 short open (see above) |
 
 ## Targets and results
 
@@ -236,6 +248,17 @@ Still open, with the runs that read them:
   had a wire at the retry); the likely cause, not proven, is the router's
   state within the session. A retry in a fresh session, from a database
   written before the route, is the planned fix.
+- The top's M7 short of the build of `ec03fc4` (see the status) is open.
+  The patch stage's marker handling (`dfa3274`, `73af48a`) has run on the
+  bank alone: in run `pag_bank-20` its two rounds wrote the databases of run
+  `pag_bank-19` byte for byte, and two scratch runs on that bank routed a
+  made-up marker's nets again and stopped on markers left
+  ([runs/pag_bank-20-patch-markers.rst](runs/pag_bank-20-patch-markers.rst)).
+  No top layout has been built with it. Routing the nets of a marker
+  again in the same session cleared none of 38 markers in one scratch
+  run, so the stage stops on the first route's markers; a route again in
+  a fresh session, from the database that the stop writes, is the fix
+  still to write.
 - The flow's `worst_slack_at` (`flow/lib/backend.tcl`) takes the first
   path that `find_timing_paths -group_path_count 1` returns, one for each
   of `clk` and `clk_axi`; unless those come sorted by slack, a worse path
