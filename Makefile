@@ -175,26 +175,28 @@ $(2)/swapped.odb: $(2)/stamps/swap
 # route left, with every other wire kept. A level takes it when
 # FILL_FROM_level is patched.
 $(2)/stamps/patch: $(2)/swapped.odb $(3) FORCE
-	$$(call stamp,$$@,$(2)/swapped.odb $(2)/reports/eco_drc.rpt $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/patch.tcl $(4) $(PATCH_INPUTS_$(1)))
+	$$(call stamp,$$@,$(2)/swapped.odb $(2)/reports/eco_drc.rpt $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/patch.tcl flow/lib/patch_sessions.sh $(4) $(PATCH_INPUTS_$(1)))
 
 $(2)/patched.odb: $(2)/stamps/patch
 	$$(call run_stage,$(1),$(2),patch_extract,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=extract PATCH_FROM=swapped))
 	$$(call run_stage,$(1),$(2),patch_measure_ss,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=measure CORNER=ss PATCH_FROM=swapped))
 	$$(call run_stage,$(1),$(2),patch_measure_tt,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=measure CORNER=tt PATCH_FROM=swapped))
-	$$(call run_stage,$(1),$(2),patch,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=patch PATCH_FROM=swapped))
+	$$(call run_stage,$(1),$(2),patch,flow/lib/patch_sessions.sh $(2)/reports/patch_again.txt \
+	  $$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=patch PATCH_FROM=swapped))
 
 # A second patch round on the first round's own extraction, for a level
 # whose patch also repairs timing (FILL_FROM_level is patched2): the first
 # round's clock edits move hold after its repair, as on run pag_bank-19's
 # layout (-1.84 ps at FF behind a moved leaf buffer).
 $(2)/stamps/patch2: $(2)/patched.odb $(3) FORCE
-	$$(call stamp,$$@,$(2)/patched.odb $(2)/reports/patch_drc.rpt $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/patch.tcl $(4) $(PATCH_INPUTS_$(1)))
+	$$(call stamp,$$@,$(2)/patched.odb $(2)/reports/patch_drc.rpt $(3) $(BACKEND) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/lib/patch.tcl flow/lib/patch_sessions.sh $(4) $(PATCH_INPUTS_$(1)))
 
 $(2)/patched2.odb: $(2)/stamps/patch2
 	$$(call run_stage,$(1),$(2),patch2_extract,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=extract PATCH_FROM=patched PATCH_TO=patched2))
 	$$(call run_stage,$(1),$(2),patch2_measure_ss,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=measure CORNER=ss PATCH_FROM=patched PATCH_TO=patched2))
 	$$(call run_stage,$(1),$(2),patch2_measure_tt,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=measure CORNER=tt PATCH_FROM=patched PATCH_TO=patched2))
-	$$(call run_stage,$(1),$(2),patch2,$$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=patch PATCH_FROM=patched PATCH_TO=patched2))
+	$$(call run_stage,$(1),$(2),patch2,flow/lib/patch_sessions.sh $(2)/reports/patched2_again.txt \
+	  $$(call openroad,$(1),$(2),patch,$(3),ECO_STEP=patch PATCH_FROM=patched PATCH_TO=patched2))
 
 # A level may repair the routed database in a stage of its own first
 # (FILL_FROM_level names its database)

@@ -683,6 +683,25 @@ foreach net [$block getNets] {
   incr unwired
 }
 puts "$unwired more nets without a wire after the incremental global route, routed again: [dict size $touched] in all"
+
+# The nets that an earlier session's stop listed (see the route below) are
+# routed again as well, with their guides from the database
+set again_file [expr {[info exists ::env(PATCH_AGAIN_FILE)] ? $::env(PATCH_AGAIN_FILE) : ""}]
+set again [dict create]
+if {$again_file ne "" && [file exists $again_file]} {
+  set file [open $again_file]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name in $again_file"
+    }
+    dict set again $name 1
+    dict set touched $name $net
+  }
+  close $file
+}
+set again_read [dict size $again]
+puts "$again_read nets of an earlier session's stop routed again: [dict size $touched] in all"
 if {[dict size $touched] == 0} {
   # Nothing to patch: the stage passes the database on as it is
   foreach keepout $keepouts {
@@ -759,112 +778,55 @@ dict for {name net} $touched {
 if {[llength $unguided] > 0} {
   error "[llength $unguided] nets to route have no guides: [lrange $unguided 0 9]"
 }
-# Route a net again after a route: a kept net gets its guides and its
-# rule back and loses its wire, a net routed here loses its wire and keeps
-# its guides. A kept net without saved guides keeps its wire, since the
-# router would leave it unrouted. Returns 1 where the net is routed again.
-proc route_net_again {net area reason} {
-  global touched kept_guides areas rules
-  set name [$net getName]
-  if {![dict exists $touched $name]} {
-    if {![dict exists $kept_guides $name] || [llength [dict get $kept_guides $name]] == 0} {
-      puts "Net $name, $reason, has no guides to route it again by and keeps its wire"
-      return 0
-    }
-    foreach guide [dict get $kept_guides $name] {
-      lassign $guide layer via_layer x1 y1 x2 y2 congested
-      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested
-    }
-    dict set touched $name $net
-    if {[dict exists $rules $name]} {
-      $net setNonDefaultRule [dict get $rules $name]
-      dict unset rules $name
-    }
-  }
-  if {[llength [$net getGuides]] == 0} {
-    error "net $name, $reason, has no guides to route it again by"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {![dict exists $areas $name]} {
-    dict set areas $name $area
-  }
-  puts "Routing $name again, $reason"
-  return 1
-}
-
-# The router can stop on a pin without an access point (DRT-1231) on a
-# cell that the patch did not touch, as in run pag-18 (the SE pin of a
-# capture register of bank 2, after 1.4 minutes). As in the ECO stage,
-# the nets of that cell and of its neighbours are routed again as well:
-# their guides come back from the global route, their wires go, and the
-# route runs again, a few times at most.
+# The router can stop on a pin without an access point (DRT-1231), as in
+# run pag-18 (the SE pin of a capture register of bank 2, after 1.4
+# minutes) and run pag-20 (the SE pin of g_bank[0].u_capture.cm_bytes[54]).
+# It can also end its rounds with markers between nets alone (no
+# obstruction among their sources). Either stops the stage; markers against
+# an obstruction (the keepouts and guard strips of this route, and the
+# reserves over the banks) are counted in the summary and judged by
+# sign-off.
 #
-# A route that ends with markers between nets alone (no obstruction among
-# their sources) stops the stage, with the database written as
-# ${to}_markers.odb for a look. Markers against an obstruction (the
-# keepouts and guard strips of this route, and the reserves over the
-# banks) are counted in the summary and judged by sign-off.
-# PATCH_MARKER_RETRIES=N routes the markers' signal nets again and runs
-# the route again, N times at most, before the stop. It is 0 unless set:
-# in a scratch run on the bank (run pag_bank-20, first route of one
-# round), a route again in the same session ended with the 38 markers
-# between nets that the first route had left. PATCH_FIRST_ROUTE_ROUNDS
-# gives the first route fewer rounds, which serves only to see the stop
-# act on a bad input.
-set first_rounds [expr {[info exists ::env(PATCH_FIRST_ROUTE_ROUNDS)] ? $::env(PATCH_FIRST_ROUTE_ROUNDS) : $route_rounds}]
-set marker_retries [expr {[info exists ::env(PATCH_MARKER_RETRIES)] ? $::env(PATCH_MARKER_RETRIES) : 0}]
-set guards [add_obstruction_guards M6]
-set runs 0
-set attempts 0
-set retries 0
-set rounds $first_rounds
-while {1} {
-  set route_log $out/reports/patch_route_$runs.txt
-  incr runs
-  file delete $route_report
-  # tee takes its command as it stands, with no substitution: the values
-  # go in here
-  set command [list detailed_route -droute_end_iter $rounds -output_drc $route_report -verbose 1]
-  if {![catch {tee -file $route_log $command} message]} {
-    if {![file exists $route_report]} {
-      error "the patch's detailed route wrote no report $route_report"
+# A route again in the same session is not taken: in run pag-20 each one
+# began with the stopped attempt's markers (226, then 906), which were not
+# wires of the nets it routed, and in run pag_bank-20 one ended with the
+# same 38 markers between nets that the first route had left. Instead the
+# stop writes the nets to route again to PATCH_AGAIN_FILE, where
+# flow/lib/patch_sessions.sh sets it, and that script runs the stage again
+# in a fresh session, which routes them from its first route on (they are
+# read after the incremental global route above). At a pin without an
+# access point they are the signal nets of that cell and of its neighbours
+# within 0.5 um, in its row and the rows above and below, whose kept wires
+# may block the pin; at a marker between nets, its signal nets.
+# PATCH_FIRST_ROUTE_ROUNDS gives the route fewer rounds, which serves only
+# to see the stop act on a bad input (the script passes it to the first
+# session alone).
+proc write_again {nets} {
+  global again again_file
+  foreach net $nets {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set again [$net getName] 1
     }
-    set between {}
-    foreach marker [read_markers $route_report] {
-      if {![string match *obstruction* [lindex $marker 1]]} {
-        lappend between $marker
-      }
-    }
-    puts "Patch route [expr {$runs - 1}]: [llength $between] markers between nets"
-    if {[llength $between] == 0} {
-      break
-    }
-    set again 0
-    if {$retries < $marker_retries} {
-      foreach marker $between {
-        lassign $marker kind sources x1 y1 x2 y2 layer_name
-        foreach net [marker_nets $sources] {
-          incr again [route_net_again $net [list [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]] \
-            "a net of the $kind marker at $x1 $y1 on $layer_name"]
-        }
-      }
-    }
-    if {$again == 0} {
-      set lines {}
-      foreach marker [lrange $between 0 9] {
-        lassign $marker kind sources x1 y1 x2 y2 layer_name
-        lappend lines "$kind on $layer_name at $x1 $y1: $sources"
-      }
-      save_stage ${to}_markers
-      error "the patch's detailed route left [llength $between] markers between nets after $retries routes again\
-        (database ${to}_markers): [join $lines {; }]"
-    }
-    incr retries
-    set rounds $route_rounds
-    continue
   }
+  if {$again_file eq ""} {
+    return
+  }
+  set file [open $again_file.tmp w]
+  foreach name [lsort [dict keys $again]] {
+    puts $file $name
+  }
+  close $file
+  file rename -force $again_file.tmp $again_file
+  puts "[dict size $again] nets to route again in a fresh session, in $again_file"
+}
+set rounds [expr {[info exists ::env(PATCH_FIRST_ROUTE_ROUNDS)] ? $::env(PATCH_FIRST_ROUTE_ROUNDS) : $route_rounds}]
+set guards [add_obstruction_guards M6]
+set route_log $out/reports/${prefix}_route_log.txt
+file delete $route_report
+# tee takes its command as it stands, with no substitution: the values go
+# in here
+set command [list detailed_route -droute_end_iter $rounds -output_drc $route_report -verbose 1]
+if {[catch {tee -file $route_log $command} message]} {
   set file [open $route_log]
   set text [read $file]
   close $file
@@ -875,23 +837,47 @@ while {1} {
       lappend cells $inst
     }
   }
-  incr attempts
-  if {$message ne "DRT-1231" || [llength $cells] == 0 || $attempts > 4} {
-    error "the patch's detailed route stopped: $message"
-  }
-  # The cell's neighbours within 0.5 um, in its row and the rows above and
-  # below, whose kept wires may block the pin, are taken as well
-  foreach inst [lsort -unique [concat $cells [cells_beside $cells [dbu 0.5]]]] {
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} {
-        continue
+  if {$message eq "DRT-1231" && [llength $cells] > 0} {
+    set nets {}
+    foreach inst [lsort -unique [concat $cells [cells_beside $cells [dbu 0.5]]]] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
       }
-      route_net_again $net [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-        "a net of [$inst getName], at a pin without an access point"
+    }
+    write_again $nets
+    set names {}
+    foreach inst $cells {
+      lappend names [$inst getName]
+    }
+    error "the patch's detailed route stopped on a pin without an access point, of [join $names {, }]"
+  }
+  error "the patch's detailed route stopped: $message"
+}
+if {![file exists $route_report]} {
+  error "the patch's detailed route wrote no report $route_report"
+}
+set between {}
+foreach marker [read_markers $route_report] {
+  if {![string match *obstruction* [lindex $marker 1]]} {
+    lappend between $marker
+  }
+}
+puts "Patch route: [llength $between] markers between nets"
+if {[llength $between] > 0} {
+  set nets {}
+  set lines {}
+  foreach marker $between {
+    lassign $marker kind sources x1 y1 x2 y2 layer_name
+    lappend nets {*}[marker_nets $sources]
+    if {[llength $lines] < 10} {
+      lappend lines "$kind on $layer_name at $x1 $y1: $sources"
     }
   }
+  write_again $nets
+  save_stage ${to}_markers
+  error "the patch's detailed route left [llength $between] markers between nets (database ${to}_markers): [join $lines {; }]"
 }
 remove_obstruction_guards $guards
 
@@ -910,9 +896,9 @@ set overflow [count_markers $out/reports/patch_congestion.rpt]
 set markers [count_markers $route_report]
 set summary [open $out/reports/patch_route.txt w]
 puts $summary "incremental global route: $overflow congested grid cells"
-puts $summary "detailed route: $markers router markers, none between nets alone, after $retries routes again"
+puts $summary "detailed route: $markers router markers, none between nets alone, with $again_read nets of an earlier session's stop"
 close $summary
-puts "Patch route: $overflow congested grid cells, $markers router markers after $retries routes again"
+puts "Patch route: $overflow congested grid cells, $markers router markers, with $again_read nets of an earlier session's stop"
 if {$overflow > 0} {
   error "the incremental global route left $overflow congested grid cells"
 }
