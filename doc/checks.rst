@@ -339,11 +339,12 @@ flow, patch guides  the bank's first patch round of release 1.1's build, which F
 flow, Vt swap hold  release 1.1's top after its ECO (run ``pag-20``), with the FAIL: hold at SS is -1.9 ps after the swap,
                     hold that the ECO's route left read as 0.0 ps in place of  0.0 ps before it, and the session stops
                     the measured -1.9 ps at SS (a copy of the stage's script)
-flow, patch markers the bank's swapped layout of run ``pag_bank-20``, with     FAIL: 38 markers between nets after 0 routes
-                    its patch's first route given one round                    again (4 shorts, 18 end-of-line keep-outs,
-                    (``PATCH_FIRST_ROUTE_ROUNDS=1``) and no route again        11 rechecks, 4 end-of-line spacings, 1 metal
-                    (``PATCH_MARKER_RETRIES=0``)                               spacing), and the session stops after 28
-                                                                               minutes at 4 threads
+flow, patch markers the bank's swapped layout of run ``pag_bank-20``, with     FAIL: the first session's route ends with 38
+                    the first patch session's route given one round            markers between nets (the ten it names:
+                    (``PATCH_FIRST_ROUTE_ROUNDS=1``), two sessions at most,    end-of-line spacings and keep-outs, M2, M4)
+                    4 threads (run ``pag_bank-21``)                            and the session stops after 1,720 s, listing
+                                                                               15 nets to route again (the second session,
+                                                                               fresh, with 12 rounds: 0 markers)
 =================== ========================================================== ==============================================
 
 The last four are checks inside the flow's stages (``flow/lib/clock_report.tcl``

@@ -135,6 +135,10 @@ pag-20 (top, clean 3)  2026-12-28 same clone, on           in       n/a      n/a
                                   pag_bank-19              progress
 pag_bank-20 (clean 4)  2026-12-29 clone of ec03fc4, pulled routed   +47.0    0      +2.5   0        0     50.2 %         14,857, 16,953,
                                   dfa3274; SIGNOFF PASS             (SS)            (FF)                                 740 hold
+pag_bank-21 (patch)    2026-12-29 same clone, pulled       routed   +47.0    0      +2.5   0        0     50.2 %         14,857, 16,953,
+                                  c44311c; patch rounds             (SS)            (FF)                                 740 hold
+                                  byte-equal; figures of
+                                  pag_bank-20's sign-off
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -286,3 +290,8 @@ Records:
   byte-equal to run pag_bank-19's, and two scratch runs of the stage on
   that bank, one of them the stop's bad-input run. No top layout has run
   the new stage yet.
+- ``pag_bank-21-patch-sessions.rst``: the patch stage that routes once a
+  session and runs again in a fresh session with the nets that a stop
+  lists: the bank's patch rounds of the same clone, byte-equal to run
+  pag_bank-19's, and a scratch run whose first session stops on 38
+  markers and whose second, fresh, routes clean.
