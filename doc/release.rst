@@ -12,9 +12,11 @@ bank's weak spots at their cause, judges every budgeted partition pin and
 gives a hand-off that stands alone. It is not released: the block is not
 signed off. The bank is (run ``pag_bank-19``: SIGNOFF PASS, 28 checks,
 and 29 with ``--release``). The top (run ``pag-20``) has its ECO and Vt
-swap, and its patch stage's route does not finish clean: it stops on a
-pin without an access point, and a retry in the same session keeps the
-stopped attempt's markers. The README's status gives the figures. The
+swap, and its patch stage's route did not finish clean: it stopped on a
+pin without an access point, and a retry in the same session kept the
+stopped attempt's markers. The patch stage now takes such a retry in a
+fresh session; a new build of the top (run ``pag-21``) was in its ECO at
+landing. The README's status gives the figures. The
 fill, the views, the top's sign-off, the own checks, the hand-off and
 ``.ci/run`` on a release commit follow once that route is clean.
 
@@ -25,7 +27,10 @@ What changed, and why:
   stopped on a router marker. The
   patch stage now routes again the nets of each marker between nets that
   the ECO's route leaves, and stops on any marker between nets that its
-  own route leaves. This has not yet run on a top layout.
+  own route leaves, or on a pin without an access point, listing the nets
+  to route again; ``flow/lib/patch_sessions.sh`` runs it again in a fresh
+  session with those nets, four sessions at most, where the stage used to
+  route again in the same session. This has run on the bank alone.
 
 - A second build of release 1.0 on another machine did not sign off at
   the bank. The two builds parted at the tree stage's mirroring

@@ -139,6 +139,10 @@ pag_bank-21 (patch)    2026-12-29 same clone, pulled       routed   +47.0    0  
                                   c44311c; patch rounds             (SS)            (FF)                                 740 hold
                                   byte-equal; figures of
                                   pag_bank-20's sign-off
+pag-21 (top, clean 4)  2026-12-29 same clone, c44311c, on  routed,  n/a      n/a    n/a    0        4     n/a            30,169
+                                  pag_bank-21; its 4       ECO
+                                  markers are against      running
+                                  obstructions
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -295,3 +299,6 @@ Records:
   lists: the bank's patch rounds of the same clone, byte-equal to run
   pag_bank-19's, and a scratch run whose first session stops on 38
   markers and whose second, fresh, routes clean.
+- ``pag-21-eco.rst``: the top of the same clone up to its ECO, the first
+  top to run the patch stage of ``c44311c``; written with the ECO
+  running, before the patch.

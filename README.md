@@ -53,26 +53,31 @@ Found after release 1.0, and fixed in the flow since:
 signed off. Its clean build is `make signoff` in a fresh clone of
 `263aaef` that pulls each later commit and goes on from the first stage
 whose inputs changed. What it changes is in
-[doc/release.rst](doc/release.rst); the stage it has reached is below
-(build state at commit `1a3900f`). That build's folder is no longer
-on the machine, so the top's next attempt starts from a new clean build.
+[doc/release.rst](doc/release.rst); the stages its builds have reached
+are below (run `pag-20`: build state at commit `1a3900f`, its folder no
+longer on the machine; run `pag-21`: a new clean build, at commit
+`c44311c`).
 
 | Level | Run | Stage reached | Verdict |
 |---|---|---|---|
 | `pag_bank` | `pag_bank-19` (stamps of `5264374`; its swap and patch rounds ran again on `b37ba51` and `4b3dd7c` and wrote byte-equal databases) | GDS, views, sign-off, `--release` | **SIGNOFF PASS**, 28 checks (run again on the same layout: 28); 29 with `--release`, the record compared |
 | `pag` | `pag-20`, on that bank ([runs/pag-20-clean.rst](runs/pag-20-clean.rst)) | ECO and Vt swap done; the patch stage's route does not finish clean: it stops on a pin without an access point, and its retries in the same session carry the stopped attempt's markers (907 left) | not judged: no fill, views or sign-off |
+| `pag` | `pag-21`, a new clean build of `ec03fc4` pulled to `c44311c`, on the bank of run `pag_bank-21` ([runs/pag-21-eco.rst](runs/pag-21-eco.rst)) | detailed route done (4 markers); ECO running at landing | not judged |
 
 A build of `ec03fc4` on two other machines reached the top's sign-off
 and failed it on one short that no pending row covers: M7, between
 `g_bank[2].u_capture.rsp_dr_count[10]` and `net18313` at (181.008,
 95.600) um (`pag:lvs:shorts`: 1; `pag:routing:shorts`: 1;
-`pag:routing:rules/Short/M7`: 3 markers). No stage stopped on a router
-marker: the patch stage stopped only on global-route overflow. Since
-`dfa3274` and `73af48a` the patch routes again the nets of each marker between nets
-that the ECO's route left, and stops, naming them, on any marker between
-nets that its own route leaves. That change has run on the bank only
-(see the open items); it has not yet run on a top layout, so the short
-is still open.
+`pag:routing:rules/Short/M7`: 3 markers). The short is still open: no top
+layout has yet been built with the flow's changes for it, which are these.
+The patch stage routes again the nets of each marker between nets that
+the ECO's route left, and stops on any marker between nets that its own
+route leaves, or on a pin without an access point, listing the nets to
+route again; `flow/lib/patch_sessions.sh` then runs the stage again in a
+fresh session with those nets, four sessions at most, in place of the
+route again in the same session that the stage took before. The bank's
+patch rounds run this way and write the databases of run `pag_bank-19`
+byte for byte (runs `pag_bank-20` and `pag_bank-21`).
 
 The bank of release 1.1 ([runs/pag_bank-19-clean.rst](runs/pag_bank-19-clean.rst)):
 setup WNS +47.0, +183.2 and +233.3 ps at SS, TT and FF, hold +11.5, +7.5
@@ -105,7 +110,7 @@ gives each run's commits.
 | Own checks (`make signoff-own`) | on runs `pag_bank-17` and `pag-19`: all passed as they then stood; the targets check as it now stands fails there on the banks' `rst_n` |
 | Hand-off views (`make handoff`, `make check-handoff`) | release 1.0's: HANDOFF CHECK PASS, 22 items, as the check then stood; written again from that build with resolved SDC files: 27 items pass |
 | Release 1.0 | commit `21dbf2e`, [doc/release.rst](doc/release.rst) |
-| Release 1.1 | in progress, not released: the bank signed off, the top's patch route and its M7 short open (see above) |
+| Release 1.1 | in progress, not released: the bank signed off; the top's patch route and its M7 short open, a new top build in its ECO (see above) |
 
 ## Targets and results
 
@@ -240,25 +245,27 @@ Still open, with the runs that read them:
   sign-off does not judge (79 ps at TT in the bank), so each patch round
   moves those buffers to their pins' centre and the legalizer sets them
   back.
-- The patch stage's route at the top stops on a pin without an access
-  point (DRT-1231, the SE pin of `g_bank[0].u_capture.cm_bytes[54]` in
-  run `pag-20`, in all three attempts), and its retry in the same session
-  starts with the stopped attempt's markers (226, then 906; 907 left after
-  twelve rounds). The markers are not wires of the nets it routes (none
-  had a wire at the retry); the likely cause, not proven, is the router's
-  state within the session. A retry in a fresh session, from a database
-  written before the route, is the planned fix.
-- The top's M7 short of the build of `ec03fc4` (see the status) is open.
-  The patch stage's marker handling (`dfa3274`, `73af48a`) has run on the
-  bank alone: in run `pag_bank-20` its two rounds wrote the databases of run
-  `pag_bank-19` byte for byte, and two scratch runs on that bank routed a
-  made-up marker's nets again and stopped on markers left
-  ([runs/pag_bank-20-patch-markers.rst](runs/pag_bank-20-patch-markers.rst)).
-  No top layout has been built with it. Routing the nets of a marker
-  again in the same session cleared none of 38 markers in one scratch
-  run, so the stage stops on the first route's markers; a route again in
-  a fresh session, from the database that the stop writes, is the fix
-  still to write.
+- The patch stage's route at the top stopped on a pin without an access
+  point in run `pag-20` (DRT-1231, the SE pin of
+  `g_bank[0].u_capture.cm_bytes[54]`, in all three attempts), and each
+  retry in the same session started with the stopped attempt's markers
+  (907 left after twelve rounds); the likely cause, not proven, is the
+  router's state within the session. Since `c44311c` the stage routes
+  once a session: a stop lists the nets to route again (that cell's and
+  its neighbours', or a marker's), and `flow/lib/patch_sessions.sh` runs
+  the stage again in a fresh session with them, four sessions at most.
+  On the bank (run `pag_bank-21`) a first session cut to one round
+  stopped on 38 markers with 15 nets listed, and the fresh session routed
+  clean; that session also had twelve rounds, so the run does not show
+  how much the listed nets did
+  ([runs/pag_bank-21-patch-sessions.rst](runs/pag_bank-21-patch-sessions.rst)).
+- The top's M7 short of the build of `ec03fc4` (see the status) is open:
+  no top layout has run the patch stage since it changed. Run `pag-21`
+  (a new clean build on this machine) was in its ECO at landing
+  ([runs/pag-21-eco.rst](runs/pag-21-eco.rst)). Whether its patch route
+  comes out clean, and in how many sessions, is not known; if four
+  sessions leave markers between nets, the stage stops before sign-off
+  with them named.
 - The flow's `worst_slack_at` (`flow/lib/backend.tcl`) takes the first
   path that `find_timing_paths -group_path_count 1` returns, one for each
   of `clk` and `clk_axi`; unless those come sorted by slack, a worse path
