@@ -58,3 +58,6 @@ What is open
   signoff`` go on from the first stage whose inputs changed.
 - Whether the patch stage's route at the top comes out clean, and in how
   many sessions, is not known.
+- No layout picture is committed for this run: the top has no patched or
+  final database yet, and the README's block picture is still run
+  ``pag-19``'s.

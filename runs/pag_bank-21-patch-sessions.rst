@@ -26,6 +26,9 @@ route ran beside them. Host: Intel Xeon, family 6 model 207, 15 cores.
   ``patched2.odb`` byte-equal to run ``pag_bank-19``'s
   (``f45f0194b67a709b…``), 1,062 s. The fill and later stages' inputs
   were unchanged, and they did not run again.
+- The layout is run ``pag_bank-19``'s byte for byte, so its picture
+  ``pag_bank-19-routed.png`` stands for this run; no new one is
+  committed.
 
 Scratch run
 -----------
