@@ -1,5 +1,5 @@
 Run pag_bank-21: the patch stage's route again in a fresh session, tried on the bank
-===================================================================================
+====================================================================================
 
 The patch stage of ``c44311c`` routes once in a session. A route that
 stops on a pin without an access point, or that ends with markers between
