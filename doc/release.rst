@@ -15,10 +15,11 @@ and 29 with ``--release``). The top (run ``pag-20``) has its ECO and Vt
 swap, and its patch stage's route did not finish clean: it stopped on a
 pin without an access point, and a retry in the same session kept the
 stopped attempt's markers. The patch stage now takes such a retry in a
-fresh session; a new build of the top (run ``pag-21``) was in its ECO at
-landing. The README's status gives the figures. The
-fill, the views, the top's sign-off, the own checks, the hand-off and
-``.ci/run`` on a release commit follow once that route is clean.
+fresh session. A new clean build of ``242050d`` (run ``pag-22``) signed
+off its bank again, byte for byte the layout of run ``pag_bank-19``, and
+was in the top's detailed route at landing. The README's status gives
+the figures. The top's ECO, Vt swap, patch, fill, views and sign-off, the
+own checks, the hand-off and ``.ci/run`` on a release commit follow.
 
 What changed, and why:
 

@@ -141,8 +141,15 @@ pag_bank-21 (patch)    2026-12-29 same clone, pulled       routed   +47.0    0  
                                   pag_bank-20's sign-off
 pag-21 (top, clean 4)  2026-12-29 same clone, c44311c, on  routed,  n/a      n/a    n/a    0        4     n/a            30,169
                                   pag_bank-21; its 4       ECO
-                                  markers are against      running
-                                  obstructions
+                                  markers are against      not
+                                  obstructions             finished
+pag_bank-22 (clean 5)  2026-12-30 fresh clone of 242050d;  routed   +47.0    0      +2.5   0        0     50.2 %         14,857, 16,953,
+                                  databases byte-equal              (SS)            (FF)                                 740 hold
+                                  to pag_bank-19's;
+                                  SIGNOFF PASS
+pag-22 (top, clean 5)  2026-12-30 same clone, on           detailed n/a      n/a    n/a    0        n/a   n/a            30,169
+                                  pag_bank-22              route
+                                                           running
 ====================== ========== ======================== ======== ======== ====== ====== ======== ===== ============== =================
 
 Records:
@@ -301,4 +308,8 @@ Records:
   markers and whose second, fresh, routes clean.
 - ``pag-21-eco.rst``: the top of the same clone up to its ECO, the first
   top to run the patch stage of ``c44311c``; written with the ECO
-  running, before the patch.
+  running, before the patch. The ECO did not finish, and the folder is
+  gone.
+- ``pag-22-clean.rst``: a clean build of ``242050d``, every stage started
+  by ``make``: the bank byte-equal to run pag_bank-19's and signed off
+  again (run pag_bank-22), and the top up to its detailed route.

@@ -53,9 +53,8 @@ What is open
 ------------
 
 - The ECO, the Vt swap, the patch stage with its sessions, the fill, the
-  views and the top's sign-off, on this or a new build. The build folder
-  is ``/var/cache/pag-i31`` on this machine; its stamps let ``make
-  signoff`` go on from the first stage whose inputs changed.
+  views and the top's sign-off did not run on this build: its folder is
+  no longer on the machine, and run ``pag-22`` is a new clean build.
 - Whether the patch stage's route at the top comes out clean, and in how
   many sessions, is not known.
 - No layout picture is committed for this run: the top has no patched or

@@ -50,34 +50,35 @@ Found after release 1.0, and fixed in the flow since:
   +1.0 ps at SS, TT and FF, still passing).
 
 **Release 1.1** is in progress and **not released**: the block is not
-signed off. Its clean build is `make signoff` in a fresh clone of
-`263aaef` that pulls each later commit and goes on from the first stage
-whose inputs changed. What it changes is in
-[doc/release.rst](doc/release.rst); the stages its builds have reached
-are below (run `pag-20`: build state at commit `1a3900f`, its folder no
-longer on the machine; run `pag-21`: a new clean build, at commit
-`c44311c`).
+signed off. Its newest build is run `pag-22`, `make signoff` in a fresh
+clone of `242050d` with `build/` a new, empty link, at the Makefile's 12
+threads, every stage started by `make`
+([runs/pag-22-clean.rst](runs/pag-22-clean.rst)). What release 1.1
+changes is in [doc/release.rst](doc/release.rst); the stages its builds
+have reached are below.
 
 | Level | Run | Stage reached | Verdict |
 |---|---|---|---|
-| `pag_bank` | `pag_bank-19` (stamps of `5264374`; its swap and patch rounds ran again on `b37ba51` and `4b3dd7c` and wrote byte-equal databases) | GDS, views, sign-off, `--release` | **SIGNOFF PASS**, 28 checks (run again on the same layout: 28); 29 with `--release`, the record compared |
-| `pag` | `pag-20`, on that bank ([runs/pag-20-clean.rst](runs/pag-20-clean.rst)) | ECO and Vt swap done; the patch stage's route does not finish clean: it stops on a pin without an access point, and its retries in the same session carry the stopped attempt's markers (907 left) | not judged: no fill, views or sign-off |
-| `pag` | `pag-21`, a new clean build of `ec03fc4` pulled to `c44311c`, on the bank of run `pag_bank-21` ([runs/pag-21-eco.rst](runs/pag-21-eco.rst)) | detailed route done (4 markers); ECO running at landing | not judged |
+| `pag_bank` | `pag_bank-22`, the bank of run `pag-22` (its swapped, patched and final databases byte-equal to run `pag_bank-19`'s) | GDS, views, sign-off | **SIGNOFF PASS**, 27 checks; run `pag_bank-19`, the same layout, 28 and 29 with `--release`, the record compared |
+| `pag` | `pag-22`, on that bank | detailed route running at landing | not judged |
+| `pag` | `pag-20`, build state at `1a3900f`, its folder no longer on the machine ([runs/pag-20-clean.rst](runs/pag-20-clean.rst)) | ECO and Vt swap done; the patch route stopped on a pin without an access point, and its retries in the same session carried the stopped attempt's markers (907 left) | not judged |
 
-A build of `ec03fc4` on two other machines reached the top's sign-off
-and failed it on one short that no pending row covers: M7, between
-`g_bank[2].u_capture.rsp_dr_count[10]` and `net18313` at (181.008,
-95.600) um (`pag:lvs:shorts`: 1; `pag:routing:shorts`: 1;
-`pag:routing:rules/Short/M7`: 3 markers). The short is still open: no top
-layout has yet been built with the flow's changes for it, which are these.
-The patch stage routes again the nets of each marker between nets that
-the ECO's route left, and stops on any marker between nets that its own
-route leaves, or on a pin without an access point, listing the nets to
-route again; `flow/lib/patch_sessions.sh` then runs the stage again in a
-fresh session with those nets, four sessions at most, in place of the
-route again in the same session that the stage took before. The bank's
-patch rounds run this way and write the databases of run `pag_bank-19`
-byte for byte (runs `pag_bank-20` and `pag_bank-21`).
+The top does not sign off. A build of `ec03fc4` on two other machines
+reached the top's sign-off and failed it on one short that no pending
+row covers: M7, between `g_bank[2].u_capture.rsp_dr_count[10]` and
+`net18313` at (181.008, 95.600) um (`pag:lvs:shorts`: 1;
+`pag:routing:shorts`: 1; `pag:routing:rules/Short/M7`: 3 markers). That
+build is of the last top layout that was finished; the last top that was
+signed off is release 1.0's (`21dbf2e`, design and flow of `2f726b7`).
+The short is open: no top layout has yet been finished with the flow's
+changes for it, which are these. The patch stage routes again the nets
+of each marker between nets that the ECO's route left, and stops on any
+marker between nets that its own route leaves, or on a pin without an
+access point, listing the nets to route again;
+`flow/lib/patch_sessions.sh` then runs the stage again in a fresh session
+with those nets, four sessions at most. The bank's patch rounds run this
+way in one session each and write the databases of run `pag_bank-19`
+byte for byte (runs `pag_bank-20`, `pag_bank-21` and `pag_bank-22`).
 
 The bank of release 1.1 ([runs/pag_bank-19-clean.rst](runs/pag_bank-19-clean.rst)):
 setup WNS +47.0, +183.2 and +233.3 ps at SS, TT and FF, hold +11.5, +7.5
@@ -110,7 +111,7 @@ gives each run's commits.
 | Own checks (`make signoff-own`) | on runs `pag_bank-17` and `pag-19`: all passed as they then stood; the targets check as it now stands fails there on the banks' `rst_n` |
 | Hand-off views (`make handoff`, `make check-handoff`) | release 1.0's: HANDOFF CHECK PASS, 22 items, as the check then stood; written again from that build with resolved SDC files: 27 items pass |
 | Release 1.0 | commit `21dbf2e`, [doc/release.rst](doc/release.rst) |
-| Release 1.1 | in progress, not released: the bank signed off; the top's patch route and its M7 short open, a new top build in its ECO (see above) |
+| Release 1.1 | in progress, not released: the bank signed off; the top's M7 short open, a new clean build (run `pag-22`) in the top's detailed route (see above) |
 
 ## Targets and results
 
@@ -259,11 +260,16 @@ Still open, with the runs that read them:
   clean; that session also had twelve rounds, so the run does not show
   how much the listed nets did
   ([runs/pag_bank-21-patch-sessions.rst](runs/pag_bank-21-patch-sessions.rst)).
-- The top's M7 short of the build of `ec03fc4` (see the status) is open:
-  no top layout has run the patch stage since it changed. Run `pag-21`
-  (a new clean build on this machine) was in its ECO at landing
-  ([runs/pag-21-eco.rst](runs/pag-21-eco.rst)). Whether its patch route
-  comes out clean, and in how many sessions, is not known; if four
+- The top's M7 short of the build of `ec03fc4` (see the status) is open,
+  with its checks `pag:lvs:shorts` (1), `pag:routing:shorts` (1) and
+  `pag:routing:rules/Short/M7` (3): no top layout has run the patch stage
+  since it changed. Run `pag-22`, a clean build of `242050d`, was in the
+  top's detailed route at landing, ahead of the ECO, the Vt swap, the
+  patch, the fill, the views and sign-off
+  ([runs/pag-22-clean.rst](runs/pag-22-clean.rst)); on this machine a
+  clean build of the whole block takes longer than one session (the
+  bank's route 1.8 times run `pag_bank-19`'s). Whether the top's patch
+  route comes out clean, and in how many sessions, is not known; if four
   sessions leave markers between nets, the stage stops before sign-off
   with them named.
 - The flow's `worst_slack_at` (`flow/lib/backend.tcl`) takes the first
