@@ -59,7 +59,7 @@ have reached are below.
 
 | Level | Run | Stage reached | Verdict |
 |---|---|---|---|
-| `pag_bank` | `pag_bank-22`, the bank of run `pag-22` (its swapped, patched and final databases byte-equal to run `pag_bank-19`'s) | GDS, views, sign-off | **SIGNOFF PASS**, 27 checks; run `pag_bank-19`, the same layout, 28 and 29 with `--release`, the record compared |
+| `pag_bank` | `pag_bank-22`, the bank of run `pag-22` (its swapped, patched, patched2 and final databases byte-equal to run `pag_bank-19`'s) | GDS, views, sign-off | **SIGNOFF PASS**, 27 checks, the record not applicable; run `pag_bank-19`, the same layout, 28 and 29 with `--release`, the record compared |
 | `pag` | `pag-22`, on that bank | detailed route running at landing | not judged |
 | `pag` | `pag-20`, build state at `1a3900f`, its folder no longer on the machine ([runs/pag-20-clean.rst](runs/pag-20-clean.rst)) | ECO and Vt swap done; the patch route stopped on a pin without an access point, and its retries in the same session carried the stopped attempt's markers (907 left) | not judged |
 
